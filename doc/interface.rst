@@ -301,9 +301,10 @@ accepted. It is discarded and gets no response. Pulls in flight when the
 reset takes effect get no response. After ``rst_n`` rises, the core clears
 all 2,048 worker entries (all fields 0, parity consistent) and all 256 grant
 counters in a sweep of 2,048 cycles, during which ``reqN_ready`` and
-``pull_ready`` stay low. A register access pending during the sweep waits for
-it to end. The management side and its pending access are unaffected: the
-access completes after the sweep.
+``pull_ready`` stay low. A register access to a worker entry or a grant
+counter that is pending during the sweep waits for it to end. Other registers
+answer during the sweep. The management side and its pending access are
+unaffected by a core reset.
 
 Management reset. ``reg_ack`` is low from the first ``mgmt_clk`` edge of the
 reset. An access in progress either completes in the core or does not take

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the specification by working concrete cases
+through it and recomputing its budgets. Findings DR-1 to DR-15 come from the
+first review, and R2-1 to R2-4 from a second review of the revised plan. Each
+row gives the failing case, its severity, the fix now in Plan and Interface (or
+the reason for none), and the testbench run or sign-off item that covers it.
+Each serious finding and each case of the second review has a directed case
+in ``+test=directed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Traffic that stays in one bucket-table bank (one priority, one size
+       class, services that share a bank) needs a read and a write in that
+       bank in each cycle. Held writes never drain, and enqueue falls to
+       200 M/s.
+     - serious
+     - Four size buckets, so 512 queues have 1,024 words. Each updated word
+       goes to a free bank at its address, recorded in a 2-bit locator per
+       queue (Plan, "Bucket table").
+     - ``+test=enqueue_rate``, ``+test=grant_rate``, ``+test=directed``,
+       sign-off project: goals
+   * - DR-2
+     - With 6 check bits a distance-4 code covers at most 26 data bits. Some
+       double errors in a 28-bit word are corrected into another queue's word
+       without a report.
+     - serious
+     - The count is stored minus one, since an empty queue is marked
+       elsewhere. The word has 27 data bits and 7 check bits.
+     - ``+test=errors``, ``+test=directed``
+   * - DR-3
+     - Four pipes at full rate fill all four slices after about 1,365
+       cycles, and each slice then enqueues about 100 M/s. The planned run cannot show
+       400 M/s.
+     - serious
+     - Each slice is measured in turn while workers pull only its services.
+       The grant rate is measured with all slices backlogged, and power
+       activity comes from a rate-matched run.
+     - ``+test=enqueue_rate``, ``+test=grant_rate``, ``+test=workload``,
+       sign-off project: goals, sign-off layout: power
+   * - DR-4
+     - Slice 0 holds X (priority 1, alone in its queue) and Y (priority 3),
+       slice 1 holds Z (priority 2). Two pulls two cycles apart both pick
+       slice 0 before its summary shows X gone, so the second gets Y while Z
+       waits. Stale picks also waste dispatch slots.
+     - serious
+     - The top counts its picks in flight for each slice and service, the
+       command carries the expected key, and the slice answers a miss when its
+       live best is worse. R2-1 completes this fix.
+     - ``+test=directed``, ``+test=grant_rate``, ``+test=workload``
+   * - DR-5
+     - A request enqueued in cycle t reaches the top's summary about four
+       cycles later. A pull picked in that window is answered empty while the
+       request waits, without contention.
+     - serious
+     - The order and empty-response rules are stated against summary age
+       (Interface, "Pull dispatch").
+     - ``+test=directed`` (pulls from 6 cycles before to 8 cycles after the
+       enqueue), ``+test=workload``
+   * - DR-6
+     - A worker with credit 1 sends two pulls back to back. If the second
+       takes the first's entry before its outcome is known, both are granted
+       on one credit. If the first misses, its late write-back overwrites the
+       second's.
+     - serious
+     - One in-order read-modify-write pipeline. Credit is reserved at the pick
+       and forwarded, and returned when the pull ends empty.
+     - ``+test=directed`` (first pull granted, and first pull made to miss,
+       credit read back)
+   * - DR-7
+     - Software disables a worker that pulls every two cycles. A pull that read
+       the entry before the write writes back the whole word, with enable
+       still 1, since the macro has no write mask.
+     - serious
+     - Register accesses of worker entries travel down the same pipeline, and
+       forwarding includes them.
+     - ``+test=directed``
+   * - DR-8
+     - ``req_ready`` falls one transfer late, because the ready loop is two
+       flops deep. The next request overwrites one that is held.
+     - serious
+     - Two-entry input buffer at the slice's west edge. Ready falls one
+       request ahead.
+     - ``+test=burst`` (all 512 entries), ``+test=directed``
+   * - DR-9
+     - A lone pull that meets an enqueue slot waits one cycle (11 cycles), and
+       the two retiming cycles first reserved would make 13.
+     - serious
+     - One spare cycle only. Latency counts from the first cycle in which
+       ``pull_valid`` is high.
+     - ``+test=latency``, sign-off project: goals
+   * - DR-10
+     - The grant flops' full insertion delay was taken out of the 440 ps
+       inside budget of the east ports.
+     - not a fault
+     - None needed. Port budgets count from the mean clock arrival, so only a
+       port register's offset from it (at most 62.5 ps) is lost.
+     - sign-off timing: clocks, sdc, slack, and flat timing of the east ports
+   * - DR-11
+     - Both top memories are busy in each cycle at full rate, so a register
+       access takes a dispatch slot, up to about one in 28 while software
+       polls.
+     - minor
+     - None in hardware. The share is stated in Interface, "Pull dispatch".
+     - ``+test=grant_rate`` (second run with register polling)
+   * - DR-12
+     - Core reset drops pulls in flight, ready stays high for the
+       synchronizer's cycles after ``rst_n`` falls, and register accesses can
+       meet the clearing sweep.
+     - minor
+     - Each outcome is stated in Interface, "Resets".
+     - ``+test=resets``
+   * - DR-13
+     - The fakeram inputs need 50 ps of hold at the fast corner, more than a
+       flop's clock-to-output, so about 1,000 hold buffers go into each slice.
+     - minor
+     - The cell estimate includes them.
+     - sign-off timing: corners, slack
+   * - DR-14
+     - Utilization was sized before scan flops, taps and repair buffers.
+     - minor
+     - Utilization is measured on the placed design with all of them in.
+     - floorplan check in CI, sign-off layout: placement
+   * - DR-15
+     - The plan said the last-entry fact was known in the find-first cycle,
+       but it comes from the bucket-table word one cycle later.
+     - minor
+     - Wording. The clear still precedes the next dequeue slot, and the
+       capped counts of R2-2 now give the fact in the find-first cycle.
+     - ``+test=grant_rate``, ``+test=workload``
+   * - R2-1
+     - Service 3 has one old priority-0 request and many priority-1 requests
+       in slice 0, and priority-3 requests in slice 1. The summary reports
+       only the best queue and its occupancy, which two picks in flight use
+       up. A third pull then skips slice 0 and is granted priority 3, or is
+       answered "no request", while priority-1 requests wait.
+     - serious
+     - The slice reports the keys of its three best requests for each
+       service, and the top picks the first key not covered by its picks in
+       flight (Plan, "Dispatcher").
+     - ``+test=directed`` (three pulls granted priority 0, 1 and 1),
+       ``+test=workload``
+   * - R2-2
+     - When the best queue empties, the summary needs the next queue's
+       occupancy, and the bucket table has no free read to fetch it.
+     - serious
+     - A count capped at 4 for each queue, in flops, corrected from the table
+       word one cycle after a dequeue, so the summary is exact (Plan, "Capped
+       counts and summaries").
+     - ``+test=directed`` (one request in the best queue and five in the
+       next, grants stay at one every two cycles), ``+test=grant_rate``
+   * - R2-3
+     - A management reset during an access changed the address and data
+       registers while the core still saw the synchronized request. The core
+       could then complete the access on another address or with other data,
+       for example enable worker 0 with worker 5's entry.
+     - serious
+     - The address, write-data and write-flag registers are kept out of the
+       management reset. After a management reset a new request waits until
+       the core side is idle.
+     - ``+test=directed``, ``+test=resets`` (management reset in each cycle
+       of a crossing), sign-off logic: crossings
+   * - R2-4
+     - Software could change a worker's service or enable only by writing the
+       whole entry, which overwrote the live credit that pulls were using.
+     - serious
+     - Configuration writes merge into the read-modify-write pipeline and keep
+       the live credit. The credit has a separate register address.
+     - ``+test=directed`` (worker 9 with credit 3, service changed under
+       pulls, credit read back)

@@ -1,0 +1,519 @@
+Plan
+====
+
+The RPC request scheduler holds requests from the four ingress pipes of a
+32-port switch and hands them to workers that pull for work. It is built in
+ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). Four identical
+scheduling slices, one for each pipe, keep the requests in linked lists. The
+top holds the pull dispatcher, the worker table, the grant counters, the
+register port and the reset logic. The ports, fields, registers and
+port-level rules are given in Interface and are not repeated here.
+
+===============  ============================================================
+Level            Contents
+===============  ============================================================
+``sched_slice``  hardened partition, placed four times as ``u_slice0`` to
+                 ``u_slice3``
+``sched_top``    the four slices, dispatcher, worker table, grant counters,
+                 register port, reset synchronizers and clearing sweep
+===============  ============================================================
+
+Slice
+-----
+
+Queues and keys
+~~~~~~~~~~~~~~~
+
+A slice holds up to 512 requests. Each request sits in the linked list of its
+queue, and a queue is one service, priority and size bucket. The specification
+plans 8 size buckets and accepts 4 to 8. The design uses 4
+(``SIZE_BUCKETS`` = 4), for the reason given under `Bucket table`_, so a slice
+has 32 x 4 x 4 = 512 queues. Within a service the 16 queues are ordered by
+their key, the priority times four plus the bucket, and the lowest nonempty key
+is served first. The bucket edges and the key are defined in Interface,
+"Request descriptor".
+
+=================  ========================  ==================================
+Storage            Implementation            Contents
+=================  ========================  ==================================
+payload            2 x fakeram_256x128       512 descriptors, bank chosen by
+                                             bit 0 of the entry number
+link               2 x fakeram7_256x32       next pointer (9 bits) and parity
+                                             for each entry, banked as the
+                                             payload
+bucket table       4 x fakeram7_256x34       one live word for each queue:
+                                             head (9), tail (9), count minus
+                                             one (9) and SECDED check bits (7)
+capped counts      flops, 3 bits per queue   the queue's count, capped at 4
+bank locator       flops, 2 bits per queue   the bank that holds the queue's
+                                             live word
+free map           flops, 512 bits           free entries, with the next free
+                                             entry prefetched
+input buffer       flops                     two requests at the west edge
+=================  ========================  ==================================
+
+Enqueue and dequeue slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice alternates enqueue cycles and dequeue cycles, following the
+``deq_slot`` signal that the top drives. It accepts one request every two
+cycles (400 M/s) and serves one dequeue command every two cycles, for any mix of
+services, priorities and sizes. Each operation sees the result of the one
+before it.
+
+An enqueue takes the prefetched free entry and writes the descriptor into the
+payload. When the queue is not empty, the new entry is written into the link
+word of the old tail. The queue's bucket-table word and capped count are then
+updated.
+
+A dequeue command names a service and the key that the top expects. In one
+cycle the slice selects the service's row of 16 capped counts, finds the first
+nonempty queue, compares its key with the expected key and updates the count,
+so that the next dequeue slot already sees the result. On a hit it reads the
+queue's bucket-table word, returns the head's descriptor, reads the head's link
+word for the new head and frees the entry. A service that is empty in the
+slice, or whose best key is higher than expected, gets a miss. The capped count
+tells in the find-first cycle whether the dequeue takes the queue's last entry,
+so the queue's nonempty state is cleared in time for the next dequeue slot.
+
+Bucket table
+~~~~~~~~~~~~
+
+Each enqueue and dequeue reads its queue's word and writes it back, so
+the table must serve one read and up to two writes in each cycle. Four
+single-port banks that hold each queue once cannot do that. Traffic confined to
+one bank (one priority, one size class, services that share a bank) would need
+two accesses per cycle there and would halve the enqueue rate.
+
+With four size buckets there are 512 queues for 1,024 words. Queue q owns
+address q[8:1] in all four banks, so two queues (q and its partner, q with bit
+0 inverted) share each address. A read uses the bank that the locator names.
+The updated word is written at the same address into a bank that no read uses
+in that cycle and that does not hold the partner's live word, and the locator
+takes the new bank. One bank is busy with the read and one holds the partner's
+word, so a free bank is always left. Reads and writes keep a fixed distance in
+the pipeline for both kinds of operation, and each bank therefore sees at most
+one access in a cycle for any traffic.
+
+A bypass beside the four macros forwards words that are still in flight to
+later operations on the same queue. This includes words whose new head becomes
+known only from the link read.
+
+Head, tail and count minus one make 27 data bits, which a distance-4 code
+covers with 7 check bits. The count is stored minus one because the capped
+count already marks an empty queue.
+
+Capped counts and summaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each service, the top needs the keys of the slice's three best requests,
+where a queue of n requests counts n times. The slice computes them from the
+service's row of capped counts. When the best queue empties, the next queue's
+count is needed at once, and the bucket table has no free read to fetch it, so
+the counts are kept in flops.
+
+Each count holds the queue's count capped at 4. An enqueue increments it
+(saturating at 4) and a dequeue decrements it. A dequeue from 4 leaves 3, which
+still means three or more and gives the correct summary. One cycle later the
+count is corrected to the true count, capped at 4, from the bucket-table word.
+An enqueue to the same queue in that cycle is merged into the correction. The
+summary is therefore exact at each update.
+
+The slice sends one summary update for each enqueue and for each dequeue
+command, at most one in a cycle. The update that answers a dequeue command is
+marked as a retire and already reflects the dequeue. Its timing against the
+top's picks is given in Interface, "Slice ports".
+
+Input buffer and allocator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request ready loop is two flops deep, because ``req_ready`` leaves a flop
+and the pipe samples it into another. Ready therefore falls one transfer late.
+A two-entry input buffer at the west edge absorbs the request already in
+flight. Ready falls one request ahead of a full allocator and whenever an
+enqueue is held.
+
+The allocator keeps a 512-bit free map and prefetches the next free entry, so
+that one allocation and one free can be served every two cycles. Its count of
+entries in use goes to the top as the slice occupancy.
+
+Errors and the held enqueue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Link parity errors and corrected and uncorrectable bucket-table errors are
+reported to the top, which counts them. What happens to the queue is given in
+Interface, "Errors".
+
+When an enqueue reaches a queue whose last entry is being dequeued and is not
+yet written back, the enqueue is held in the input buffer for one slot. This
+logic is kept in one place in the RTL, because the late change replaces it (see
+`Late change`_).
+
+Top
+---
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher takes one pull every two cycles, in the dispatch slots. It
+reads the worker's entry from the worker table (fakeram7_2048x39), adds the
+credit that the pull returns and checks parity, enable and credit in the order
+that Interface, "Grant" gives. When the worker can be served, it picks a slice
+for the worker's service from the four slices' summaries. The lowest key wins,
+and ties rotate among the slices.
+
+The top's copy of a summary lags the slice by several cycles, so the top counts
+its picks in flight for each slice and service. For a slice with n picks in
+flight, the candidate is the key at position n of the three best keys, and a
+slice whose reported keys are all taken is passed over. A pick is retired when
+the slice's retire update for it reaches the summary table, six cycles after
+the pick. Picks are two cycles apart, so at most two are in flight when the
+next one is made, and three keys per service are enough.
+
+The dequeue command carries the expected key. The slice takes its best request
+if that key is not higher, and otherwise answers a miss. With exact summaries a
+miss happens only after an error has dropped a queue. A missed pick is repeated
+in a later slot with the credit that it reserved.
+
+Worker table
+~~~~~~~~~~~~
+
+The worker table is updated by one in-order read-modify-write pipeline. Its
+single port reads in the cycle after the slot and writes three cycles later,
+and each operation takes the entry of the one before it by forwarding. A pull
+reserves one credit at the pick. A repeated pick that finds nothing ends the
+pull with an empty response and returns the credit in the same write.
+
+Register reads and writes of worker entries each take a dispatch slot and
+travel down the same pipeline, so a pull does not write back a stale entry over
+a register write. A configuration write changes enable, service and user field
+and keeps the live credit. The credit is written at a separate register
+address.
+
+Grant counters
+~~~~~~~~~~~~~~
+
+The grant counters (fakeram_256x64) hold 256 counters of 64 bits. Each
+response is counted once, grants by priority and service and empty responses by
+reason and service (Interface, "Register port"). A response reads its counter
+and writes it back incremented.
+
+At full rate the worker table and the counters are busy in each cycle. A
+register access therefore takes a whole dispatch slot, and the dispatcher
+offers no pull in that slot.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge handshake on
+``mgmt_clk``. The write flag, address and write data are captured in
+``mgmt_clk`` registers when a request starts and held while it is up. The
+request crosses to ``clk`` through a two-flop synchronizer, and the acknowledge
+crosses back the same way. Address, write data and read data cross as
+qualified data, stable while the synchronized signal that qualifies them is
+high.
+
+The capture registers are kept out of the management reset. After a
+management reset a new request waits until the core side has returned to idle.
+The core therefore does not see address or data change under a request that it
+is still serving.
+
+A round trip takes about seven ``mgmt_clk`` cycles (70 ns). The acknowledge
+crosses to ``mgmt_clk`` twice, rising and falling, in two cycles each, and the
+requester answers each edge in one cycle. The request's two crossings to
+``clk`` and the access slot add about one more. That is about 56 cycles of
+``clk``, or 28 dispatch slots. Register accesses thus take at most about one
+slot in 28, and while software polls, grants fall by that share, to about
+386 M/s.
+
+Reset and clearing sweep
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset passes through a two-flop synchronizer in the domain of its clock,
+and all registers reset synchronously because the ASAP7 scan flops have no
+asynchronous reset. The top holds the slices in reset until its clearing sweep
+ends. After a core reset the top writes one worker entry and, during the first
+256 cycles, one grant counter in each cycle, which takes 2,048 cycles
+(2.56 us). Ready stays low during the sweep, and a pending register access
+waits for it to end. Minimum lengths and the acceptance window are given in Interface,
+"Resets".
+
+Pull-to-grant pipeline
+----------------------
+
+Cycles count from the cycle in which the pull is transferred. Each row names
+the work done in that cycle, ahead of the clock edge that ends it.
+
+=====  ======  ==============================================================
+Cycle  Level   Stage
+=====  ======  ==============================================================
+0      top     pull transferred and captured in the east port flops
+1      top     worker-table read
+2      top     entry out, forwarding, summary select of the four slices,
+               slice pick
+3      top     dequeue command leaves the top's flops for the slice column
+4      slice   row select, find-first, hit or miss, count update,
+               bucket-table read
+5      slice   head word through the bypass and SECDED, payload and link read
+6      slice   payload out, response formed
+7      slice   response registered at the slice's east edge
+8      top     response crosses to the top and is captured
+9      top     grant formed and registered at the east port
+10     top     ``grant_valid`` high at the pin
+=====  ======  ==============================================================
+
+The specification allows 12 cycles, counted from the first cycle in which
+``pull_valid`` is high. A pull that arrives while ``pull_ready`` is low waits
+one cycle for the next dispatch slot, so the latency is 10 or 11 cycles and one
+cycle is spare. The crossings in cycles 3 and 8 take a full cycle each, and no
+further cycle is available for retiming across the die.
+
+Timing budget
+-------------
+
+At the slow corner the cycle is 1,250 ps. Setup uncertainty takes 40 ps. A
+scan flop's clock-to-output (about 65 ps) and setup (about 25 ps) take about
+90 ps, and the 5% late derate on cells and nets takes about 55 ps of what is
+left. About 1,065 ps remain for logic and wire between two flops.
+
+The fakeram macros have only a typical view, so their delays and checks are
+derated by 10%. The 218 ps read becomes 240 ps and the 50 ps setup becomes
+55 ps. A path that starts at a macro output has about 900 ps for logic
+(1,250 - 40 - 240 - 25 = 945 ps, less 5%), and a path that ends at a macro input
+about 1,035 ps (1,250 - 40 - 65 - 55 = 1,090 ps, less 5%). These figures rest
+on the typical-only macro models and are estimates. Placed timing must be
+within 5% of the period (no worse than about -62 ps) before routing starts.
+
+At the fast corner the macro inputs need 50 ps of hold, more than a flop's
+clock-to-output there. About two hold buffers go on each of the roughly 500
+macro inputs in a slice, and the slice's cell estimate includes these 1,000
+buffers. This count is an estimate on the same models.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. A port
+register must sit within 62.5 ps (5% of the period) of that mean, and any
+offset comes out of the inside time below.
+
+=========================  ========  ==============  ==============  ========
+Interface                  Edge      Clock           Outside         Inside
+=========================  ========  ==============  ==============  ========
+request data and valid     west      ``clk``         600 ps          650 ps
+request ready              west      ``clk``         560 ps          690 ps
+pull                       east      ``clk``         812.5 ps (65%)  437.5 ps
+grant and pull ready       east      ``clk``         812.5 ps (65%)  437.5 ps
+register port              south     ``mgmt_clk``    4 ns            6 ns
+resets                     south     its clock       50%             50%
+scan, shift mode           south     all, at 10 ns   5 ns (50%)      5 ns
+=========================  ========  ==============  ==============  ========
+
+The specification rounds 65% of the period to 810 ps. The constraints use
+65%, which is 812.5 ps. On the east edge a flop sits at each pin with no logic
+before or after it. An input then has about 310 ps for its buffer and wire
+(437.5 ps less 40 ps of uncertainty, 25 ps of setup and up to 62.5 ps of
+offset), and an output about 270 ps (with 65 ps of clock-to-output in place of
+the setup).
+
+The request ports have no flop in the top. The pins go through buffers in the
+top's west strip straight to the slice's input buffer and ready flop. The top
+keeps 40 ps of each request path for these buffers and wires, so the slice's
+west ports see 640 ps of input delay and 600 ps of output delay.
+
+Slice and top
+~~~~~~~~~~~~~
+
+Each signal between a slice and the top has a flop at both ends. The slice
+keeps 30% of the period (375 ps) on its side of each such path, and the top has
+70% (875 ps) for the crossing. Each share counts from the mean clock arrival of
+its level, after insertion, and the clock tree makes the two means equal. The
+slice's east ports therefore carry 875 ps of input and output delay. The
+longest crossing, between an outer slice and the dispatcher, is about 180 um of
+wire. Flat timing of both levels checks the sum.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from its macros and an estimate of its cell area.
+
+==================  =====  =============  ==========  =========================
+Macro               Count  Size (um)      Area (um2)  Use
+==================  =====  =============  ==========  =========================
+fakeram_256x128     2      16.72 x 84     2,809       payload
+fakeram7_256x32     2      8.36 x 42      702         link
+fakeram7_256x34     4      8.93 x 42      1,500       bucket table
+total               8                     5,011
+==================  =====  =============  ==========  =========================
+
+About 2,600 scan flops (SDFHx1, 0.36 um2) give 940 um2, and the other 18,400
+cells at about 0.08 um2 give 1,470 um2. With taps the cell area is about
+2,500 um2. The specification's 54% utilization, counted as standard cells, taps
+and macros over the core, then needs (5,011 + 2,500) / 0.54 = 13,910 um2 of core.
+The payload macros stand upright, and about 4 um above and below them make the
+slice 92 um tall, so it is 13,910 / 92 = 151 um wide, rounded to 152 um. An
+outline of about 152 x 92 um gives 53.7%. The cell area is an estimate, and the
+floorplan derives the width in the same way from the synthesized area. Utilization is measured on the
+placed design with scan flops, taps and repair buffers in.
+
+The slice is as flat as its 84 um payload macros allow, because the four
+slices stand in one column and the top must stay near 1.3:1. From west to east
+it holds:
+
+* a strip with the input buffer and the request port flops,
+* the two payload macros back to back, the western one with its pins toward
+  the input strip and the eastern one toward the central logic,
+* the central logic (allocator, capped counts, find-first, summaries),
+* the two link macros stacked in one column, pins facing the central logic,
+* the four bucket-table macros in two stacked columns that face each other,
+  with the bypass and locator logic between them,
+* a strip with the ``deq_``, ``resp_``, ``sum_`` and ``stat_`` flops.
+
+Across the 152 um the macros take 68 um. The remaining 84 um hold four cell
+strips, each at least 15 um wide because shorter rows beside a macro get no
+taps. The central region takes the largest share, about 30 um after halos. The
+slivers above and below the macro columns are kept free of cells.
+
+The fakeram pins are on M4 along one edge, and the macros block M1 to M4 only,
+so buses cross them on M5 and M6. Each macro's pin edge faces the logic that
+drives it. The ``req_`` pins are on the west edge and all other pins on the
+east edge, facing the top's east column. ``clk`` enters halfway up the east
+edge, so that the slice's tree starts from its middle. Signals route on M1 to
+M6.
+
+Top
+~~~
+
+The slice column sets the top's outline. Four slices of 92 um and three plain
+channels of 10 um make 398 um, so the core is 400 um tall. Channels at the
+specification's limit of 12 um would make 404 um. At 1.3:1 the width is about
+400 / 1.3 = 308 um, and 305 um (1.31:1) is used. Across it lie a 15 um strip of
+request port buffers on the west edge, the 152 um slice column, a channel of
+about 12 um and an east column of about 126 um.
+
+The slices stand north to south in the west column, ``u_slice0`` at the north.
+The east column holds, from west to east, the dispatcher logic centred on the
+height of the slice column, the worker-table macro (20.33 x 166.6 um) with its
+pins facing west, and a strip of at least 15 um with the pull and grant port
+flops along the east edge. The grant counters (16.72 x 42 um) sit beside the
+worker table. The register port, its synchronizers and the reset synchronizers
+sit at the south edge.
+
+The top's macros take 3,387 um2 and 702 um2, 4,089 um2 in all, and its cells
+about 1,600 um2 (estimate). With the four slices this fills about 50% of the
+122,000 um2 core, which is not a target. The east column is lightly filled
+because the outline follows the slice column. The top routes signals on M1 to
+M7.
+
+Clocks
+------
+
+``clk`` has a period of 1.25 ns and ``mgmt_clk`` 10 ns, asynchronous to each
+other. The two domains meet only in the register port. Each crossing and each
+asynchronous input is bounded by a maximum delay of 1.25 ns. In shift mode both
+clocks run at 10 ns.
+
+The ``clk`` tree is rooted at the south edge. It is balanced across the four
+slices' clock pins against the top's registers, using the insertion delay
+that each slice's timing view gives, so that the registers of both levels see
+one mean arrival. The slice's insertion delay is to be measured. Port
+registers sit within 62.5 ps of the mean arrival at each level. Sign-off of the
+top counts only the top's registers, so flat timing of both levels, with
+extracted parasitics, checks the sum. The ``mgmt_clk`` tree stays at the south
+edge with the register port.
+
+Clock gates are integrated clock-gating cells (ICGx2) behind a wrapper, with
+their test enable on ``scan_en``. In the slice they gate the rows of capped
+counts, the locator, the allocator groups and wide pipeline registers. In the
+top they gate the summary rows and wide pipeline registers.
+
+Scan
+----
+
+Scan is full. Flops are swapped for SDFHx1 scan flops after the floorplan, and
+the chains are stitched by location after a first global placement. SDFHx1 has
+only an inverted output, so the chains invert. The stock ASAP7 configuration
+bars the SDF and ICG cells, and the flow settings allow them.
+
+Each chain holds one clock domain, so no lockup latch is needed. No chain ends
+on a synchronizer's first stage. A slice has four chains of about 650 flops
+each (estimate). The top connects slice i's chain k to ``scan_in[4i+k]`` and
+``scan_out[4i+k]``, and adds chains 16 to 18 for the top's ``clk`` registers and
+chain 19 for its ``mgmt_clk`` registers (Interface, "Scan"). ``scan_en`` is
+buffered as a tree. Chain lengths and inversions are to be measured, from the
+layout's scan report.
+
+Power
+-----
+
+Slices route signals on M1 to M6 and bring their supply pins up on M6. The top
+carries its power mesh on M8 and M9, which reaches each slice's M6 pins and the
+top's macros through via stacks. The mesh is fed from a bump array with one
+bump per rail every 50 um, each bump spread over its 16 um pad. On the
+305 x 400 um outline that is about 6 x 8 bumps for each rail.
+
+The specification's static IR limit of 3% per rail is shared between the
+levels, because their drops add. A slice may drop 1% from its M6 pins, and the
+top 2% from the bumps to the slice pins and the top's cells.
+
+Macro power at 800 MHz uses the specification's estimates in place of the
+typical-only fakeram models.
+
+==================  =====  ==========  =======
+Macro               Count  Each (mW)   Total
+==================  =====  ==========  =======
+fakeram_256x128     8      6           48 mW
+fakeram7_256x32     8      3           24 mW
+fakeram7_256x34     16     3           48 mW
+fakeram7_2048x39    1      6           6 mW
+fakeram_256x64      1      4           4 mW
+total               34                 130 mW
+==================  =====  ==========  =======
+
+A slice carries 30 mW of macros on 0.014 mm2, or 2.1 W/mm2 before its logic.
+Logic power comes from the workload run and is to be measured. With it, the
+slice column is expected to run near 3 W/mm2.
+
+Vt plan
+-------
+
+LVT is the base for flops, the clock tree and most logic. RVT takes paths with
+slack. SLVT is kept for paths that LVT cannot close and is limited to 25% of
+the cells at each level. The constraints drive inputs with
+``BUFx4_ASAP7_75t_L`` and load outputs with 5 fF.
+
+Targets
+-------
+
+=========================  =======================  =================  ================================  ===============
+Target                     Specification's limit    Plan               Checked by                        Result
+=========================  =======================  =================  ================================  ===============
+core clock at SS           800 MHz                  1.25 ns            sign-off timing: slack            to be measured
+slice utilization          54%                      53.7%              sign-off layout: placement        to be measured
+channels between slices    12 um or less            10 um              floorplan check                   to be measured
+SLVT cells                 at most 25% per level    LVT base           project script                    to be measured
+static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               to be measured
+pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    to be measured
+enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             to be measured
+grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               to be measured
+late change                at most 3% of a          held-enqueue       project script on the ECO         to be measured
+                           slice's instances        logic only
+=========================  =======================  =================  ================================  ===============
+
+The locked cell limits are 42,000 for the slice and 22,000 for the top's cells
+without the slices, twice the estimates of 21,000 and 11,000.
+
+Late change
+-----------
+
+After sign-off the slice takes one late fix. When a queue's last entry is
+granted in the slot in which a request enters that queue, head and tail both
+take the new entry, and the one-slot hold described under
+`Errors and the held enqueue`_ goes away. The fix is a functional ECO on the
+slice's routed database, with the RTL change as a patch. It applies to all four
+slice instances and keeps the outline, the pin positions and the macro
+placement. At most 3% of the slice's instances may change. The patched netlist
+must prove equivalent to the patched RTL, the top is rerouted only where the
+slice's new timing view demands it, and flat timing is rerun.
