@@ -145,7 +145,7 @@ Order of responses. Responses leave in the order of the pulls' transfers,
 except that a pull whose pick missed at the slice (below) is answered later.
 
 Summary age. A request whose transfer on ``reqN_`` happened in cycle t, while
-that slice's input buffer was empty, is visible to every pull whose transfer
+that slice's input buffer was empty and no enqueue was held, is visible to every pull whose transfer
 happens in cycle t + 6 or later. It is never visible to a pull whose transfer
 happens in cycle t or earlier. Between the two, either outcome is correct.
 
@@ -257,9 +257,16 @@ Bits     Meaning
 =======  ============================================================
 
 When armed, the next write to the target memory inverts the named bits of the
-stored word (of a bucket-table word bits 0 to 33, of a link word bits 0 to
-9, of a worker entry bits 0 to 38). A bit number beyond the word has no
-effect.
+stored word. A bit number beyond the word has no effect.
+
+============  =====================================================
+Word          Layout
+============  =====================================================
+bucket table  head 8:0, tail 17:9, count minus one 26:18, check
+              bits 33:27
+link          next entry 8:0, even parity 9; bits 31:10 unused
+worker entry  as in `Worker table`_, bits 38:0
+============  =====================================================
 
 Errors
 ------

@@ -1,0 +1,25 @@
+module sched_secded_encode (
+  input  logic [26:0] data,
+  output logic [33:0] word
+);
+
+  // hsiao code, every data column of weight three
+  localparam logic [6:0] COLUMN [27] = '{
+    7'b0000111, 7'b0001011, 7'b0001101, 7'b0001110, 7'b0010011, 7'b0010101, 7'b0010110,
+    7'b0011001, 7'b0011100, 7'b0100011, 7'b0100101, 7'b0100110, 7'b0101010, 7'b0110001,
+    7'b0110100, 7'b0111000, 7'b1000101, 7'b1000110, 7'b1001001, 7'b1001010, 7'b1010010,
+    7'b1011000, 7'b1100001, 7'b1100010, 7'b1100100, 7'b1101000, 7'b1110000
+  };
+
+  logic [6:0] check;
+
+  always_comb begin
+    check = '0;
+    for (int i = 0; i < 27; i++) begin
+      check ^= data[i] ? COLUMN[i] : 7'd0;
+    end
+  end
+
+  assign word = {check, data};
+
+endmodule
