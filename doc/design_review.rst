@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the specification by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-15 come from the
-first review, and R2-1 to R2-4 from a second review of the revised plan. Each
+first review, R2-1 to R2-4 from a second review of the revised plan, and R3-1
+from the review of a change made while the RTL was written. Each
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
@@ -177,3 +178,17 @@ in ``+test=directed``.
        the live credit. The credit has a separate register address.
      - ``+test=directed`` (worker 9 with credit 3, service changed under
        pulls, credit read back)
+   * - R3-1
+     - Slice 0 reports one request r of key 5 for a service. A pick expecting
+       key 5 is in flight when a request of key 3 enters slice 0. If the
+       dequeue takes the better request, as a rule of "best key not above
+       the expected one" allows, the dispatcher still counts r as taken
+       until the next summary arrives. A second pull then goes to slice 1
+       with key 9 while r waits, which breaks the order rule. The case was
+       seen about twice in 5,000 grants in a block-level simulation.
+     - serious
+     - A dequeue takes the head of exactly the queue that the pick expected,
+       and misses when that queue is empty. The slice and the dispatcher then
+       agree on every request in flight (Interface, "Pull dispatch").
+     - ``+test=workload``, ``+test=random`` (order rules checked on every
+       response), ``+test=directed``

@@ -160,12 +160,15 @@ a pull p of a worker serving s, and that is still waiting when p is picked
 
 Requests of equal key in different slices have no order between them.
 
-Misses. A slice answers a pick with a miss when the service's live best
-request in that slice has a higher key than the pick expected, or when the
-service is empty there. That happens only after an error drops a queue. The
-dispatcher then repeats the pick in a later slot, with its reserved credit. If
-the repeat finds nothing, the pull ends empty with reason 0 and the credit is
-returned.
+Misses. A pick names the queue (service and key) that it expects to take,
+and the slice takes the head of exactly that queue. It never takes a better
+queue, because a request enqueued in the last few cycles is not yet counted by
+the dispatcher. The slice answers a miss when that queue is empty, which
+happens only after an error has dropped it. The dispatcher then repeats the
+pick in a later slot, with its reserved credit. If the repeat finds nothing,
+the pull ends empty with reason 0 and the credit is returned. A repeat does not
+check the worker's enable and credit again. If the worker's entry fails its
+parity check at the repeat, no credit is returned.
 
 Throughput. Each slice accepts one request every two cycles (400 M/s) for
 any mix of services, priorities and sizes. The dispatcher answers one pull
@@ -253,7 +256,8 @@ Bits     Meaning
 9:4      first bit to invert
 15:10    second bit to invert
 16       second bit enable
-31       armed; cleared by hardware when the injection is done
+31       armed; cleared by hardware when the injection is done (for
+         targets 1 and 2, when it is passed to the slice)
 =======  ============================================================
 
 When armed, the next write to the target memory inverts the named bits of the
@@ -303,8 +307,9 @@ Reset           Minimum length              Effect
 ==============  ==========================  =======================================
 
 Core reset. The reset is synchronized in two stages. A transfer on
-``reqN_`` or ``pull_`` in the two cycles after ``rst_n`` falls can still be
-accepted. It is discarded and gets no response. Pulls in flight when the
+``pull_`` in the two cycles after ``rst_n`` falls, or on ``reqN_`` in the four
+cycles after it, can still be accepted. It is discarded and gets no
+response. Pulls in flight when the
 reset takes effect get no response. After ``rst_n`` rises, the core clears
 all 2,048 worker entries (all fields 0, parity consistent) and all 256 grant
 counters in a sweep of 2,048 cycles, during which ``reqN_ready`` and
@@ -313,8 +318,8 @@ counter that is pending during the sweep waits for it to end. Other registers
 answer during the sweep. The management side and its pending access are
 unaffected by a core reset.
 
-Management reset. ``reg_ack`` is low from the first ``mgmt_clk`` edge of the
-reset. An access in progress either completes in the core or does not take
+Management reset. The reset is synchronized in two stages, and ``reg_ack``
+is low from the third ``mgmt_clk`` edge of the reset at the latest. An access in progress either completes in the core or does not take
 place at all, and is not acknowledged. The address, write-data and
 write-flag registers of the port are not reset, so an access that the core
 completes uses the values that were requested. After the reset, a new
@@ -384,8 +389,8 @@ Port                     Dir   Width  Edge  Description
 
 The slice runs enqueues in cycles where its registered ``deq_slot`` is 0 and
 dequeues where it is 1. A dequeue command names a service and the key that
-the top expects. The slice takes the service's best request if its key is
-not higher than expected, and answers a miss otherwise.
+the top expects. The slice takes the head of that queue, and answers a miss
+when the queue is empty.
 
 The slice sends one summary update for each operation that changes a
 service's state and one for every dequeue command, at most one a cycle. An

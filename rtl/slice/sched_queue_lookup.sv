@@ -8,7 +8,7 @@ module sched_queue_lookup
   input  logic [QUEUES_PER_SERVICE-1:0]   row_nonempty,
   input  logic [2*QUEUES_PER_SERVICE-1:0] row_count,
   input  logic [2*QUEUES_PER_SERVICE-1:0] row_bank,
-  output logic                            best_within,
+  output logic                            expected_present,
   output logic [KEY_BITS-1:0]             key,
   output logic [QUEUES_PER_SERVICE-1:0]   column,
   output logic                            nonempty,
@@ -19,28 +19,19 @@ module sched_queue_lookup
 
   localparam int KEYS = QUEUES_PER_SERVICE;
 
-  logic [KEYS-1:0]     best;
-  logic [KEYS-1:0]     allowed;
-  logic [KEY_BITS-1:0] best_key;
+  logic [KEYS-1:0] expected_column;
 
-  sched_find_first #(
-    .WIDTH(KEYS)
-  ) u_best (
-    .request(row_nonempty),
-    .first(best)
-  );
-
+  // a dequeue takes exactly the queue that the top expects, never a better
+  // one, because a better one may be too young for the top to have counted
   always_comb begin
-    best_key = '0;
     for (int k = 0; k < KEYS; k++) begin
-      allowed[k] = (KEY_BITS'(k) <= expected_key);
-      best_key |= best[k] ? KEY_BITS'(k) : '0;
+      expected_column[k] = (KEY_BITS'(k) == expected_key);
     end
   end
 
-  assign best_within = |(best & allowed);
-  assign column = dequeue ? best : enqueue_column;
-  assign key = dequeue ? best_key : enqueue_key;
+  assign expected_present = |(expected_column & row_nonempty);
+  assign column = dequeue ? expected_column : enqueue_column;
+  assign key = dequeue ? expected_key : enqueue_key;
 
   // the partner queue shares the bucket-table address
   always_comb begin

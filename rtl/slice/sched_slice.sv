@@ -73,7 +73,7 @@ module sched_slice
   logic [2*KEYS-1:0]       row_bank;
   logic [2*KEYS-1:0]       row_after;
 
-  logic                    best_within;
+  logic                    expected_present;
   logic [KEY_BITS-1:0]     lookup_key;
   logic [KEYS-1:0]         lookup_column;
   logic                    lookup_nonempty;
@@ -244,7 +244,7 @@ module sched_slice
     .row_nonempty(row_nonempty),
     .row_count(row_count),
     .row_bank(row_bank),
-    .best_within(best_within),
+    .expected_present(expected_present),
     .key(lookup_key),
     .column(lookup_column),
     .nonempty(lookup_nonempty),
@@ -253,7 +253,7 @@ module sched_slice
     .partner_bank(lookup_partner_bank)
   );
 
-  assign dequeue_hit = dequeue_command & best_within;
+  assign dequeue_hit = dequeue_command & expected_present;
   assign operation = dequeue_cycle ? dequeue_hit : enqueue;
   assign op_queue = {row_service, lookup_key};
 
