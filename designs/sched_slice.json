@@ -1,0 +1,94 @@
+{
+  "top": "sched_slice",
+  "files": [
+    "rtl/common/sched_pkg.sv",
+    "rtl/common/sched_clock_gate.sv",
+    "rtl/common/sched_reset_sync.sv",
+    "rtl/common/sched_sram.sv",
+    "rtl/common/sched_sync.sv",
+    "rtl/slice/sched_bank_locator.sv",
+    "rtl/slice/sched_bucket_table.sv",
+    "rtl/slice/sched_count_array.sv",
+    "rtl/slice/sched_enqueue_hold.sv",
+    "rtl/slice/sched_entry_pipeline.sv",
+    "rtl/slice/sched_find_first.sv",
+    "rtl/slice/sched_free_alloc.sv",
+    "rtl/slice/sched_input_buffer.sv",
+    "rtl/slice/sched_link_table.sv",
+    "rtl/slice/sched_payload_table.sv",
+    "rtl/slice/sched_queue_lookup.sv",
+    "rtl/slice/sched_secded_decode.sv",
+    "rtl/slice/sched_secded_encode.sv",
+    "rtl/slice/sched_service_summary.sv",
+    "rtl/slice/sched_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sched_tb",
+    "files": [
+      "rtl/top/sched_dispatcher.sv",
+      "rtl/top/sched_grant_counters.sv",
+      "rtl/top/sched_reg_port.sv",
+      "rtl/top/sched_register_file.sv",
+      "rtl/top/sched_slice_pick.sv",
+      "rtl/top/sched_summary_table.sv",
+      "rtl/top/sched_sweep.sv",
+      "rtl/top/sched_top.sv",
+      "tb/sched_tb_pkg.sv",
+      "tb/sched_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.mem"
+    ],
+    "instance": "dut.u_slice0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=enqueue_rate",
+      "+test=grant_rate",
+      "+test=latency",
+      "+test=workload",
+      "+test=burst",
+      "+test=resets",
+      "+test=errors",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sched_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/sched_slice.sdc",
+      "constraints/sched_slice_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_enqueue_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
