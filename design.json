@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/sched_top.sdc",
-      "constraints/sched_top_shift.sdc"
+      "constraints/sched_top.sdc"
     ]
   },
   "goal": {

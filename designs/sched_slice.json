@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/sched_slice.sdc",
-      "constraints/sched_slice_shift.sdc"
+      "constraints/sched_slice.sdc"
     ]
   },
   "goal": {

@@ -28,3 +28,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# port budgets: the top's request budget at the west edge, and 30% of the
+# period kept inside the slice on every slice-top path at the east edge
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["func"]
+input_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+input_ns = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "resp_*"
+modes = ["func"]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "sum_*"
+modes = ["func"]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.875]

@@ -1,0 +1,2 @@
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def

@@ -1,0 +1,34 @@
+export DESIGN_NAME = sched_slice
+export VERILOG_FILES = rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/slice/*.sv)
+export SDC_FILE = constraints/sched_slice.sdc
+
+export MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_256x34
+export MACRO_LEF_FILES = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+export MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# floorplan
+export CORE_UTILIZATION = 54
+export PLACED_GROWTH = 5
+export DIE_HEIGHT = 92
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2
+export WEST_STRIP = 16
+export BETWEEN_STRIP = 18
+export EAST_STRIP = 15
+export MIN_STRIP = 15
+export TAP_DISTANCE = 25
+
+# pins and routing
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# power grid
+export SUPPLY_PIN_LAYER = M6
+export STRAP_PITCH = 5.4
+
+# scan and placement
+export SCAN_CHAINS = 4
+export PLACE_DENSITY = 0.60

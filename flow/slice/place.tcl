@@ -1,0 +1,28 @@
+source flow/common/open.tcl
+source flow/slice/regions.tcl
+
+# first placement, which orders the scan chains
+global_placement -density $::env(PLACE_DENSITY)
+source flow/common/scan_stitch.tcl
+
+# timing-driven placement and repair
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+
+# reports at the slow corner
+estimate_parasitics -placement
+set reports $::env(REPORTS)
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/4_place_setup.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/4_place_setup_registers.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+source flow/common/summary.tcl
+
+write_verilog $::env(STAGE_OUTPUT).v
+source flow/common/save.tcl
