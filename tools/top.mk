@@ -1,0 +1,109 @@
+# Targets of the top
+#   top-synth       synthesis of sched_top with the slices as black boxes, build/sched_top/synth.v
+#   top-floorplan   outline, slice column, memories, rows, taps, pins and the power grid
+#   top-scan        the top's own flops swapped to scan flops
+#   top-place       global placement, scan stitching, repair and the placed timing report
+#   top-picture     build/sched_top/placed.png from the placed DEF
+#   top-bumps       power sources of the bump array for sign-off, build/sched_top/bumps.toml
+#   top-early       early sign-off on the synthesized netlist
+# A stage runs again only when the checksum of its inputs changes.
+
+include flow/top/config.mk
+
+TOP = build/sched_top
+TOP_LOGS = $(TOP)/logs
+TOP_REPORTS = $(TOP)/reports
+TOP_THREADS = 8
+TOP_CPUS ?= 7-14
+
+.PHONY: top-synth top-floorplan top-scan top-place top-picture top-bumps top-early clean-top
+.DELETE_ON_ERROR:
+FORCE:
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/3_scan.odb
+top-place: $(TOP)/4_place.odb
+top-picture: $(TOP)/placed.png
+top-bumps: $(TOP)/bumps.toml
+
+# $(call top_stamp,FILES,VARIABLES) keeps the old stamp, and its date, while
+# the checksums of the files and the values of the variables stay the same.
+define top_stamp
+@mkdir -p $(@D) $(TOP_LOGS) $(TOP_REPORTS)
+@{ sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+TOP_FLOORPLAN_SETTINGS = SLICE_MASTER TOP_MACROS TOP_ASPECT TOP_CORE_MARGIN SLICE_CHANNEL SLICE_MARGIN \
+  REQUEST_STRIP PORT_STRIP TOP_MACRO_HALO TOP_MIN_STRIP TOP_TAP_DISTANCE TOP_PIN_LAYER_HORIZONTAL \
+  TOP_PIN_LAYER_VERTICAL TOP_STRAP_PITCH UPPER_STRAP_PITCH MESH_PITCH
+TOP_PLACE_SETTINGS = TOP_MACRO_HALO TOP_CORE_CHAINS TOP_MANAGEMENT_CHAINS TOP_PLACE_DENSITY
+TOP_SETTINGS = $(sort $(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS))
+TOP_LIBRARIES = SLOW_LIB_FILES DONT_USE_CELLS TOP_MIN_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
+TOP_COMMON = flow/common/open.tcl flow/common/save.tcl flow/common/layers.tcl
+
+# The slice's configuration exports the same generic names, so every command
+# of the top gets its own values.
+TOP_ENV = DESIGN_NAME=$(TOP_DESIGN) SDC_FILE=$(TOP_SDC_FILE) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+  MACROS="$(TOP_MACROS)" MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" MACRO_LIB_FILES="$(TOP_MACRO_LIB_FILES)" \
+  REPORTS=$(TOP_REPORTS) $(foreach name,$(TOP_SETTINGS),$(name)="$($(name))")
+TOP_LAYOUT = $(TOP_ENV) taskset -c $(TOP_CPUS) laypnr -exit -no_splash -threads $(TOP_THREADS)
+
+# synthesis
+$(TOP)/synth.sum: FORCE
+	$(call top_stamp,$(TOP_VERILOG_FILES) $(TOP_SDC_FILE) $(TOP_MACRO_LIB_FILES) tools/synth.tcl, \
+	  SLOW_LIB_FILES TOP_MACROS SYNTH_DONT_USE_CELLS)
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	rm -rf $(TOP)/synth_stages
+	mkdir -p $(TOP)/synth_stages
+	$(TOP_ENV) VERILOG_FILES="$(TOP_VERILOG_FILES)" SYNTH_THREADS=$(TOP_THREADS) SYNTH_STAGES=$(TOP)/synth_stages \
+	  SYNTH_REPORTS=$(TOP_REPORTS) SYNTH_NETLIST=$@ \
+	  taskset -c $(TOP_CPUS) gatesyn tools/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1
+	awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) fast += $$1 } \
+	  END { printf "standard cells %d, SLVT %d (%.1f%%)\n", cells, fast, 100 * fast / cells; exit (fast > cells / 4) }' \
+	  $(TOP_REPORTS)/synth_cells.txt > $(TOP_REPORTS)/synth_mix.txt
+	cat $(TOP_REPORTS)/synth_mix.txt
+
+# floorplan
+$(TOP)/floorplan.sum: $(TOP)/synth.v FORCE
+	$(call top_stamp,$< $(TOP_SDC_FILE) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES) $(TOP_COMMON) \
+	  flow/top/floorplan.tcl flow/top/power.tcl,$(TOP_LIBRARIES) $(TOP_FLOORPLAN_SETTINGS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
+	STAGE_INPUT=$(TOP)/synth.v STAGE_OUTPUT=$(basename $@) \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/2_floorplan.log flow/top/floorplan.tcl > /dev/null
+
+# scan flops
+$(TOP)/scan.sum: $(TOP)/2_floorplan.odb FORCE
+	$(call top_stamp,$< $(TOP_SDC_FILE) $(TOP_COMMON) flow/common/scan_swap.tcl,$(TOP_LIBRARIES))
+
+$(TOP)/3_scan.odb: $(TOP)/scan.sum
+	STAGE_INPUT=$(TOP)/2_floorplan.odb STAGE_OUTPUT=$(basename $@) \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/3_scan.log flow/common/scan_swap.tcl > /dev/null
+
+# placement
+$(TOP)/place.sum: $(TOP)/3_scan.odb FORCE
+	$(call top_stamp,$< $(TOP_SDC_FILE) $(TOP_COMMON) flow/common/summary.tcl flow/top/place.tcl \
+	  flow/top/scan_stitch.tcl,$(TOP_LIBRARIES) $(TOP_PLACE_SETTINGS))
+
+$(TOP)/4_place.odb: $(TOP)/place.sum
+	STAGE_INPUT=$(TOP)/3_scan.odb STAGE_OUTPUT=$(basename $@) \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/4_place.log flow/top/place.tcl > /dev/null
+	cp $(basename $@).def $(TOP)/placed.def
+
+$(TOP)/placed.png: $(TOP)/4_place.odb flow/top/picture.tcl
+	MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" PICTURE_DEF=$(TOP)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+
+$(TOP)/bumps.toml: $(TOP)/4_place.odb scripts/bumps.py
+	python3 scripts/bumps.py --def $(TOP)/placed.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) -o $@
+
+# early sign-off on the netlist
+top-early: $(TOP)/synth.v
+	signoff run signoff/sched_top.toml --early $(TOP)/synth.v
+
+clean-top:
+	rm -rf $(TOP)
