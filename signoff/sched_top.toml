@@ -1,4 +1,4 @@
-include = "signoff/sched_top.limits.toml"
+include = ["signoff/sched_top.limits.toml", "signoff/sched_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -41,3 +41,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]"]
+reason = "no register has a field in bit 30 of the write data"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "outside resets, each through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.core_ack"]
+gated_by = ["u_core_reset.rst", "u_mgmt_reset.rst"]
+reason = "register-port request and acknowledge, each through a two-flop synchronizer cleared by its own domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+gated_by = ["u_reg_port.request"]
+reason = "held in the management domain while the request is up, and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.access_rdata"]
+gated_by = ["u_reg_port.core_ack"]
+reason = "held in the core domain until the request falls, and taken in the management domain only after the synchronized acknowledge"

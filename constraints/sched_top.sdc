@@ -1,0 +1,97 @@
+# core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# management clock
+create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 40 [get_clocks mgmt_clk]
+set_clock_uncertainty -hold 10 [get_clocks mgmt_clk]
+
+# between the two clocks
+# clk and mgmt_clk are asynchronous. Every path between them ends in a two-flop
+# synchronizer or carries register-port data that is held stable while the
+# synchronized request is up. The paths are bounded to one core period, so that
+# held data settles before the request that qualifies it, and their hold checks
+# are cut.
+set_max_delay 1250 -from [get_clocks clk] -to [get_clocks mgmt_clk] -ignore_clock_latency
+set_max_delay 1250 -from [get_clocks mgmt_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
+
+# functional mode
+# Scan enable is held low, so that only functional paths are timed here.
+set_case_analysis 0 [get_ports scan_en]
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram macros have a typical view only
+set typical_only [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_check $typical_only
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set management [at_mean_arrival mgmt_clk]
+
+# request ports, west
+set request_inputs [get_ports {req*_valid req*_data[*]}]
+set_input_delay {*}$core -max 600 $request_inputs
+set_input_delay {*}$core -min 0 $request_inputs
+set_output_delay {*}$core -max 560 [get_ports {req*_ready}]
+set_output_delay {*}$core -min 0 [get_ports {req*_ready}]
+
+# pull and grant, east
+# The egress credit path and the traffic manager sit across the die and take
+# 65% of the period each way.
+set pull_inputs [get_ports {pull_valid pull_worker[*] pull_credit[*]}]
+set grant_outputs [get_ports {pull_ready grant_valid grant_data[*]}]
+set_input_delay {*}$core -max 812.5 $pull_inputs
+set_input_delay {*}$core -min 0 $pull_inputs
+set_output_delay {*}$core -max 812.5 $grant_outputs
+set_output_delay {*}$core -min 0 $grant_outputs
+
+# register port, south
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$management -max 4000 $register_inputs
+set_input_delay {*}$management -min 0 $register_inputs
+set_output_delay {*}$management -max 4000 $register_outputs
+set_output_delay {*}$management -min 0 $register_outputs
+
+# resets
+# Both resets are asynchronous to every clock and enter through two-flop
+# synchronizers. Each is bounded to one core period to its first stage, and
+# its hold check is cut. The input delay of 0 only gives the timer a start for
+# that bound.
+set reset_inputs [get_ports {rst_n mgmt_rst_n}]
+set_input_delay -clock clk 0 $reset_inputs
+set_max_delay 1250 -from $reset_inputs -ignore_clock_latency
+set_false_path -hold -from $reset_inputs
+
+# scan
+# Chains 0 to 18 shift on clk and chain 19 on mgmt_clk. The ports are static in
+# this mode and get half a period each way.
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 625 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 625 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$management -max 5000 [get_ports {scan_in[19]}]
+set_input_delay {*}$management -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$management -max 5000 [get_ports {scan_out[19]}]
+set_output_delay {*}$management -min 0 [get_ports {scan_out[19]}]

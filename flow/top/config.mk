@@ -1,0 +1,44 @@
+TOP_DESIGN = sched_top
+TOP_VERILOG_FILES ?= rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/top/*.sv)
+TOP_SDC_FILE = constraints/sched_top.sdc
+TOP_SHIFT_SDC_FILE = constraints/sched_top_shift.sdc
+
+# the hardened slice, by its slow-corner views
+SLICE_MASTER = sched_slice
+SLICE_LEF ?= build/sched_slice/sched_slice.lef
+SLICE_LIB ?= build/sched_slice/sched_slice_slow.lib
+
+TOP_MACROS = fakeram7_2048x39 fakeram_256x64
+TOP_MACRO_LEF_FILES = $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(SLICE_LEF)
+TOP_MACRO_LIB_FILES = $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(SLICE_LIB)
+
+# floorplan
+TOP_ASPECT = 1.3
+TOP_CORE_MARGIN = 1.08
+SLICE_CHANNEL = 10.8
+SLICE_MARGIN = 5.4
+REQUEST_STRIP = 17.28
+PORT_STRIP = 21.6
+TOP_MACRO_HALO = 2
+TOP_MIN_STRIP = 15
+TOP_TAP_DISTANCE = 25
+
+# pins and routing
+TOP_PIN_LAYER_HORIZONTAL = M4
+TOP_PIN_LAYER_VERTICAL = M5
+TOP_MIN_ROUTING_LAYER = M2
+TOP_MIN_CLK_ROUTING_LAYER = M4
+TOP_MAX_ROUTING_LAYER = M7
+
+# power grid
+TOP_STRAP_PITCH = 5.4
+UPPER_STRAP_PITCH = 10.8
+MESH_PITCH = 12.5
+BUMP_PITCH = 50
+BUMP_PAD = 16
+
+# scan and placement
+TOP_CORE_CHAINS = 16 17 18
+TOP_MANAGEMENT_CHAINS = 19
+TOP_PLACE_DENSITY = 0.60
