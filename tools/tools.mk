@@ -11,3 +11,18 @@ layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 # equivalence, with scan held off
 # $(call equivalence,NETLIST,FOLDER)
 equivalence = THREADS=$(THREADS) sh tools/eqcheck.sh $(1) $(2)
+
+# clock tree options of the layout tool beyond OpenROAD's
+# The tree builder spends skew on data paths unless a limit bounds it, and the
+# leaves aim at the slew given here.
+export CTS_TOOL_ARGS = -max_skew 40 -max_slew 40
+
+# simulation models of the cells, without delays, from their Liberty
+# Clock gates get none and need a model of their own.
+# $(call cell_models,LIBERTY FILES,MODELS,LOG)
+cell_models = gatesyn models $(foreach lib,$(1),--lib $(lib)) -o $(2) > $(3) 2>&1
+
+# four-state simulation, which fails on $error or a failed assertion
+# $(call simulate,FILE LIST,TOP MODULES,LOG,PLUSARGS)
+simulate = poppy sim -f $(1) $(foreach top,$(2),--top $(top)) --timescale 1ns/1ps --seed 1 \
+  --threads $(THREADS) $(4) > $(3) 2>&1
