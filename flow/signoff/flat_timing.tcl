@@ -1,0 +1,103 @@
+foreach lib $::env(FLAT_LIB_FILES) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# cells that linked to no Liberty cell
+# Cells without pins, such as taps, become empty boxes and are left alone.
+set unlinked 0
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"
+      && [llength [get_pins -of_objects $cell]]} {
+    puts "no Liberty cell: [get_full_name $cell] ([get_property $cell ref_name])"
+    incr unlinked
+  }
+}
+
+# parasitics, the top's and each block instance's own
+read_spef $::env(FLAT_SPEF)
+foreach {module spef} $::env(FLAT_BLOCKS) {
+  foreach cell [get_cells -filter "ref_name == $module" *] {
+    read_spef -path [get_full_name $cell] $spef
+  }
+}
+
+# constraints of the mode, on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# drivers of loaded nets that got no parasitics
+# Unread outputs, such as unused macro data bits, have no wire and are left alone.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*$|^Found } $line]} continue
+  set driver [get_pins -quiet [lindex $line 0]]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet [lindex $line 0]]
+  }
+  if {![llength $driver]} {
+    puts "no parasitics: [lindex $line 0]"
+    incr unannotated
+    continue
+  }
+  set net [get_nets -of_objects $driver]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] || [llength [get_ports -of_objects $net]]} {
+    puts "no parasitics: [get_full_name $net]"
+    incr unannotated
+  }
+}
+
+set result $::env(FLAT_RESULT)
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $result.setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $result.hold.rpt
+
+# slew on the clock network, where the SDC limits it
+# The limit is read from the SDC's set_max_transition -clock_path, in ps.
+set limit ""
+set file [open $::env(FLAT_SDC)]
+regexp -line {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} [read $file] -> limit
+close $file
+set clock_slew ""
+set over 0
+if {$limit ne ""} {
+  set clock_slew 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    set clock_slew [expr {max($clock_slew, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+}
+
+# The slacks are in the libraries' unit, ps.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set lines [list \
+  "mode $::env(FLAT_MODE)" \
+  "corner $::env(FLAT_CORNER)" \
+  [format "setup_slack_ns %.4f" [expr {$setup / 1000}]] \
+  [format "hold_slack_ns %.4f" [expr {$hold / 1000}]] \
+  "registers [llength [all_registers]]" \
+  "unlinked_cells $unlinked" \
+  "unannotated_nets $unannotated"]
+if {$limit ne ""} {
+  lappend lines "clock_slew_limit_ps $limit" [format "clock_slew_ps %.1f" $clock_slew] "clock_slew_over $over"
+}
+set file [open $result.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+if {$setup < 0 || $hold < 0 || $unlinked || $unannotated || $over} {
+  puts "flat timing fails in $::env(FLAT_MODE) at the $::env(FLAT_CORNER) corner"
+  exit 1
+}
