@@ -4,6 +4,14 @@
 #   slice-scan        flops swapped to scan flops
 #   slice-place       global placement, scan stitching, repair and the placed timing report
 #   slice-picture     build/sched_slice/placed.png from the placed DEF
+#   slice-cts         clock tree, with setup and hold repaired at the slow and fast corners
+#   slice-route       global and detailed routing
+#   slice-final       fill, the final database, DEF, netlist and SPEF, and the final timing reports
+#   slice-gds         build/sched_slice/final.gds, the cells' layouts merged under the final DEF
+#   slice-views       LEF abstract and Liberty models of the slice for the top, one corner at a time
+#   slice-routed-picture  build/sched_slice/routed.png from the final DEF
+#   slice-timing      sign-off of slack, limits and clocks on the final DEF
+#   slice-signoff     the whole sign-off of the slice
 #   slice-layout-checks  constraints that match nothing, unconstrained endpoints, macros, supplies
 #   slice-check       floorplan and scan targets held against the placed design
 #   slice-eqcheck     the placed netlist proved equal to the RTL
@@ -14,7 +22,10 @@
 
 include tools/tools.mk
 include flow/common/platform.mk
+include flow/common/corners.mk
 include flow/slice/config.mk
+include tools/top.mk
+include flow/signoff.mk
 
 SLICE = build/sched_slice
 SLICE_NETLIST ?= $(SLICE)/synth.v
@@ -22,7 +33,8 @@ LOGS = $(SLICE)/logs
 REPORTS = $(SLICE)/reports
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-check slice-layout-checks \
-  slice-eqcheck slice-early ci check-fails clean-slice FORCE
+  slice-eqcheck slice-early ci check-fails clean-slice FORCE slice-cts slice-route slice-final slice-gds \
+  slice-views slice-routed-picture slice-timing slice-signoff
 .DELETE_ON_ERROR:
 
 slice-synth: $(SLICE)/synth.v
@@ -30,6 +42,12 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-scan: $(SLICE)/3_scan.odb
 slice-place: $(SLICE)/4_place.odb
 slice-picture: $(SLICE)/placed.png
+slice-cts: $(SLICE)/5_cts.odb
+slice-route: $(SLICE)/6_route.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE)/sched_slice.lef $(foreach corner,slow typical fast,$(SLICE)/sched_slice_$(corner).lib)
+slice-routed-picture: $(SLICE)/routed.png
 
 # content stamps
 # $(call stamp,FILES,VARIABLES) writes the checksums of the files and the
@@ -56,7 +74,7 @@ $(SLICE)/synth.v: $(SLICE)/synth.sum
 $(SLICE)/floorplan.sum: $(SLICE_NETLIST) FORCE
 	$(call stamp,$(SLICE_NETLIST) $(SDC_FILE) flow/common/open.tcl flow/common/save.tcl flow/common/layers.tcl \
 	  flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl, \
-	  $(LAYOUT_SETTINGS) CORE_UTILIZATION PLACED_GROWTH DIE_HEIGHT CORE_MARGIN MACRO_HALO WEST_STRIP \
+	  $(LAYOUT_SETTINGS) CORE_UTILIZATION PLACED_GROWTH DIE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_STACK_GAP WEST_STRIP \
 	  BETWEEN_STRIP EAST_STRIP MIN_STRIP TAP_DISTANCE TAP_CELL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
 	  SUPPLY_PIN_LAYER STRAP_PITCH)
 
@@ -83,6 +101,71 @@ $(SLICE)/4_place.odb: $(SLICE)/place.sum
 	STAGE_INPUT=$(SLICE)/3_scan.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
 	  $(call layout,flow/slice/place.tcl,$(LOGS)/4_place.log)
 	cp $(basename $@).def $(SLICE)/placed.def
+
+# clock tree
+CORNER_SETTINGS = CORNERS FAST_LIB_FILES MACRO_LIB_FILES
+$(SLICE)/cts.sum: $(SLICE)/4_place.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
+	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/slice/cts.tcl, \
+	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS PORT_BUFFER \
+	  SETUP_MARGIN HOLD_MARGIN)
+
+$(SLICE)/5_cts.odb: $(SLICE)/cts.sum
+	STAGE_INPUT=$(SLICE)/4_place.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
+	  $(call layout,flow/slice/cts.tcl,$(LOGS)/5_cts.log)
+
+# global and detailed routing
+$(SLICE)/route.sum: $(SLICE)/5_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
+	  flow/common/stage_summary.tcl flow/slice/route.tcl, \
+	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT)
+
+$(SLICE)/6_route.odb: $(SLICE)/route.sum
+	STAGE_INPUT=$(SLICE)/5_cts.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
+	  $(call layout,flow/slice/route.tcl,$(LOGS)/6_route.log)
+
+# fill, final database, netlist and parasitics
+$(SLICE)/final.sum: $(SLICE)/6_route.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
+	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/slice/finish.tcl, \
+	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS RCX_RULES)
+
+$(SLICE)/final.odb: $(SLICE)/final.sum
+	STAGE_INPUT=$(SLICE)/6_route.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
+	  $(call layout,flow/slice/finish.tcl,$(LOGS)/7_final.log)
+
+# GDS, the cells' layouts merged under the final DEF
+# The fakeram macros ship no layout and stay empty cells.
+$(SLICE)/final.gds: $(SLICE)/final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(SLICE)/final.def --tech $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  --allow-empty '^fakeram' -o $@ > $(LOGS)/8_gds.log 2>&1
+
+# views for the top, one corner a session
+# The SDC loses its driving cells, which the model would count into every arc.
+$(SLICE)/views.sdc: $(SDC_FILE)
+	grep -v set_driving_cell $< > $@
+
+VIEW_INPUTS = $(SLICE)/final.odb $(SLICE)/views.sdc flow/common/write_views.tcl
+VIEW_ENV = STAGE_INPUT=$(SLICE)/final.odb VIEW_SDC=$(SLICE)/views.sdc
+$(SLICE)/sched_slice_%.lib: $(VIEW_INPUTS)
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SPEF=$(SLICE)/final_$*.spef \
+	  VIEW_LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	  $(call layout,flow/common/write_views.tcl,$(LOGS)/9_views_$*.log)
+
+$(SLICE)/sched_slice.lef: $(SLICE)/final.odb flow/common/write_views.tcl
+	STAGE_INPUT=$< VIEW_LEF=$@ $(call layout,flow/common/write_views.tcl,$(LOGS)/9_views_lef.log)
+
+$(SLICE)/routed.png: $(SLICE)/final.odb flow/common/picture.tcl
+	PICTURE_DEF=$(SLICE)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+# sign-off on the final layout
+slice-timing: $(SLICE)/final.gds
+	signoff run signoff/sched_slice.toml --only slack,electrical,clocks --out build/signoff/slice_timing
+
+slice-signoff: $(SLICE)/final.gds
+	signoff run signoff/sched_slice.toml
 
 # layout checks for CI
 slice-layout-checks: $(SLICE)/4_place.odb

@@ -73,7 +73,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "fakeram7_2048x39",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

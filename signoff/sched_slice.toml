@@ -23,6 +23,13 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x34"
 
+# the top's memories, for the testbench, which tests the slice where it stands
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

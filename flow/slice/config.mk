@@ -12,6 +12,7 @@ export PLACED_GROWTH = 5
 export DIE_HEIGHT = 92
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2
+export MACRO_STACK_GAP = 0.096
 export WEST_STRIP = 16
 export BETWEEN_STRIP = 18
 export EAST_STRIP = 15
@@ -32,3 +33,16 @@ export STRAP_PITCH = 5.4
 # scan and placement
 export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
+
+# clock tree and scan outputs
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# repair after the tree, in ps
+export SETUP_MARGIN = 20
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25

@@ -15,11 +15,14 @@ proc microns {value} {
   expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
 
+# Stacked macros stand two M4 pitches apart. The lowest pin (rd_out[0]) lies
+# 48 nm above a macro's edge, and against the M4 obstruction of the macro
+# below it the router found no legal way in.
 proc place_column {instances x orientation} {
   set y $::column_bottom
   foreach inst $instances {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $::env(MACRO_STACK_GAP)}]
   }
 }
 

@@ -1,0 +1,39 @@
+set ::clock_tree_built 1
+source flow/common/open_corners.tcl
+set_propagated_clock [all_clocks]
+
+# fill every row, taps kept
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+source flow/common/save.tcl
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAGE_OUTPUT).v
+
+# parasitics, one file per corner
+# The kit has one set of extraction rules, so the corners share the extraction
+# and each reads it under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach corner [concat $::env(CORNERS) typical] {
+  write_spef $::env(STAGE_OUTPUT)_$corner.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(STAGE_OUTPUT)_$corner.spef
+}
+
+# reports on the extracted layout
+set reports $::env(REPORTS)
+foreach corner $::env(CORNERS) {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $reports/7_final_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $reports/7_final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_electrical.rpt
+report_clock_skew > $reports/7_final_skew.rpt
+set ::env(STAGE) 7_final
+source flow/common/clock_summary.tcl
+source flow/common/stage_summary.tcl

@@ -1,0 +1,33 @@
+Runs
+====
+
+The slice is built by ``make slice-place``, ``slice-cts``, ``slice-route``,
+``slice-final``, ``slice-gds`` and ``slice-views``. Each row below is a run
+that decided something. Setup is the worst slack at the slow corner and hold
+the worst at the fast corner. Figures of the flow come from estimated wires
+up to global routing and from extracted wires after it. Figures marked
+sign-off are those of ``signoff run``. Overflow is that of global routing,
+and DRC counts the router's own violations.
+
+==  =====================  ====================  =======  ================  ========  ===  ======  ===========
+#   Run                    Stage reached         Setup    Hold              Overflow  DRC  Cells   Utilization
+==  =====================  ====================  =======  ================  ========  ===  ======  ===========
+1   placement              placement             +101.7   -11.4 (ideal)     --        --   20,596  54.7%
+2   abutted macro columns  detailed route        +37.2    +10.0             0         3    23,824  57.0%
+3   mirrored upper macros  detailed route        +60.2    +10.1             0         7    24,157  57.2%
+4   96 nm stack gap        placement             +42.1    -8.8 (ideal)      --        --   20,696  54.8%
+5   first timing sign-off  final, sign-off       +79.0    +9.5              0         0    24,297  57.2%
+6   final                  GDS, views, sign-off  +98.1    +8.4              0         0    24,138  57.2%
+==  =====================  ====================  =======  ================  ========  ===  ======  ===========
+
+Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
+in both placements. The hold TNS of the placements is -969.3 ps and
+-1,110.4 ps with ideal clocks. Rows 5 and 6 give the sign-off's slacks. The
+flow's own figures for row 6 are +90.7 ps and +8.5 ps.
+
+Records:
+
+- ``place.rst``: rows 1 and 4
+- ``stacked_macros.rst``: rows 2 to 4
+- ``clock_tree.rst``: row 5
+- ``final.rst``: row 6, with the sign-off verdict
