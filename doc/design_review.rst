@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the specification by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-15 come from the
-first review, R2-1 to R2-4 from a second review of the revised plan, and R3-1
-from the review of a change made while the RTL was written. Each
+first review, R2-1 to R2-4 from a second review of the revised plan, and R3-1 and
+R3-2 from the review of changes made while the RTL was written. Each
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
@@ -192,3 +192,15 @@ in ``+test=directed``.
        agree on every request in flight (Interface, "Pull dispatch").
      - ``+test=workload``, ``+test=random`` (order rules checked on every
        response), ``+test=directed``
+   * - R3-2
+     - Slice 1 reports keys 13, 14 and 15 for a service, and a pick claims key
+       13. A request of key 3 then enters, and the row becomes 3, 13, 14. With
+       one pick in flight, a count of picks offers place 1, key 13, which the
+       slice has already taken, so the next pick misses and its pull is
+       answered late. A request of key 0 can likewise be passed over by a
+       pull that is granted key 1.
+     - serious
+     - The dispatcher keeps the key of each pick in flight, and each claim
+       takes the first place of its key in the current row (Plan,
+       "Dispatcher").
+     - ``+test=workload``, ``+test=directed``, ``+test=random``

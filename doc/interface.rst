@@ -133,8 +133,10 @@ clearing its tables, ``pull_ready`` is low.
 For a pull, the dispatcher picks among the slices that report a request for
 the worker's service. It takes the lowest key (priority first, then bucket)
 and rotates among slices that tie. A slice reports the keys of its three
-best requests for each service, and the dispatcher counts its own picks in
-flight for each slice and service, so that one request is never picked twice.
+best requests for each service. The dispatcher keeps the service and key of
+each of its own picks in flight to a slice, and offers the best reported key
+that no pick in flight has claimed, so that one request is never picked
+twice.
 
 Latency. Without contention, ``grant_valid`` is high exactly 10 cycles after
 the cycle of the pull's transfer. Measured from the first cycle in which
@@ -306,9 +308,10 @@ Reset           Minimum length              Effect
                                             register port to idle
 ==============  ==========================  =======================================
 
-Core reset. The reset is synchronized in two stages. A transfer on
-``pull_`` in the two cycles after ``rst_n`` falls, or on ``reqN_`` in the four
-cycles after it, can still be accepted. It is discarded and gets no
+Core reset. The reset is synchronized in two stages. The first cycle after
+``rst_n`` falls is the cycle that ends with the first rising edge of ``clk``
+at which ``rst_n`` is low. A transfer on ``pull_`` in the first two such
+cycles, or on ``reqN_`` in the first four, can still be accepted. It is discarded and gets no
 response. Pulls in flight when the
 reset takes effect get no response. After ``rst_n`` rises, the core clears
 all 2,048 worker entries (all fields 0, parity consistent) and all 256 grant
@@ -319,7 +322,8 @@ answer during the sweep. The management side and its pending access are
 unaffected by a core reset.
 
 Management reset. The reset is synchronized in two stages, and ``reg_ack``
-is low from the third ``mgmt_clk`` edge of the reset at the latest. An access in progress either completes in the core or does not take
+is low after the third rising edge of ``mgmt_clk`` at which ``mgmt_rst_n`` is
+low, at the latest. An access in progress either completes in the core or does not take
 place at all, and is not acknowledged. The address, write-data and
 write-flag registers of the port are not reset, so an access that the core
 completes uses the values that were requested. After the reset, a new

@@ -67,12 +67,13 @@ word of the old tail. The queue's bucket-table word and capped count are then
 updated.
 
 A dequeue command names a service and the key that the top expects. In one
-cycle the slice selects the service's row of 16 capped counts, finds the first
-nonempty queue, compares its key with the expected key and updates the count,
-so that the next dequeue slot already sees the result. On a hit it reads the
-queue's bucket-table word, returns the head's descriptor, reads the head's link
-word for the new head and frees the entry. A service that is empty in the
-slice, or whose best key is higher than expected, gets a miss. The capped count
+cycle the slice selects the service's row of 16 capped counts, selects the
+queue of the expected key and updates its count, so that the next dequeue slot
+already sees the result. On a hit it reads the queue's bucket-table word,
+returns the head's descriptor, reads the head's link word for the new head and
+frees the entry. The slice never takes a better queue than the one named,
+because a request that entered in the last few cycles is not yet known to the
+top. When the named queue is empty the command gets a miss. The capped count
 tells in the find-first cycle whether the dequeue takes the queue's last entry,
 so the queue's nonempty state is cleared in time for the next dequeue slot.
 
@@ -162,16 +163,20 @@ that Interface, "Grant" gives. When the worker can be served, it picks a slice
 for the worker's service from the four slices' summaries. The lowest key wins,
 and ties rotate among the slices.
 
-The top's copy of a summary lags the slice by several cycles, so the top counts
-its picks in flight for each slice and service. For a slice with n picks in
-flight, the candidate is the key at position n of the three best keys, and a
-slice whose reported keys are all taken is passed over. A pick is retired when
-the slice's retire update for it reaches the summary table, six cycles after
-the pick. Picks are two cycles apart, so at most two are in flight when the
-next one is made, and three keys per service are enough.
+The top's copy of a summary lags the slice by several cycles, so the top keeps
+the service and key of each of its picks in flight to each slice. The
+candidate of a slice is the best of its three reported keys that no pick in
+flight has claimed, where each claim takes the first place of its own key
+that an older claim has not taken. A slice whose reported keys are all claimed
+is passed over. Counting the picks in flight is not enough, because a request
+that arrives after a pick with a better key moves the claimed request to a
+later place. A pick is retired when the slice's retire update for it reaches
+the summary table, six cycles after the pick. Picks are two cycles apart, so at
+most two are in flight when the next one is made, and three keys per service
+are enough.
 
-The dequeue command carries the expected key. The slice takes its best request
-if that key is not higher, and otherwise answers a miss. With exact summaries a
+The dequeue command carries the expected key. The slice takes the head of the
+queue of that key, and answers a miss when it is empty. With exact summaries a
 miss happens only after an error has dropped a queue. A missed pick is repeated
 in a later slot with the credit that it reserved.
 

@@ -185,7 +185,7 @@ module sched_tb;
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (checks_on && $isunknown(req_ready[p])) fail($sformatf("req%0d_ready unknown", p));
-      if (checks_on && reset_window(cycle) && cycle >= reset_fall + RESET_ACCEPT && req_ready[p])
+      if (checks_on && reset_window(cycle) && cycle >= reset_fall + REQUEST_ACCEPT && req_ready[p])
         fail($sformatf("req%0d_ready high in reset", p));
       if (req_valid[p] && req_ready[p]) begin
         enqueue_item_t item;
@@ -193,7 +193,7 @@ module sched_tb;
         if (enqueue_queue[p].size() > 0) item = enqueue_queue[p].pop_front();
         else item.data = '0;
         if (reset_window(cycle)) begin
-          if (cycle >= reset_fall + RESET_ACCEPT) fail($sformatf("req%0d accepted in reset", p));
+          if (cycle >= reset_fall + REQUEST_ACCEPT) fail($sformatf("req%0d accepted in reset", p));
           discarded++;
         end else begin
           if (item.data == '0) fail($sformatf("req%0d transferred after its stimulus was withdrawn", p));
@@ -220,7 +220,7 @@ module sched_tb;
     if (checks_on) begin
       if ($isunknown(pull_ready)) fail("pull_ready unknown");
       if (pull_ready && pull_ready_before) fail("pull_ready high in two cycles");
-      if (reset_window(cycle) && cycle >= reset_fall + RESET_ACCEPT && pull_ready) fail("pull_ready high in reset");
+      if (reset_window(cycle) && cycle >= reset_fall + PULL_ACCEPT && pull_ready) fail("pull_ready high in reset");
     end
     pull_ready_before <= pull_ready;
     if (pull_valid && pull_ready) begin
@@ -228,7 +228,7 @@ module sched_tb;
       if (pull_queue.size() > 0) item = pull_queue.pop_front();
       else item.worker = -1;
       if (reset_window(cycle)) begin
-        if (cycle >= reset_fall + RESET_ACCEPT) fail("pull accepted in reset");
+        if (cycle >= reset_fall + PULL_ACCEPT) fail("pull accepted in reset");
         discarded++;
       end else begin
         if (item.worker < 0) fail("pull transferred after its stimulus was withdrawn");
@@ -252,12 +252,13 @@ module sched_tb;
 
   always @(posedge clk) begin
     if (checks_on && $isunknown(grant_valid)) fail("grant_valid unknown");
-    if (grant_valid === 1'b1) begin
+    // before the first reset has acted the outputs come from a random state
+    if (checks_on && grant_valid === 1'b1) begin
       if ($isunknown(grant_data)) fail("grant_data unknown");
-      if (reset_window(cycle) && cycle >= reset_fall + RESET_ACCEPT) fail("response during reset");
+      if (reset_window(cycle) && cycle >= reset_fall + RESPONSE_STOP) fail("response during reset");
       handle_response(grant_data);
     end
-    if (in_core_reset && cycle == reset_fall + RESET_ACCEPT - 1) begin
+    if (in_core_reset && cycle == reset_fall + RESPONSE_STOP - 1) begin
       sb.clear();
       expected_responses.delete();
       foreach (last_transfer[p]) last_transfer[p] = -1000000;
@@ -1193,8 +1194,47 @@ module sched_tb;
 
   // errors
 
+  // A link parity error drops the rest of a queue while a request for it
+  // arrives in the slots around the dequeue. The request is dropped with the
+  // rest or starts the queue afresh, and it survives if it arrived after the
+  // response. No dropped request may come back.
+  task automatic link_drop_under_enqueue();
+    int queue = 29 * KEYS;
+    int offsets[8] = '{0, 1, 2, 3, 4, 5, 6, 12};
+    configure_worker(1600, 29);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (offsets[i]) begin
+        int offset = offsets[i];
+        longint start;
+        longint first_response;
+        int late_id;
+        push_request(s, 29, 0, 10);
+        wait_traffic_idle();
+        reg_write_word(16'h0002, {1'b1, 14'd0, 1'b0, 6'd0, 6'd9, 2'd2, 2'(s)});
+        push_request(s, 29, 0, 10);
+        push_request(s, 29, 0, 10);
+        wait_traffic_idle();
+        sb.drop(s, queue, 1);
+        start = cycle + 4;
+        late_id = next_id;
+        push_pull(1600, 1, start);
+        push_request(s, 29, 0, 10, start + offset);
+        wait_traffic_idle();
+        first_response = last_response_cycle;
+        if (sb.requests[late_id].cycle < first_response) begin
+          sb.requests[late_id].quiet = 1'b0;
+          sb.drop(s, queue, sb.fifo[s * QUEUES + queue].size());
+        end
+        push_pull(1600, 1);
+        wait_traffic_idle();
+        if (sb.requests[late_id].state == STATE_PENDING) sb.drop(s, queue, 0);
+      end
+    end
+  endtask
+
   task automatic errors();
     run_case_file("errors.mem");
+    link_drop_under_enqueue();
     core_reset(4);
     wait_sweep();
     for (int s = 0; s < SLICES; s++) expect_read(16'h0010 + 16'(4 * s), 32'h0, 32'h3FF);
@@ -1444,6 +1484,62 @@ module sched_tb;
     drain();
   endtask
 
+  function automatic int key_size(int key);
+    case (key % 4)
+      0: return 100;
+      1: return 600;
+      2: return 2000;
+      default: return 9000;
+    endcase
+  endfunction
+
+  // Each service row of each slice in turn. One queue takes an enqueue in
+  // every enqueue slot while it is dequeued, and the next service puts better
+  // keys into another slice and pulls in between. A pick made from a wrong
+  // row or a miss then shows in the order of the responses.
+  task automatic every_row();
+    for (int s = 0; s < SERVICES; s++) configure_worker(1700 + s, s);
+    for (int p = 0; p < SLICES; p++) begin
+      for (int s = 0; s < SERVICES; s++) begin
+        int key = (s + KEYS - 2 * p) % KEYS;
+        int other = (s + 1) % SERVICES;
+        int q = (p + 1) % SLICES;
+        longint start;
+        for (int n = 0; n < 3; n++) push_request(p, s, key / 4, key_size(key));
+        wait_traffic_idle();
+        wait_cycles(8);
+        start = cycle + 4;
+        for (int n = 0; n < 8; n++) push_request(p, s, key / 4, key_size(key), start);
+        for (int n = 0; n < 4; n++) push_request(q, other, 0, key_size(0), start);
+        for (int n = 0; n < 15; n++) push_pull(n < 8 && n % 2 == 1 ? 1700 + other : 1700 + s, 1, start);
+        wait_traffic_idle();
+      end
+    end
+    drain();
+  endtask
+
+  // every queue of every slice, two deep and five in one queue, drained by
+  // two workers of the service at full rate
+  task automatic every_queue();
+    for (int s = 0; s < SERVICES; s++) configure_worker(1740 + s, s);
+    for (int s = 0; s < SERVICES; s++) begin
+      int total = 0;
+      for (int p = 0; p < SLICES; p++) begin
+        int deep = (s + 5 * p) % KEYS;
+        for (int n = 0; n < 2; n++) begin
+          for (int k = 0; k < KEYS; k++) push_request(p, s, k / 4, key_size(k));
+        end
+        for (int n = 0; n < 3; n++) push_request(p, s, deep / 4, key_size(deep));
+        total += 2 * KEYS + 3;
+      end
+      wait_traffic_idle();
+      wait_cycles(8);
+      for (int n = 0; n < total; n++) push_pull(n % 2 == 0 ? 1700 + s : 1740 + s, 1);
+      wait_traffic_idle();
+      if (sb.pending_by_service[s] != 0) fail($sformatf("service %0d left %0d requests", s, sb.pending_by_service[s]));
+    end
+  endtask
+
   task automatic directed();
     run_case_file("directed.mem");
     summary_age();
@@ -1452,9 +1548,27 @@ module sched_tb;
     service_change_keeps_credit();
     trickle();
     rotation();
+    every_row();
+    every_queue();
   endtask
 
   // random runs
+
+  // Enqueues left over when the traffic stops can meet four full slices and
+  // no pulls, so they are let in by draining.
+  task automatic wait_random_idle();
+    int waited = 0;
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000 && pull_queue.size() == 0 && sb.pulls.size() == 0) begin
+        drain();
+        return;
+      end
+      if (waited > 40000) fail($sformatf("traffic stuck: %0d pulls open", sb.pulls.size()));
+    end
+    wait_cycles(2);
+  endtask
 
   task automatic random_run();
     int rounds = 10;
@@ -1497,11 +1611,11 @@ module sched_tb;
       end
       stop_traffic();
       if (rng.chance(50)) begin
-        wait_traffic_idle(40000);
+        wait_random_idle();
         if (rng.chance(50)) drain();
       end
     end
-    wait_traffic_idle(40000);
+    wait_random_idle();
     for (int s = 0; s < traffic_services; s++) begin
       for (int i = 0; i < workers_of_service[s].size(); i++) begin
         int worker = workers_of_service[s][i];

@@ -13,11 +13,16 @@ package sched_tb_pkg;
   localparam int SWEEP_CYCLES = 2048;
   localparam int LATENCY = 10;
 
-  // transfers may still be accepted in the cycle in which rst_n falls and the two after it
-  localparam int RESET_ACCEPT = 3;
+  // rst_n falls at the edge that starts cycle reset_fall. A pull may still be
+  // accepted in that cycle and the next, a request in the first four.
+  localparam int PULL_ACCEPT = 2;
+  localparam int REQUEST_ACCEPT = 4;
+
+  // responses may still leave in the first three cycles of a core reset
+  localparam int RESPONSE_STOP = 3;
 
   // management edges of a reset after which reg_ack must be low
-  localparam int MGMT_ACK_CLEAR = 1;
+  localparam int MGMT_ACK_CLEAR = 3;
 
   // a request meets an empty input buffer when its port was idle this long
   localparam int QUIET_CYCLES = 8;

@@ -139,6 +139,7 @@ module sched_dispatcher
 
   // cycle 1: worker-table read
   operation_t              third;
+  logic [KEY_BITS-1:0]     third_key;
   logic                    third_write;
   logic                    third_decrement;
   logic [5:0]              third_low;
@@ -270,7 +271,6 @@ module sched_dispatcher
   logic [3:0][SUMMARY_DEPTH-1:0]          update_best_valid;
   logic [3:0][SUMMARY_DEPTH*KEY_BITS-1:0] update_best_key;
   logic                                   table_clear;
-  logic [3:0][SERVICES-1:0][KEY_BITS:0]   candidate;
   logic [3:0][KEY_BITS:0]                 rank;
 
   always_ff @(posedge clk) begin
@@ -295,10 +295,10 @@ module sched_dispatcher
       .update_best_key(update_best_key[i]),
       .pick_valid(~even & third.pick & (third.code == 2'(i))),
       .pick_service(third.service),
-      .candidate(candidate[i])
+      .pick_key(third_key),
+      .select_service(pick_service),
+      .candidate(rank[i])
     );
-
-    assign rank[i] = candidate[i][pick_service];
   end
 
   logic [1:0]          pointer;
@@ -452,6 +452,7 @@ module sched_dispatcher
     third.code <= code;
     third.worker <= second_worker;
     third.service <= pick_service;
+    third_key <= winner_key;
     third_decrement <= second_pull & picked;
     third_low <= entry_low;
     third_user <= entry_user;

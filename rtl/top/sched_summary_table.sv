@@ -11,7 +11,9 @@ module sched_summary_table
   input  logic [SUMMARY_DEPTH*KEY_BITS-1:0]   update_best_key,
   input  logic                                pick_valid,
   input  logic [SERVICE_BITS-1:0]             pick_service,
-  output logic [SERVICES-1:0][KEY_BITS:0]     candidate
+  input  logic [KEY_BITS-1:0]                 pick_key,
+  input  logic [SERVICE_BITS-1:0]             select_service,
+  output logic [KEY_BITS:0]                   candidate
 );
 
   // A rank is {missing, key}, so a missing request compares above every key.
@@ -19,6 +21,7 @@ module sched_summary_table
   // after the clear.
   logic [SUMMARY_DEPTH-1:0]             missing;
   logic [SUMMARY_DEPTH-1:0][KEY_BITS:0] update_rank;
+  logic [SUMMARY_DEPTH-1:0][KEY_BITS:0] row_rank [SERVICES];
 
   for (genvar j = 0; j < SUMMARY_DEPTH; j++) begin : g_rank
     assign missing[j] = clear | ~update_best_valid[j];
@@ -29,9 +32,6 @@ module sched_summary_table
     logic                                 row_enable;
     logic                                 row_clk;
     logic [SUMMARY_DEPTH-1:0][KEY_BITS:0] rank;
-    logic                                 picked;
-    logic                                 retired;
-    logic [1:0]                           in_flight;
 
     assign row_enable = clear | (update_valid & (update_service == SERVICE_BITS'(s)));
 
@@ -46,26 +46,84 @@ module sched_summary_table
       rank <= update_rank;
     end
 
-    // picks sent to the slice whose retiring update has not arrived yet
-    assign picked = pick_valid & (pick_service == SERVICE_BITS'(s));
-    assign retired = update_valid & update_retire & (update_service == SERVICE_BITS'(s));
+    assign row_rank[s] = rank;
+  end
 
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        in_flight <= 2'd0;
+  // picks in flight to this slice, oldest first. each keeps its key, because
+  // a request that arrives after the pick can rank ahead of it. retires come
+  // in pick order, five cycles after the pick, so two places are enough.
+  logic [1:0]                   claim_valid;
+  logic [1:0][SERVICE_BITS-1:0] claim_service;
+  logic [1:0][KEY_BITS-1:0]     claim_key;
+  logic                         retired;
+
+  assign retired = update_valid & update_retire;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      claim_valid <= '0;
+    end else if (retired & pick_valid) begin
+      claim_valid <= {claim_valid[1], 1'b1};
+    end else if (retired) begin
+      claim_valid <= {1'b0, claim_valid[1]};
+    end else if (pick_valid) begin
+      claim_valid <= {claim_valid[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retired) begin
+      claim_service[0] <= claim_valid[1] ? claim_service[1] : pick_service;
+      claim_key[0] <= claim_valid[1] ? claim_key[1] : pick_key;
+      claim_service[1] <= pick_service;
+      claim_key[1] <= pick_key;
+    end else if (pick_valid) begin
+      if (claim_valid[0]) begin
+        claim_service[1] <= pick_service;
+        claim_key[1] <= pick_key;
       end else begin
-        in_flight <= in_flight + 2'(picked) - 2'(retired);
+        claim_service[0] <= pick_service;
+        claim_key[0] <= pick_key;
       end
     end
+  end
 
-    // the next request not yet claimed by a pick in flight
-    always_comb begin
-      case (in_flight)
-        2'd0: candidate[s] = rank[0];
-        2'd1: candidate[s] = rank[1];
-        2'd2: candidate[s] = rank[2];
-        default: candidate[s] = {1'b1, KEY_BITS'(0)};
-      endcase
+  // best request of the selected service that no pick in flight has claimed
+  logic [SUMMARY_DEPTH-1:0][KEY_BITS:0] row;
+  logic [1:0]                           claim_here;
+  logic [SUMMARY_DEPTH-1:0]             older_match;
+  logic [SUMMARY_DEPTH-1:0]             older_taken;
+  logic [SUMMARY_DEPTH-1:0]             newer_match;
+  logic [SUMMARY_DEPTH-1:0]             newer_open;
+  logic [SUMMARY_DEPTH-1:0]             newer_taken;
+  logic [SUMMARY_DEPTH-1:0]             taken;
+
+  assign row = row_rank[select_service];
+
+  for (genvar c = 0; c < 2; c++) begin : g_claim
+    assign claim_here[c] = claim_valid[c] & (claim_service[c] == select_service);
+  end
+
+  // a claim takes the first place of its key not taken by an older claim
+  always_comb begin
+    for (int j = 0; j < SUMMARY_DEPTH; j++) begin
+      older_match[j] = claim_here[0] & (row[j] == {1'b0, claim_key[0]});
+      newer_match[j] = claim_here[1] & (row[j] == {1'b0, claim_key[1]});
+    end
+    older_taken = older_match & ~(older_match << 1) & ~(older_match << 2);
+    newer_open = newer_match & ~older_taken;
+    newer_taken = newer_open & ~(newer_open << 1) & ~(newer_open << 2);
+    taken = older_taken | newer_taken;
+  end
+
+  // two claims take at most two places
+  always_comb begin
+    if (!taken[0]) begin
+      candidate = row[0];
+    end else if (!taken[1]) begin
+      candidate = row[1];
+    end else begin
+      candidate = row[2];
     end
   end
 
