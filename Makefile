@@ -34,7 +34,8 @@ REPORTS = $(SLICE)/reports
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-check slice-layout-checks \
   slice-eqcheck slice-early ci check-fails clean-slice FORCE slice-cts slice-route slice-final slice-gds \
-  slice-views slice-routed-picture slice-timing slice-signoff
+  slice-views slice-routed-picture slice-timing slice-signoff \
+  slice-early-views test
 .DELETE_ON_ERROR:
 
 slice-synth: $(SLICE)/synth.v
@@ -155,6 +156,25 @@ $(SLICE)/sched_slice_%.lib: $(VIEW_INPUTS)
 
 $(SLICE)/sched_slice.lef: $(SLICE)/final.odb flow/common/write_views.tcl
 	STAGE_INPUT=$< VIEW_LEF=$@ $(call layout,flow/common/write_views.tcl,$(LOGS)/9_views_lef.log)
+
+# views of the placed slice, with estimated wires, so that the top's early
+# checks can run before the slice is routed
+SLICE_EARLY = $(SLICE)/early
+slice-early-views: $(SLICE_EARLY)/sched_slice.lef $(SLICE_EARLY)/sched_slice_slow.lib
+
+$(SLICE_EARLY)/sched_slice_%.lib: $(SLICE)/4_place.odb $(SLICE)/views.sdc flow/common/write_views.tcl
+	mkdir -p $(@D)
+	STAGE_INPUT=$< VIEW_SDC=$(SLICE)/views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	  VIEW_LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	  $(call layout,flow/common/write_views.tcl,$(LOGS)/early_views_$*.log)
+
+$(SLICE_EARLY)/sched_slice.lef: $(SLICE)/4_place.odb flow/common/write_views.tcl
+	mkdir -p $(@D)
+	STAGE_INPUT=$< VIEW_LEF=$@ $(call layout,flow/common/write_views.tcl,$(LOGS)/early_views_lef.log)
+
+# the test command of the README, as CI runs it
+test:
+	sh scripts/run_tests.sh
 
 $(SLICE)/routed.png: $(SLICE)/final.odb flow/common/picture.tcl
 	PICTURE_DEF=$(SLICE)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \

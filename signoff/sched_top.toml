@@ -2,6 +2,10 @@ include = ["signoff/sched_top.limits.toml", "signoff/sched_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
+# the slice's views; CI points this at views of the placed slice
+[vars]
+slice_views = "build/sched_slice"
+
 [files]
 synth = "build/sched_top/synth.v"
 def = "build/sched_top/final.def"
@@ -17,9 +21,9 @@ sdc = ["constraints/sched_top_shift.sdc"]
 
 [[macro]]
 name = "sched_slice"
-lef = "build/sched_slice/sched_slice.lef"
+lef = "$slice_views/sched_slice.lef"
 gds = "build/sched_slice/final.gds"
-lib = { slow = "build/sched_slice/sched_slice_slow.lib", typical = "build/sched_slice/sched_slice_typical.lib", fast = "build/sched_slice/sched_slice_fast.lib" }
+lib = { slow = "$slice_views/sched_slice_slow.lib", typical = "$slice_views/sched_slice_typical.lib", fast = "$slice_views/sched_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

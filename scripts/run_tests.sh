@@ -1,0 +1,48 @@
+#!/bin/sh
+# Runs every CI step, keeps going after a failure, and ends with a count.
+passed=0
+failed=0
+failures=""
+
+step() {
+  name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAIL"
+  fi
+}
+
+signoff_step() {
+  log=build/signoff/$1.log
+  shift
+  mkdir -p build/signoff
+  signoff run "$@" > "$log" 2>&1
+  status=$?
+  tail -n 25 "$log"
+  grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log" && [ $status -eq 0 ]
+}
+
+step "top function, mutants and coverage" signoff_step ci_top signoff/sched_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
+step "slice function" signoff_step ci_slice signoff/sched_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+step "no control output unknown after reset" make reset-unknowns
+step "slice flow through placement" make slice-place
+step "slice layout checks" make slice-layout-checks
+step "slice floorplan and scan targets" make slice-check
+step "slice equivalence" make slice-eqcheck
+step "slice early sign-off" signoff_step ci_slice_early signoff/sched_slice.toml --early build/sched_slice/placed.def --out build/signoff/ci_slice_early
+step "top synthesis on placed slice views" make slice-early-views top-synth SLICE_LEF=build/sched_slice/early/sched_slice.lef SLICE_LIB=build/sched_slice/early/sched_slice_slow.lib
+step "top early sign-off" signoff_step ci_top_early signoff/sched_top.toml -D slice_views=build/sched_slice/early --early build/sched_top/synth.v --out build/signoff/ci_top_early
+step "floorplan check rejects a bad placement" make check-fails
+step "scan check rejects a broken chain" make scan-fails
+step "reset check rejects an unknown output" make reset-unknowns-fails
+step "targets check rejects missed targets" make targets-fails
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
