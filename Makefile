@@ -160,7 +160,7 @@ $(SLICE)/sched_slice.lef: $(SLICE)/final.odb flow/common/write_views.tcl
 # views of the placed slice, with estimated wires, so that the top's early
 # checks can run before the slice is routed
 SLICE_EARLY = $(SLICE)/early
-slice-early-views: $(SLICE_EARLY)/sched_slice.lef $(SLICE_EARLY)/sched_slice_slow.lib
+slice-early-views: $(SLICE_EARLY)/sched_slice.lef $(foreach corner,slow typical fast,$(SLICE_EARLY)/sched_slice_$(corner).lib)
 
 $(SLICE_EARLY)/sched_slice_%.lib: $(SLICE)/4_place.odb $(SLICE)/views.sdc flow/common/write_views.tcl
 	mkdir -p $(@D)

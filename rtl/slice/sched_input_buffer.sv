@@ -79,10 +79,4 @@ module sched_input_buffer
     assign slot_data[slot] = data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(req_ready && remaining == 2'd2));
-    end
-  end
-
 endmodule

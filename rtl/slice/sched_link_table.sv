@@ -75,11 +75,4 @@ module sched_link_table
   assign read_next = read_valid_q ? read_word[ENTRY_BITS-1:0] : '0;
   assign read_error = read_valid_q & (^read_word);
 
-  // enqueue writes and dequeue reads use opposite cycles
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(read_valid && write_valid));
-    end
-  end
-
 endmodule

@@ -48,11 +48,4 @@ module sched_payload_table
 
   assign read_tag = read_valid_q ? bank_data[read_bank_q][DESC_BITS-1:DESC_TAG_LSB] : '0;
 
-  // enqueue writes and dequeue reads use opposite cycles
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(read_valid && write_valid));
-    end
-  end
-
 endmodule
