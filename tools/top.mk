@@ -6,6 +6,13 @@
 #   top-picture     build/sched_top/placed.png from the placed DEF
 #   top-bumps       power sources of the bump array for sign-off, build/sched_top/bumps.toml
 #   top-early       early sign-off on the synthesized netlist
+#   top-cts         clock tree, with setup and hold repaired at the slow and fast corners
+#   top-route       global and detailed routing
+#   top-final       fill, the final database, DEF, netlist and SPEF, and the final timing reports
+#   top-gds         build/sched_top/final.gds, the cells' and the slices' layouts under the final DEF
+#   top-routed-picture  build/sched_top/routed.png from the final DEF
+#   top-timing      sign-off of slack, limits and clocks on the final layout
+#   top-signoff     the whole sign-off of the top
 # A stage runs again only when the checksum of its inputs changes.
 
 include flow/top/config.mk
@@ -16,7 +23,8 @@ TOP_REPORTS = $(TOP)/reports
 TOP_THREADS = 8
 TOP_CPUS ?= 7-14
 
-.PHONY: top-synth top-floorplan top-scan top-place top-picture top-bumps top-early clean-top
+.PHONY: top-synth top-floorplan top-scan top-place top-picture top-bumps top-early clean-top top-cts top-route \
+  top-final top-gds top-routed-picture top-timing top-signoff
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -26,6 +34,11 @@ top-scan: $(TOP)/3_scan.odb
 top-place: $(TOP)/4_place.odb
 top-picture: $(TOP)/placed.png
 top-bumps: $(TOP)/bumps.toml
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/6_route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-routed-picture: $(TOP)/routed.png
 
 # $(call top_stamp,FILES,VARIABLES) keeps the old stamp, and its date, while
 # the checksums of the files and the values of the variables stay the same.
@@ -37,7 +50,7 @@ endef
 
 TOP_FLOORPLAN_SETTINGS = SLICE_MASTER TOP_MACROS TOP_ASPECT TOP_CORE_MARGIN SLICE_CHANNEL SLICE_MARGIN \
   REQUEST_STRIP PORT_STRIP TOP_MACRO_HALO TOP_MIN_STRIP TOP_TAP_DISTANCE TOP_PIN_LAYER_HORIZONTAL \
-  TOP_PIN_LAYER_VERTICAL TOP_STRAP_PITCH UPPER_STRAP_PITCH MESH_PITCH
+  TOP_PIN_LAYER_VERTICAL TOP_STRAP_PITCH UPPER_STRAP_PITCH MESH_PITCH MESH_WIDTH
 TOP_PLACE_SETTINGS = TOP_MACRO_HALO TOP_CORE_CHAINS TOP_MANAGEMENT_CHAINS TOP_PLACE_DENSITY
 TOP_SETTINGS = $(sort $(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS))
 TOP_LIBRARIES = SLOW_LIB_FILES DONT_USE_CELLS TOP_MIN_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
@@ -100,6 +113,66 @@ $(TOP)/placed.png: $(TOP)/4_place.odb flow/top/picture.tcl
 
 $(TOP)/bumps.toml: $(TOP)/4_place.odb scripts/bumps.py
 	python3 scripts/bumps.py --def $(TOP)/placed.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) -o $@
+
+# stages after placement, at the slow and fast corners
+TOP_CORNER_ENV = CORNERS="$(TOP_CORNERS)" MEMORY_LIB_FILES="$(TOP_MEMORY_LIB_FILES)" SLICE_SLOW_LIB=$(SLICE_LIB) \
+  SLICE_FAST_LIB=$(SLICE_FAST_LIB) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_CORNER_INPUTS = $(TOP_SDC_FILE) $(TOP_MACRO_LEF_FILES) $(TOP_MEMORY_LIB_FILES) $(SLICE_LIB) $(SLICE_FAST_LIB) \
+  flow/top/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl flow/common/stage_summary.tcl
+TOP_CORNER_SETTINGS = TOP_CORNERS FAST_LIB_FILES TOP_CLOCK_WIRE_LAYER TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+
+# clock tree
+# The tree builder spends skew on data paths unless a limit bounds it, and the
+# leaves aim at the slew given here.
+TOP_CTS_TOOL_ARGS = -max_skew 30 -max_slew 40
+
+$(TOP)/cts.sum: $(TOP)/4_place.odb FORCE
+	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top/cts.tcl flow/top/clock_summary.tcl, \
+	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_CTS_TOOL_ARGS)
+
+$(TOP)/5_cts.odb: $(TOP)/cts.sum
+	STAGE_INPUT=$(TOP)/4_place.odb STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) \
+	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/5_cts.log flow/top/cts.tcl > /dev/null
+
+# global and detailed routing
+$(TOP)/route.sum: $(TOP)/5_cts.odb FORCE
+	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top/route.tcl, \
+	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) TOP_ROUTING_ADJUSTMENT)
+
+$(TOP)/6_route.odb: $(TOP)/route.sum
+	STAGE_INPUT=$(TOP)/5_cts.odb STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) \
+	  ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl > /dev/null
+
+# fill, final database, netlist and parasitics
+$(TOP)/final.sum: $(TOP)/6_route.odb FORCE
+	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top/finish.tcl flow/top/clock_summary.tcl \
+	  signoff/sched_top_bumps.toml, \
+	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) FILL_CELLS RCX_RULES)
+
+$(TOP)/final.odb: $(TOP)/final.sum
+	STAGE_INPUT=$(TOP)/6_route.odb STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) BUMPS=signoff/sched_top_bumps.toml \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/7_final.log flow/top/finish.tcl > /dev/null
+
+# GDS, the cells' and the slices' layouts under the final DEF
+# The LEF paths are absolute, since the technology counts them from the DEF's folder.
+$(TOP)/final.gds: $(TOP)/final.odb build/sched_slice/final.gds scripts/merge_top_gds.py
+	python3 scripts/merge_top_gds.py --def $(TOP)/final.def --tech $(KLAYOUT_TECH) --top $(TOP_DESIGN) \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEF_FILES),--lef $(abspath $(lef))) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  --block build/sched_slice/final.gds --allow-empty '^fakeram' -o $@ > $(TOP_LOGS)/8_gds.log 2>&1
+
+$(TOP)/routed.png: $(TOP)/final.odb flow/top/picture.tcl
+	MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" PICTURE_DEF=$(TOP)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/routed_picture.log 2>&1
+
+# sign-off on the final layout
+top-timing: $(TOP)/final.gds
+	signoff run signoff/sched_top.toml --only slack,electrical,clocks --out build/signoff/top_timing
+
+top-signoff: $(TOP)/final.gds
+	signoff run signoff/sched_top.toml
 
 # early sign-off on the netlist
 top-early: $(TOP)/synth.v
