@@ -31,3 +31,32 @@ Records:
 - ``stacked_macros.rst``: rows 2 to 4
 - ``clock_tree.rst``: row 5
 - ``final.rst``: row 6, with the sign-off verdict
+
+Top
+---
+
+The top is built from its placement by ``make top-cts``, ``top-route``,
+``top-final`` and ``top-gds``, on the slice's final views and GDS. Its rows
+follow the rules above, at the top's own registers. The RTL of the top
+changed between rows 8 and 9, from 12,068 to 8,069 synthesized standard
+cells.
+
+==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
+#   Run                         Stage reached         Setup    Hold      Overflow  DRC  Cells   Utilization
+==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
+7   scan_en free for setup      clock tree            -161.7   +15.0     --        --   --      --
+8   first timing sign-off       final, sign-off       +112.5   +9.9      0         0    17,110  52.9%
+9   memories fed from above     whole sign-off        +103.5   +9.2      0         0    13,676  52.6%
+10  dense mesh, nearest leaf    final                 +119.4   +9.8      0         0    13,300  52.6%
+11  final                       whole sign-off        +104.4   +12.2     0         0    13,368  52.6%
+==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
+
+Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
+stage on estimated wires, and rows 8, 9 and 11 give the sign-off's slacks.
+The flow's own figures for row 11 are +72.0 ps and +9.5 ps.
+
+Records:
+
+- ``top_clock_tree.rst``: rows 7 to 11
+- ``top_ir.rst``: rows 9 to 11
+- ``top_final.rst``: row 11, with the sign-off verdict

@@ -26,26 +26,33 @@ the tree stage started there::
   372.1 1622.1   clock network delay (propagated)
                   47.6   slack (MET)
 
-Each memory that is clocked over 10 ps after the registers' mean now takes
-its buffer from the net one level higher in the tree, one level at a time,
-for as long as that brings it nearer the mean. The offset is measured after
-each move on estimated wires at the slow corner. The worker table went up
-three levels, and the grant counters one.
+Taking the buffer's input from the nets above, one level at a time while the
+memory came nearer the mean, brought it to 8 ps before the registers. On the
+denser power grid (see ``top_ir.rst``) the placement moved, the nearest
+ungated leaf hung from the trunk, and the same rule clocked the worker table
+158 ps before the registers.
 
-=====================================  ===============  ===============
-Figure (final, extracted, slow)        Leaf net         Levels up
-=====================================  ===============  ===============
-worker table clock against the mean    +37.7 ps         -8.0 ps
-grant counters clock against the mean  +14.3 ps         -20.3 ps
-registers within ... of the mean       19.8 ps          27.7 ps
-setup WNS                              +71.0 ps         +91.0 ps
-hold WNS, fast                         +10.0 ps         +10.0 ps
-cells                                  13,835           13,676
-=====================================  ===============  ===============
+The buffer's input is now chosen by trial. Up to twelve nets of the ungated
+tree, within 50 um of the nearest, are tried in turn, and the one that
+clocks the memory nearest the registers' mean at the slow corner is kept.
+Where every near net is early, repeaters go in halfway between the last
+driver and the memory's buffer, up to six, until the memory is within 15 ps.
+The worker table took the net of ``clkbuf_leaf_1_clk`` (67.9 ps early) and
+five repeaters. The grant counters are 23 um from a leaf net.
 
-The upper nets carry the memory wires now, which widens the spread of the
-registers. Sign-off counts the port registers, which stay within 8.2 ps of
-the mean at every corner, against 62.5 ps allowed.
+==========================================  ===============  ===============
+Figure (final, extracted, slow)             Nearest leaf     Chosen net
+==========================================  ===============  ===============
+worker table clock against the mean         -158.0 ps        -26.4 ps
+grant counters clock against the mean       +12.2 ps         +0.9 ps
+registers within ... of the mean            11.2 ps          10.5 ps
+setup WNS                                   +119.4 ps        +72.0 ps
+hold WNS, fast                              +9.8 ps          +9.5 ps
+cells                                       13,300           13,368
+==========================================  ===============  ===============
+
+Setup is lower with the worker table on time, because its read paths no
+longer start 158 ps early. Both layouts are on the final power grid.
 
 Scan enable in the repair
 -------------------------
@@ -62,14 +69,22 @@ leave no time::
 
 In the shift mode these paths have 10 ns. Setup is now repaired in the
 functional mode, and the case analysis is lifted for hold repair alone, at
-the tree and again at global routing. The shift paths then got about 2,500
-hold buffers at the tree stage, and setup repair started from -37.6 ps at
-two ends.
+the tree and again at global routing.
 
-==============================  ======================  =====================
-Figure (tree stage, estimated)  scan_en free            scan_en at 0 for setup
-==============================  ======================  =====================
-setup WNS, slow, after repair   -161.7 ps (55 ends)     +47.6 ps
-cells resized by setup repair   4,637                   2,103
-hold WNS, fast                  +15.0 ps                +15.0 ps
-==============================  ======================  =====================
+On the denser power grid the hold repair then stopped early. The scan enable
+pins of the reset synchronizer missed hold, and the paths to them, which
+still failed setup by 435 ps, could not take a buffer::
+
+  0 | ... | -74.067 | -417.470 | u_core_reset.first_stage$_DFF_P_/SE
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [WARNING RSZ-9492] Making room for hold cells moved others: the worst setup slack went from -435.255 to -538.117.
+
+The paths from ``scan_en`` now have their setup check cut for the hold
+repair. The case analysis that follows blocks them in the reports anyway.
+
+=================================  =====================  =====================
+Figure (tree stage, estimated)     scan_en setup timed    scan_en setup cut
+=================================  =====================  =====================
+hold WNS, fast                     +1.3 ps                +15.0 ps
+hold buffers                       320                    2,193
+=================================  =====================  =====================

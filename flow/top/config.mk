@@ -32,9 +32,13 @@ TOP_MIN_CLK_ROUTING_LAYER = M4
 TOP_MAX_ROUTING_LAYER = M7
 
 # power grid
+# Sign-off prices M7 to M9 at 0.4 ohm a square, and each slice draws 52 mW
+# through the straps above it, so the mesh is dense and M7 comes every 5.4 um.
+# A mesh of 1.6 um straps at 12.5 um over M7 at 10.8 um dropped 4.1%.
 TOP_STRAP_PITCH = 5.4
-UPPER_STRAP_PITCH = 10.8
-MESH_PITCH = 12.5
+UPPER_STRAP_PITCH = 5.4
+MESH_PITCH = 6.25
+MESH_WIDTH = 2.0
 BUMP_PITCH = 50
 BUMP_PAD = 16
 
@@ -42,3 +46,20 @@ BUMP_PAD = 16
 TOP_CORE_CHAINS = 16 17 18
 TOP_MANAGEMENT_CHAINS = 19
 TOP_PLACE_DENSITY = 0.60
+
+# slice views by corner, for the stages after placement
+SLICE_FAST_LIB ?= build/sched_slice/sched_slice_fast.lib
+TOP_MEMORY_LIB_FILES = $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
+TOP_CORNERS = slow fast
+
+# clock tree
+TOP_CLOCK_WIRE_LAYER = M5
+TOP_CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+TOP_CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# repair after the tree, in ps
+TOP_SETUP_MARGIN = 20
+TOP_HOLD_MARGIN = 15
+
+# routing
+TOP_ROUTING_ADJUSTMENT = 0.25

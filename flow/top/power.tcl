@@ -14,9 +14,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TO
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(UPPER_STRAP_PITCH) -offset 2.0
 
 # mesh on M8 and M9 under the bump array, the two rails evenly apart
-set mesh_spacing [expr {$::env(MESH_PITCH) / 2.0 - 1.6}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $::env(MESH_PITCH) -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $::env(MESH_PITCH) -offset 3.0
+set mesh_spacing [expr {$::env(MESH_PITCH) / 2.0 - $::env(MESH_WIDTH)}]
+add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing $mesh_spacing -pitch $::env(MESH_PITCH) -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $mesh_spacing -pitch $::env(MESH_PITCH) -offset 3.0
 
 # The via arrays that pdngen builds between M6 and M7 and between M8 and M9
 # break the cut spacing of the rule deck. Their cut pitch is set by hand.
