@@ -35,7 +35,7 @@ REPORTS = $(SLICE)/reports
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-check slice-layout-checks \
   slice-eqcheck slice-early ci check-fails clean-slice FORCE slice-cts slice-route slice-final slice-gds \
   slice-views slice-routed-picture slice-timing slice-signoff \
-  slice-early-views test
+  slice-early-views test doc-pictures cases
 .DELETE_ON_ERROR:
 
 slice-synth: $(SLICE)/synth.v
@@ -171,6 +171,15 @@ $(SLICE_EARLY)/sched_slice_%.lib: $(SLICE)/4_place.odb $(SLICE)/views.sdc flow/c
 $(SLICE_EARLY)/sched_slice.lef: $(SLICE)/4_place.odb flow/common/write_views.tcl
 	mkdir -p $(@D)
 	STAGE_INPUT=$< VIEW_LEF=$@ $(call layout,flow/common/write_views.tcl,$(LOGS)/early_views_lef.log)
+
+# the directed and error cases of the testbench, from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# the small pictures in doc/images, from the routed layouts
+doc-pictures: $(SLICE)/routed.png build/sched_top/routed.png
+	convert $(SLICE)/routed.png -resize 560x -colors 64 doc/images/sched_slice_routed.png
+	convert build/sched_top/routed.png -resize 360x -colors 64 doc/images/sched_top_routed.png
 
 # the test command of the README, as CI runs it
 test:

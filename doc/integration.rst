@@ -3,7 +3,7 @@ Integration notes
 
 The RPC request scheduler is delivered as one hardened block, ``sched_top``,
 which contains four instances of the hardened partition ``sched_slice``. The
-block is about 305 x 400 um, taller than wide, and sits with its west edge
+block is 318.17 x 413.64 um, taller than wide, and sits with its west edge
 toward the ingress pipes and its east edge toward the egress credit path and
 the traffic manager. It runs at 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The meaning of each port is given in Interface, "Top ports".

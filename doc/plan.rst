@@ -342,7 +342,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized from its macros and an estimate of its cell area.
+The slice is sized from its macros and its synthesized cell area.
 
 ==================  =====  =============  ==========  =========================
 Macro               Count  Size (um)      Area (um2)  Use
@@ -353,15 +353,24 @@ fakeram7_256x34     4      8.93 x 42      1,500       bucket table
 total               8                     5,011
 ==================  =====  =============  ==========  =========================
 
-About 2,600 scan flops (SDFHx1, 0.36 um2) give 940 um2, and the other 18,400
-cells at about 0.08 um2 give 1,470 um2. With taps the cell area is about
-2,500 um2. The specification's 54% utilization, counted as standard cells, taps
-and macros over the core, then needs (5,011 + 2,500) / 0.54 = 13,910 um2 of core.
-The payload macros stand upright, and about 4 um above and below them make the
-slice 92 um tall, so it is 13,910 / 92 = 151 um wide, rounded to 152 um. An
-outline of about 152 x 92 um gives 53.7%. The cell area is an estimate, and the
-floorplan derives the width in the same way from the synthesized area. Utilization is measured on the
-placed design with scan flops, taps and repair buffers in.
+The plan first estimated about 2,600 scan flops and 2,500 um2 of cells, for
+an outline of about 152 x 92 um. The RTL has 3,745 flops, because the capped
+counts and the locator take 1,536 and 1,024 of them. The floorplan therefore
+derives the width from the synthesized netlist, with each flop counted at the
+area of its scan twin (2,874.8 um2 in all at RTL freeze). The first layout
+(run 6 in the runs table) grew that area by 21.5% to the final layout, with
+taps, the clock tree and about 2,900 hold buffers in, and reached 57.2%. The
+outline at RTL freeze takes a growth of 22%:
+
+* core area (5,011.4 + 2,874.8 x 1.22) / 0.54 = 15,775 um2,
+* core height 89.91 um (92 um less the margins, in whole rows), so the core
+  is 175.5 um wide,
+* die 177.66 x 92.07 um.
+
+The final layout (run 12) reaches 53.6%. Utilization counts standard cells,
+taps and macros over the core, on the final layout with scan flops, taps,
+the tree and repair buffers in. The placed design before the tree holds
+about 51.5%, which the floorplan check in CI allows within 3 points.
 
 The slice is as flat as its 84 um payload macros allow, because the four
 slices stand in one column and the top must stay near 1.3:1. From west to east
@@ -376,7 +385,7 @@ it holds:
   with the bypass and locator logic between them,
 * a strip with the ``deq_``, ``resp_``, ``sum_`` and ``stat_`` flops.
 
-Across the 152 um the macros take 68 um. The remaining 84 um hold four cell
+Across the 175.5 um of core the macros take 68 um. The rest holds four cell
 strips, each at least 15 um wide because shorter rows beside a macro get no
 taps. The central region takes the largest share, about 30 um after halos. The
 slivers above and below the macro columns are kept free of cells.
@@ -391,12 +400,13 @@ M6.
 Top
 ~~~
 
-The slice column sets the top's outline. Four slices of 92 um and three plain
-channels of 10 um make 398 um, so the core is 400 um tall. Channels at the
-specification's limit of 12 um would make 404 um. At 1.3:1 the width is about
-400 / 1.3 = 308 um, and 305 um (1.31:1) is used. Across it lie a 15 um strip of
-request port buffers on the west edge, the 152 um slice column, a channel of
-about 12 um and an east column of about 126 um.
+The slice column sets the top's outline. Four slices of 92.07 um, three plain
+channels of 10.8 um (two rows of 5.4 um, within the specification's 12 um) and
+two margins of 5.4 um make a core of 411.48 um, and a die of 413.64 um. At
+1.3:1 the die is 413.64 / 1.3 = 318.17 um wide. Across the core lie a 17.28 um
+strip of request port buffers on the west edge, the 177.66 um slice column,
+about 79 um of dispatcher logic, the 20.33 um worker table and a 21.6 um strip
+of pull and grant port flops on the east edge.
 
 The slices stand north to south in the west column, ``u_slice0`` at the north.
 The east column holds, from west to east, the dispatcher logic centred on the
@@ -406,9 +416,9 @@ flops along the east edge. The grant counters (16.72 x 42 um) sit beside the
 worker table. The register port, its synchronizers and the reset synchronizers
 sit at the south edge.
 
-The top's macros take 3,387 um2 and 702 um2, 4,089 um2 in all, and its cells
-about 1,600 um2 (estimate). With the four slices this fills about 50% of the
-122,000 um2 core, which is not a target. The east column is lightly filled
+The top's macros take 3,387 um2 and 702 um2, 4,089 um2 in all. With the four
+slices and its own cells the top fills about 55% of its 130,000 um2 core,
+which is not a target. The east column is lightly filled
 because the outline follows the slice column. The top routes signals on M1 to
 M7.
 

@@ -133,7 +133,7 @@ signoff:
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	for level in $(SLICE_MASTER) $(TOP_DESIGN); do \
-	  signoff run signoff/$$level.toml > $(CHECKS)/signoff_$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
 	  verdict=$$(tail -n 1 $(CHECKS)/signoff_$$level.log); \
 	  echo "$$level: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level" ;; esac; \

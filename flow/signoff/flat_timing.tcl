@@ -52,11 +52,30 @@ foreach line [split $text \n] {
   }
 }
 
+# paths between registers and macros, across both levels
+# Port paths are judged by each level's own sign-off. In one flat session the
+# SDC's mean clock arrival also counts the slices' registers, which the top's
+# port budgets leave out, so a port path here is timed against another
+# reference than its budget.
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set starts [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter "direction == input && name == clk"]]
+set ends [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input && name != clk"]]
+
 set result $::env(FLAT_RESULT)
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -from $starts -to $ends -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout input_pin} -digits 1 > $result.setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -from $starts -to $ends -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout input_pin} -digits 1 > $result.hold.rpt
+report_checks -path_delay min_max -from [all_inputs] -group_path_count 5 -digits 1 > $result.ports.rpt
+report_checks -path_delay min_max -to [all_outputs] -group_path_count 5 -digits 1 >> $result.ports.rpt
+
+proc inner_slack {side starts ends} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -from $starts -to $ends -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
 
 # slew on the clock network, where the SDC limits it
 # The limit is read from the SDC's set_max_transition -clock_path, in ps.
@@ -79,13 +98,15 @@ if {$limit ne ""} {
 }
 
 # The slacks are in the libraries' unit, ps.
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+set setup [inner_slack max $starts $ends]
+set hold [inner_slack min $starts $ends]
 set lines [list \
   "mode $::env(FLAT_MODE)" \
   "corner $::env(FLAT_CORNER)" \
   [format "setup_slack_ns %.4f" [expr {$setup / 1000}]] \
   [format "hold_slack_ns %.4f" [expr {$hold / 1000}]] \
+  [format "all_paths_setup_slack_ns %.4f (ports included, not judged)" [expr {[worst_slack -max] / 1000}]] \
+  [format "all_paths_hold_slack_ns %.4f (ports included, not judged)" [expr {[worst_slack -min] / 1000}]] \
   "registers [llength [all_registers]]" \
   "unlinked_cells $unlinked" \
   "unannotated_nets $unannotated"]

@@ -7,8 +7,10 @@ export MACRO_LEF_FILES = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 export MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # floorplan
+# the growth is the measured one from the synthesized cells, flops at their
+# scan area, to the final layout with taps, tree and hold buffers
 export CORE_UTILIZATION = 54
-export PLACED_GROWTH = 5
+export PLACED_GROWTH = 22
 export DIE_HEIGHT = 92
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2
