@@ -165,10 +165,12 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gat
 # chains get hold repair too. The paths from scan_en itself leave setup
 # unchecked meanwhile: the functional budget of scan_en into the slices
 # leaves the top no time, and hold repair would not touch them otherwise. In
-# the shift mode they have 10 ns.
+# the shift mode they have 10 ns. The scan_en tree gets its slew repair here,
+# since the functional mode holds it constant.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
