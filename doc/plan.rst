@@ -433,7 +433,8 @@ clocks run at 10 ns.
 The ``clk`` tree is rooted at the south edge. It is balanced across the four
 slices' clock pins against the top's registers, using the insertion delay
 that each slice's timing view gives, so that the registers of both levels see
-one mean arrival. The slice's insertion delay is to be measured. Port
+one mean arrival. The slice's insertion delay at sign-off is 188.1 ps at the
+slow corner (run 12 of the runs table). Port
 registers sit within 62.5 ps of the mean arrival at each level. Sign-off of the
 top counts only the top's registers, so flat timing of both levels, with
 extracted parasitics, checks the sum. The ``mgmt_clk`` tree stays at the south
@@ -453,12 +454,11 @@ only an inverted output, so the chains invert. The stock ASAP7 configuration
 bars the SDF and ICG cells, and the flow settings allow them.
 
 Each chain holds one clock domain, so no lockup latch is needed. No chain ends
-on a synchronizer's first stage. A slice has four chains of about 650 flops
-each (estimate). The top connects slice i's chain k to ``scan_in[4i+k]`` and
+on a synchronizer's first stage. A slice has four chains of 934 to 937 flops. The top connects slice i's chain k to ``scan_in[4i+k]`` and
 ``scan_out[4i+k]``, and adds chains 16 to 18 for the top's ``clk`` registers and
 chain 19 for its ``mgmt_clk`` registers (Interface, "Scan"). ``scan_en`` is
-buffered as a tree. Chain lengths and inversions are to be measured, from the
-layout's scan report.
+buffered as a tree. Chain lengths and inversions come from the layout's scan
+report and are listed in the integration notes.
 
 Power
 -----
@@ -488,8 +488,8 @@ total               34                 130 mW
 ==================  =====  ==========  =======
 
 A slice carries 30 mW of macros on 0.014 mm2, or 2.1 W/mm2 before its logic.
-Logic power comes from the workload run and is to be measured. With it, the
-slice column is expected to run near 3 W/mm2.
+Logic power comes from the workload run. The slice draws 51.7 mW in all
+(run 12 of the runs table), about 3.2 W/mm2 on its 0.0164 mm2.
 
 Vt plan
 -------
@@ -505,14 +505,14 @@ Targets
 =========================  =======================  =================  ================================  ===============
 Target                     Specification's limit    Plan               Checked by                        Result
 =========================  =======================  =================  ================================  ===============
-core clock at SS           800 MHz                  1.25 ns            sign-off timing: slack            to be measured
-slice utilization          54%                      53.7%              sign-off layout: placement        to be measured
-channels between slices    12 um or less            10 um              floorplan check                   to be measured
-SLVT cells                 at most 25% per level    LVT base           project script                    to be measured
-static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               to be measured
-pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    to be measured
-enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             to be measured
-grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               to be measured
+core clock at SS           800 MHz                  1.25 ns            sign-off timing: slack            met, see README
+slice utilization          54%                      54%                sign-off layout: placement        53.6%
+channels between slices    12 um or less            10.8 um            targets check                     10.8 um
+SLVT cells                 at most 25% per level    LVT base           targets check                     0.7%, 7.7%
+static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               1.96% summed
+pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    11
+enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             400.0 M/s
+grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               400.0 M/s
 late change                at most 3% of a          held-enqueue       project script on the ECO         to be measured
                            slice's instances        logic only
 =========================  =======================  =================  ================================  ===============

@@ -18,6 +18,7 @@ and DRC counts the router's own violations.
 4   96 nm stack gap        placement             +42.1    -8.8 (ideal)      --        --   20,696  54.8%
 5   first timing sign-off  final, sign-off       +79.0    +9.5              0         0    24,297  57.2%
 6   final                  GDS, views, sign-off  +98.1    +8.4              0         0    24,138  57.2%
+12  outline at RTL freeze  whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 ==  =====================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -49,6 +50,8 @@ cells.
 9   memories fed from above     whole sign-off        +103.5   +9.2      0         0    13,676  52.6%
 10  dense mesh, nearest leaf    final                 +119.4   +9.8      0         0    13,300  52.6%
 11  final                       whole sign-off        +104.4   +12.2     0         0    13,368  52.6%
+13  slices at RTL freeze        whole sign-off        +76.1    +10.0     0         0    13,610  55.4%
+14  scan_en slew repair         whole sign-off, PASS  +76.5    +10.1     0         0    13,629  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -60,3 +63,5 @@ Records:
 - ``top_clock_tree.rst``: rows 7 to 11
 - ``top_ir.rst``: rows 9 to 11
 - ``top_final.rst``: row 11, with the sign-off verdict
+- ``freeze.rst``: rows 12 to 14, the rebuild at RTL freeze, with both
+  verdicts and the own checks

@@ -1,12 +1,36 @@
 name,figure,value
-sched_slice,cell_area_um2,3407.35
-sched_slice,core_area_um2,14871.3
-sched_slice,die_area_um2,15427.4
+sched_slice,bench_enqueue_mps,400
+sched_slice,bench_grant_mps,400
+sched_slice,bench_grant_polled_mps,392.2
+sched_slice,bench_pull_to_grant_cycles,11
+sched_slice,bench_slice_grant_mps,400
+sched_slice,cell_area_um2,3357
+sched_slice,core_area_um2,15779.2
+sched_slice,die_area_um2,16357.2
 sched_slice,excepted_endpoints,0
 sched_slice,exceptions,1
-sched_slice,hold_slack_ns,0.008443
+sched_slice,hold_slack_ns,0.009183
 sched_slice,period_ns,1.25
-sched_slice,setup_slack_ns,0.098069
+sched_slice,power_mw,51.6992
+sched_slice,setup_slack_ns,0.079121
 sched_slice,synth_cells,18879
 sched_slice,timed_endpoints,20194
-sched_slice,wire_length_um,212258
+sched_slice,wire_length_um,212540
+sched_top,bench_enqueue_mps,400
+sched_top,bench_grant_mps,400
+sched_top,bench_grant_polled_mps,392.2
+sched_top,bench_pull_to_grant_cycles,11
+sched_top,bench_slice_grant_mps,400
+sched_top,cell_area_um2,2261.66
+sched_top,core_area_um2,130031
+sched_top,die_area_um2,131607
+sched_top,excepted_endpoints,340
+sched_top,exceptions,14
+sched_top,hold_slack_ns,0.010108
+sched_top,max_delays_ns,1.25
+sched_top,period_ns,1.25
+sched_top,power_mw,224.2
+sched_top,setup_slack_ns,0.076516
+sched_top,synth_cells,8048
+sched_top,timed_endpoints,15422
+sched_top,wire_length_um,194977

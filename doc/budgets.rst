@@ -1,0 +1,132 @@
+Budgets
+=======
+
+Each partition is closed against the budgets below, and each level's
+sign-off holds it to them. The figures measured at RTL freeze come from
+runs 12 (slice) and 14 (top) of the runs table (``runs/README.rst``). Power and IR drop rest on the
+typical-only fakeram views and the estimated macro power of the
+specification, so they are estimates.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the level's own registers. An
+outside delay is the share of the period that the other side of the
+boundary takes, and the inside share is the rest.
+
+.. list-table:: ``sched_slice``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Inside
+   * - ``req_*`` (west)
+     - 640 ps
+     - 600 ps
+     - 610 / 650 ps
+   * - ``deq_*``, ``stat_inject*``, ``rst_n`` in; ``resp_*``, ``sum_*``,
+       ``stat_*`` out (east)
+     - 875 ps
+     - 875 ps
+     - 375 ps (30%)
+   * - ``scan_*``, functional mode
+     - 625 ps
+     - 625 ps
+     - 625 ps
+   * - every port, shift mode
+     - 5 ns
+     - 5 ns
+     - 5 ns
+
+The west ports take the top's request budget (600 ps in, 560 ps out) plus
+40 ps for the top's port buffer and wire. On the east side the slice keeps 30%
+of the period and the top 70%, because the top's share includes the wire
+across the east column. Every slice-top signal is a register at both ends.
+
+.. list-table:: ``sched_top``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Inside
+   * - ``reqN_*`` (west)
+     - 600 ps
+     - 560 ps
+     - 650 / 690 ps
+   * - ``pull_*``, ``grant_*`` (east)
+     - 812.5 ps (65%)
+     - 812.5 ps (65%)
+     - 437.5 ps
+   * - ``reg_*`` (south, ``mgmt_clk``)
+     - 4 ns
+     - 4 ns
+     - 6 ns
+   * - clocks, resets, scan, and every port in shift mode
+     - 50%
+     - 50%
+     - 50%
+
+Clock latency and skew
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (sign-off, slow corner)
+     - ``sched_slice``
+     - ``sched_top``
+     - Limit
+   * - mean latency of ``clk`` at the level's registers
+     - 188.1 ps
+     - 422.9 ps
+     -
+   * - skew between the level's registers
+     - 23.7 ps
+     - 25.7 ps
+     -
+   * - port registers from the mean arrival
+     - 16.0 ps
+     - 7.2 ps
+     - 62.5 ps
+
+The top's tree reaches the slices' clock pins so that their registers,
+with the insertion delay of the slices' timing views, arrive near the mean
+of the top's own registers. Flat timing of both levels (``make flat-timing``)
+checks the paths across the boundary.
+
+IR drop and power
+-----------------
+
+The static IR limit of 3% per rail is shared as 1% inside a slice and 2% at
+the top, because the two drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``sched_slice``
+     - ``sched_top``
+     - Sum
+   * - IR drop, VDD
+     - 0.46% (limit 1%)
+     - 1.26% (limit 2%)
+     - 1.72% (limit 3%)
+   * - IR drop, VSS
+     - 0.48% (limit 1%)
+     - 1.49% (limit 2%)
+     - 1.96% (limit 3%)
+   * - power, workload run
+     - 51.7 mW for each slice
+     - 224.2 mW in all
+     -
+
+The slice's power includes 30 mW of macros (6 mW for each payload macro and
+3 mW for each other macro). The top's total counts each slice with its own
+run's power, and the top's memories at 6 mW (worker table) and 4 mW (grant
+counters).
