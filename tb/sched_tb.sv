@@ -460,7 +460,7 @@ module sched_tb;
     if ((value & mask) != (expected & mask)) fail($sformatf("read %h = %h, expected %h", address, value & mask, expected & mask));
   endtask
 
-  // stimulus helpers
+  // stimulus tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
