@@ -32,3 +32,8 @@ uncertainty_ns = [0.010, 0.040]
 [[goal]]
 figure = "bench_enqueue_mps"
 min = 400.0
+
+# outline at RTL freeze: 177.66 x 92.07 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16400.0

@@ -86,3 +86,8 @@ min = 400.0
 [[goal]]
 figure = "bench_pull_to_grant_cycles"
 max = 12
+
+# outline at RTL freeze: 318.17 x 413.64 um, 1.3:1 around the slice column
+[[goal]]
+figure = "die_area_um2"
+max = 131800.0
