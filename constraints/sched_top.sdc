@@ -56,7 +56,21 @@ set_output_delay {*}$core -min 0 [get_ports {req*_ready}]
 set pull_inputs [get_ports {pull_valid pull_worker[*] pull_credit[*]}]
 set grant_outputs [get_ports {pull_ready grant_valid grant_data[*]}]
 set_input_delay {*}$core -max 812.5 $pull_inputs
-set_input_delay {*}$core -min 0 $pull_inputs
+
+# pull hold from the block's reference
+# The block's port budgets count from the mean arrival over the registers of
+# both levels. With the slices as their timing views, that mean covers the
+# top's own registers, which the tree clocks 43 ps after the block's mean at
+# the fast corner, so the pull inputs are held from 60 ps earlier there. In a
+# flat session the mean already covers both levels.
+set pull_hold_early 0
+foreach slice [get_cells -quiet u_slice*] {
+  if {![get_property $slice is_hierarchical]} {
+    set pull_hold_early 60
+  }
+}
+set_input_delay {*}$core -min [expr {-$pull_hold_early}] $pull_inputs
+
 set_output_delay {*}$core -max 812.5 $grant_outputs
 set_output_delay {*}$core -min 0 $grant_outputs
 

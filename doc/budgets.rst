@@ -10,9 +10,24 @@ specification, so they are estimates.
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the level's own registers. An
-outside delay is the share of the period that the other side of the
-boundary takes, and the inside share is the rest.
+An outside delay is the share of the period that the other side of the
+boundary takes, and the inside share is the rest. The slice's budgets count
+from the mean clock arrival at the slice's registers.
+
+The block's budgets (``sched_top``) count from the mean clock arrival over
+the registers of both levels. The request ports end at slice registers, and
+chip integration sees one block with one clock reference, so the reference
+must include the slices. Flat timing (``make flat-timing``) times every port
+path of the flat design against that mean, in both modes at the slow and
+fast corners, and gives each a verdict.
+
+The top's own sign-off reads the slices as their timing views, so its mean
+covers the top's registers alone. The tree clocks those later than the
+slices' registers (43 ps at the fast corner and 81 ps at the slow corner in
+the flat timing of run 14), which makes the pull inputs, whose registers are
+the top's, the ports whose hold the views alone would overstate. The top's
+constraints therefore hold the pull inputs from 60 ps ahead of the top's own
+mean, and the flat run checks the result against the block's reference.
 
 .. list-table:: ``sched_slice``
    :header-rows: 1

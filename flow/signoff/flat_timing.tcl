@@ -52,11 +52,9 @@ foreach line [split $text \n] {
   }
 }
 
-# paths between registers and macros, across both levels
-# Port paths are judged by each level's own sign-off. In one flat session the
-# SDC's mean clock arrival also counts the slices' registers, which the top's
-# port budgets leave out, so a port path here is timed against another
-# reference than its budget.
+# paths between registers and macros, across both levels, and port paths
+# The ports count from the SDC's mean clock arrival, which in one flat session
+# covers the registers of both levels, as the block's port budgets do.
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set starts [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter "direction == input && name == clk"]]
 set ends [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input && name != clk"]]
@@ -69,9 +67,9 @@ report_checks -path_delay min -from $starts -to $ends -group_path_count 10 -endp
 report_checks -path_delay min_max -from [all_inputs] -group_path_count 5 -digits 1 > $result.ports.rpt
 report_checks -path_delay min_max -to [all_outputs] -group_path_count 5 -digits 1 >> $result.ports.rpt
 
-proc inner_slack {side starts ends} {
+proc worst_slack_of {side args} {
   set worst 1e30
-  foreach path [find_timing_paths -path_delay $side -from $starts -to $ends -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
@@ -98,15 +96,25 @@ if {$limit ne ""} {
 }
 
 # The slacks are in the libraries' unit, ps.
-set setup [inner_slack max $starts $ends]
-set hold [inner_slack min $starts $ends]
+set inner_setup [worst_slack_of max -from $starts -to $ends]
+set inner_hold [worst_slack_of min -from $starts -to $ends]
+set input_setup [worst_slack_of max -from [all_inputs]]
+set input_hold [worst_slack_of min -from [all_inputs]]
+set output_setup [worst_slack_of max -to [all_outputs]]
+set output_hold [worst_slack_of min -to [all_outputs]]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 set lines [list \
   "mode $::env(FLAT_MODE)" \
   "corner $::env(FLAT_CORNER)" \
   [format "setup_slack_ns %.4f" [expr {$setup / 1000}]] \
   [format "hold_slack_ns %.4f" [expr {$hold / 1000}]] \
-  [format "all_paths_setup_slack_ns %.4f (ports included, not judged)" [expr {[worst_slack -max] / 1000}]] \
-  [format "all_paths_hold_slack_ns %.4f (ports included, not judged)" [expr {[worst_slack -min] / 1000}]] \
+  [format "register_setup_slack_ns %.4f" [expr {$inner_setup / 1000}]] \
+  [format "register_hold_slack_ns %.4f" [expr {$inner_hold / 1000}]] \
+  [format "input_setup_slack_ns %.4f" [expr {$input_setup / 1000}]] \
+  [format "input_hold_slack_ns %.4f" [expr {$input_hold / 1000}]] \
+  [format "output_setup_slack_ns %.4f" [expr {$output_setup / 1000}]] \
+  [format "output_hold_slack_ns %.4f" [expr {$output_hold / 1000}]] \
   "registers [llength [all_registers]]" \
   "unlinked_cells $unlinked" \
   "unannotated_nets $unannotated"]
