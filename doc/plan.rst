@@ -517,6 +517,22 @@ late change                at most 3% of a          held-enqueue       project s
                            slice's instances        logic only
 =========================  =======================  =================  ================================  ===============
 
+Planned size
+~~~~~~~~~~~~
+
+The specification estimates 21,000 cells for a slice and 11,000 for the
+top's own logic, with eight size buckets per queue. The design has four
+buckets, because with eight the 1,024 queues would own every bucket-table
+word and no bank would be free for the updated word (`Bucket table`_). With
+four buckets the per-queue flops (capped counts, bank locators and the
+nonempty bitmap) and the summary logic above them are half as wide, and the
+top's summary tables hold four slices of 16 keys per service. The planned
+sizes are therefore the synthesized counts at RTL freeze (run 12 and run 14
+of the runs table): 18,900 cells for the slice, which grow to about 23,600
+instances with scan, the clock tree, repair buffers and taps, and 8,000 for the
+top's own logic, which grow to about 13,600. Neither level is padded to
+reach the estimate, and no function was removed to stay below it.
+
 The locked cell limits are 42,000 for the slice and 22,000 for the top's cells
 without the slices, twice the estimates of 21,000 and 11,000.
 
