@@ -79,4 +79,26 @@ module sched_input_buffer
     assign slot_data[slot] = data;
   end
 
+`ifndef SYNTHESIS
+  // checks, armed by four cycles of reset and paused while it is asserted.
+  // the arming is a process and not a register, because a random start state
+  // can set any register or initial value. synthesis cannot read the process,
+  // so the block is left to simulation.
+  bit armed;
+
+  initial begin
+    armed = 1'b0;
+    for (int cycles = 0; cycles < 4; cycles = rst ? cycles + 1 : 0) begin
+      @(posedge clk);
+    end
+    armed = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && !rst) begin
+      assert (!(req_ready && remaining == 2'd2));
+    end
+  end
+`endif
+
 endmodule

@@ -75,4 +75,27 @@ module sched_link_table
   assign read_next = read_valid_q ? read_word[ENTRY_BITS-1:0] : '0;
   assign read_error = read_valid_q & (^read_word);
 
+`ifndef SYNTHESIS
+  // checks, armed by four cycles of reset and paused while it is asserted.
+  // the arming is a process and not a register, because a random start state
+  // can set any register or initial value. synthesis cannot read the process,
+  // so the block is left to simulation.
+  bit armed;
+
+  initial begin
+    armed = 1'b0;
+    for (int cycles = 0; cycles < 4; cycles = rst ? cycles + 1 : 0) begin
+      @(posedge clk);
+    end
+    armed = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && !rst) begin
+      // enqueue writes and dequeue reads use opposite cycles
+      assert (!(read_valid && write_valid));
+    end
+  end
+`endif
+
 endmodule

@@ -48,4 +48,27 @@ module sched_payload_table
 
   assign read_tag = read_valid_q ? bank_data[read_bank_q][DESC_BITS-1:DESC_TAG_LSB] : '0;
 
+`ifndef SYNTHESIS
+  // checks, armed by four cycles of reset and paused while it is asserted.
+  // the arming is a process and not a register, because a random start state
+  // can set any register or initial value. synthesis cannot read the process,
+  // so the block is left to simulation.
+  bit armed;
+
+  initial begin
+    armed = 1'b0;
+    for (int cycles = 0; cycles < 4; cycles = rst ? cycles + 1 : 0) begin
+      @(posedge clk);
+    end
+    armed = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && !rst) begin
+      // enqueue writes and dequeue reads use opposite cycles
+      assert (!(read_valid && write_valid));
+    end
+  end
+`endif
+
 endmodule
