@@ -19,6 +19,7 @@ and DRC counts the router's own violations.
 5   first timing sign-off  final, sign-off       +79.0    +9.5              0         0    24,297  57.2%
 6   final                  GDS, views, sign-off  +98.1    +8.4              0         0    24,138  57.2%
 12  outline at RTL freeze  whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+15  clean sign-off         whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 ==  =====================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -52,6 +53,7 @@ cells.
 11  final                       whole sign-off        +104.4   +12.2     0         0    13,368  52.6%
 13  slices at RTL freeze        whole sign-off        +76.1    +10.0     0         0    13,610  55.4%
 14  scan_en slew repair         whole sign-off, PASS  +76.5    +10.1     0         0    13,629  55.4%
+16  pull hold from the block    whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -65,3 +67,5 @@ Records:
 - ``top_final.rst``: row 11, with the sign-off verdict
 - ``freeze.rst``: rows 12 to 14, the rebuild at RTL freeze, with both
   verdicts and the own checks
+- ``closure.rst``: rows 15 and 16, the clean sign-off of commit fcf9253,
+  with flat timing that judges the port paths

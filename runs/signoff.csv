@@ -21,16 +21,16 @@ sched_top,bench_grant_mps,400
 sched_top,bench_grant_polled_mps,392.2
 sched_top,bench_pull_to_grant_cycles,11
 sched_top,bench_slice_grant_mps,400
-sched_top,cell_area_um2,2261.66
+sched_top,cell_area_um2,2274.44
 sched_top,core_area_um2,130031
 sched_top,die_area_um2,131607
 sched_top,excepted_endpoints,340
 sched_top,exceptions,14
-sched_top,hold_slack_ns,0.010108
+sched_top,hold_slack_ns,0.011349
 sched_top,max_delays_ns,1.25
 sched_top,period_ns,1.25
-sched_top,power_mw,224.2
-sched_top,setup_slack_ns,0.076516
+sched_top,power_mw,224.214
+sched_top,setup_slack_ns,0.007465
 sched_top,synth_cells,8048
 sched_top,timed_endpoints,15422
-sched_top,wire_length_um,194977
+sched_top,wire_length_um,195155
