@@ -2,10 +2,10 @@ Budgets
 =======
 
 Each partition is closed against the budgets below, and each level's
-sign-off holds it to them. The figures measured at RTL freeze come from
-runs 12 (slice) and 14 (top) of the runs table (``runs/README.rst``). Power and IR drop rest on the
-typical-only fakeram views and the estimated macro power of the
-specification, so they are estimates.
+sign-off holds it to them. The measured figures come from runs 15 (slice)
+and 16 (top) of the runs table (``runs/README.rst``), the clean sign-off of
+commit fcf9253. Power and IR drop rest on the typical-only fakeram views and
+the estimated macro power of the specification, so they are estimates.
 
 Port budgets
 ------------
@@ -23,11 +23,13 @@ fast corners, and gives each a verdict.
 
 The top's own sign-off reads the slices as their timing views, so its mean
 covers the top's registers alone. The tree clocks those later than the
-slices' registers (43 ps at the fast corner and 81 ps at the slow corner in
-the flat timing of run 14), which makes the pull inputs, whose registers are
-the top's, the ports whose hold the views alone would overstate. The top's
-constraints therefore hold the pull inputs from 60 ps ahead of the top's own
-mean, and the flat run checks the result against the block's reference.
+block's mean, by 39 ps at the fast corner (255.3 against 216.6 ps) and 62 ps
+at the slow corner (421.6 against 359.8 ps) in run 16. The pull inputs end
+at the top's registers, so the views alone overstate their hold slack (the
+pull worker registers are clocked 43 ps after the block's mean at FF). The
+top's constraints therefore hold the pull inputs from 60 ps ahead of the
+top's own mean, and the flat run checks the result against the block's
+reference.
 
 .. list-table:: ``sched_slice``
    :header-rows: 1
@@ -98,21 +100,23 @@ Clock latency and skew
      - Limit
    * - mean latency of ``clk`` at the level's registers
      - 188.1 ps
-     - 422.9 ps
+     - 421.6 ps
      -
    * - skew between the level's registers
      - 23.7 ps
-     - 25.7 ps
+     - 25.9 ps
      -
    * - port registers from the mean arrival
      - 16.0 ps
-     - 7.2 ps
+     - 6.8 ps
      - 62.5 ps
 
-The top's tree reaches the slices' clock pins so that their registers,
-with the insertion delay of the slices' timing views, arrive near the mean
-of the top's own registers. Flat timing of both levels (``make flat-timing``)
-checks the paths across the boundary.
+The top's tree reaches the slices' clock pins early by the insertion delay
+of the slices' timing views. In the flat design the slices' registers still
+arrive before the top's, so that the mean over both levels lies 39 ps (FF)
+to 62 ps (SS) ahead of the top's own mean (run 16). Paths across the
+boundary are repaired at the top against the views, and flat timing of both
+levels (``make flat-timing``) checks them with every port path.
 
 IR drop and power
 -----------------

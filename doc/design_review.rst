@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the specification by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-15 come from the
-first review, R2-1 to R2-4 from a second review of the revised plan, and R3-1 and
-R3-2 from the review of changes made while the RTL was written. Each
+first review, R2-1 to R2-4 from a second review of the revised plan, R3-1 and
+R3-2 from the review of changes made while the RTL was written, and R4-1 from
+the flat timing of both levels after RTL freeze. Each
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
@@ -105,7 +106,9 @@ in ``+test=directed``.
      - not a fault
      - None needed. Port budgets count from the mean clock arrival, so only a
        port register's offset from it (at most 62.5 ps) is lost.
-     - sign-off timing: clocks, sdc, slack, and flat timing of the east ports
+     - sign-off timing: clocks, sdc, slack; ``make flat-timing``, which judges
+       every port path against the block's reference in both modes at SS and
+       FF (runs 15 and 16: input hold +11.7 ps at FF, setup +40.6 ps at SS)
    * - DR-11
      - Both top memories are busy in each cycle at full rate, so a register
        access takes a dispatch slot, up to about one in 28 while software
@@ -204,3 +207,13 @@ in ``+test=directed``.
        takes the first place of its key in the current row (Plan,
        "Dispatcher").
      - ``+test=workload``, ``+test=directed``, ``+test=random``
+   * - R4-1
+     - The top's sign-off reads the slices as their views and counts its
+       port budgets from the mean of its own registers, which the tree clocks
+       43 ps after the mean over both levels at FF. Against the block's
+       reference, flat timing found the pull inputs 3.6 ps short of hold.
+     - serious
+     - The block's budgets count from the mean over both levels (Budgets,
+       "Port budgets"), and the top's constraints hold the pull inputs from
+       60 ps earlier while the slices are views.
+     - ``make flat-timing`` (every port path judged, run 16)
