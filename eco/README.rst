@@ -1,0 +1,48 @@
+Late change patches
+===================
+
+The late change of the slice (Plan, "Late change") is kept as patches
+against the frozen sources, which stay as they were signed off. Each patch
+applies with ``patch -p1`` from the repository root. ``make eco-sources``
+copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``doc/`` to
+``build/eco/src`` and applies every patch there, and ``make eco-check`` tries
+every patch against the current files without changing them.
+
+================  ==========================================================
+Patch             Contents
+================  ==========================================================
+``rtl.patch``     the held enqueue removed from ``sched_slice``,
+                  ``sched_input_buffer`` and ``sched_queue_lookup``, and
+                  ``sched_enqueue_hold`` deleted
+``tb.patch``      the late-change test in a file of its own, included by
+                  one line and called by one line at the start of the
+                  directed run
+``model.patch``   the visibility of such a request in the reference model,
+                  and the case file that the generator writes from it
+``tests.patch``   ``tests/cases/late_change.mem``, as the patched generator
+                  writes it
+``doc.patch``     the section "After the late change" of Interface and of
+                  Plan
+================  ==========================================================
+
+Each patch is the ``diff -u`` of a copy of the frozen file (``a/``) against
+its edited copy (``b/``), both under the repository's own paths. A new file
+is compared with ``/dev/null`` on the ``a/`` side, and the deleted module
+with ``/dev/null`` on the ``b/`` side, so that ``patch`` removes it. The
+test input is the output of ``python3 model/gen_cases.py`` in a patched copy,
+and ``make eco-sources`` fails when the patched model no longer writes the
+same file.
+
+The testbench patch changes no line of the frozen testbench. It adds one
+``include`` line before the directed run and one call at its start, and the
+test itself is a new file. Should the testbench change around those lines,
+the patch is made again from the same two lines and the same new file. The
+scoreboard keeps the frozen design's allowance of two cycles for a held
+enqueue (``HOLD_CYCLES`` in the testbench package). That allowance is wider
+than the patched design needs, and the late-change test checks the exact
+cycle instead.
+
+The late-change test reads its case file from the folder given by
+``+cases=``, which defaults to ``tests/cases``. The patched design
+descriptions pass ``+cases=build/eco/src/tests/cases`` to the directed run,
+because the bench runs from the repository root.

@@ -1,0 +1,104 @@
+# Targets of the late change
+#   eco-sources      rtl/ tb/ model/ tests/ and doc/ copied to build/eco/src with the patches under eco/ applied
+#   eco-test         every run of the patched testbench on the patched RTL
+#   eco-test-frozen  the patched testbench's directed run on the frozen RTL, which must fail in its late-change test
+#   eco-check        every patch tried against the current files, without changing them
+# The copy is redone only when the checksum of a source or a patch changes.
+
+LATE_BUILD = build/eco
+LATE_SRC = $(LATE_BUILD)/src
+LATE_TREES = rtl tb model tests doc
+LATE_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch eco/doc.patch
+LATE_DESIGN = designs/sched_top_eco.json
+
+.PHONY: eco-sources eco-test eco-test-frozen eco-check
+
+eco-sources: $(LATE_BUILD)/applied
+
+# copy and patches
+# The test inputs must be what the patched model writes.
+$(LATE_BUILD)/sources.sum: FORCE
+	$(call stamp,$(shell find $(LATE_TREES) -type f | sort) $(LATE_PATCHES) flow/eco.mk,LATE_TREES LATE_PATCHES)
+
+$(LATE_BUILD)/applied: $(LATE_BUILD)/sources.sum
+	rm -rf $(LATE_SRC) $(LATE_BUILD)/cases
+	mkdir -p $(LATE_SRC) $(LATE_BUILD)/cases
+	cp -r $(LATE_TREES) $(LATE_SRC)/
+	for patch in $(LATE_PATCHES); do patch -p1 -s -d $(LATE_SRC) < $$patch || exit 1; done
+	python3 $(LATE_SRC)/model/gen_cases.py --out $(LATE_BUILD)/cases
+	for case in $(LATE_BUILD)/cases/*.mem; do cmp $$case $(LATE_SRC)/tests/cases/$${case##*/} || exit 1; done
+	touch $@
+
+eco-check:
+	rm -rf $(LATE_BUILD)/check
+	mkdir -p $(LATE_BUILD)/check
+	cp -r $(LATE_TREES) $(LATE_BUILD)/check/
+	for patch in $(LATE_PATCHES); do patch -p1 --dry-run -d $(LATE_BUILD)/check < $$patch || exit 1; done
+	rm -rf $(LATE_BUILD)/check
+
+# testbench runs
+# The simulator of tools.mk fails the grant_rate, resets and errors runs on the
+# frozen RTL as well, where Verilator passes them. The runs are therefore built
+# in Verilator as the sign-off's bench check builds them, and the directed run,
+# which holds the late-change test, is repeated in the simulator.
+late_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(*$(2))')
+LATE_RTL = $(call late_json,$(LATE_DESIGN),d["files"])
+LATE_BENCH = $(call late_json,$(LATE_DESIGN),d["bench"]["files"])
+LATE_FROZEN_RTL = $(call late_json,design.json,d["files"])
+LATE_PERIOD = $(call late_json,$(LATE_DESIGN),[d["clocks"][0]["period_ns"]])
+LATE_MODELS = $(MEMORY_MODELS) flow/signoff/extra_models.v
+LATE_JOBS = 2
+
+LATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module sched_tb \
+  -I$(LATE_SRC)/tb --build-jobs $(LATE_JOBS)
+
+# $(call late_build,FOLDER,RTL FILES)
+define late_build
+rm -rf $(1)
+mkdir -p $(1)
+$(LATE_VERILATOR) --Mdir $(1)/obj -o bench $(LATE_MODELS) $(2) $(LATE_BENCH) > $(1)/build.log 2>&1 || \
+  { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+$(LATE_BUILD)/patched/obj/bench: $(LATE_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
+	$(call late_build,$(LATE_BUILD)/patched,$(LATE_RTL))
+
+$(LATE_BUILD)/frozen/obj/bench: $(LATE_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
+	$(call late_build,$(LATE_BUILD)/frozen,$(LATE_FROZEN_RTL))
+
+# one run of the bench, named as the sign-off names it
+# $(call late_run,FOLDER,PLUSARGS)
+late_run = name=$$(echo "$(2)" | sed 's/^+//; s/ +/,/g; s|=[^,]*/|=|g'); log=$(1)/run.$$name.log; \
+  $(1)/obj/bench +verilator+seed+1 $(2) +period_ns=$(LATE_PERIOD) > $$log 2>&1; status=$$?; \
+  tail -n 20 $$log | grep '^BENCH' | tail -n 1 | sed "s/^/$$name: /"
+
+LATE_RUNS = $(LATE_BUILD)/runs.txt
+LATE_DIRECTED = +test=directed +cases=$(LATE_SRC)/tests/cases
+
+$(LATE_RUNS): $(LATE_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json; print(*json.load(open("$<"))["bench"]["plusargs"], sep="\n")' > $@
+
+eco-test: $(LATE_BUILD)/patched/obj/bench $(LATE_RUNS) $(LATE_MODELS)
+	@failed=0; while read -r args; do \
+	  $(call late_run,$(LATE_BUILD)/patched,$$args); \
+	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then failed=$$((failed + 1)); fi; \
+	done < $(LATE_RUNS); \
+	printf '%s\n' +incdir+$(LATE_SRC)/tb $(LATE_MODELS) $(LATE_RTL) $(LATE_BENCH) > $(LATE_BUILD)/patched/files.f; \
+	$(call simulate,$(LATE_BUILD)/patched/files.f,sched_tb,$(LATE_BUILD)/patched/simulator.directed.log,$(LATE_DIRECTED)); \
+	status=$$?; log=$(LATE_BUILD)/patched/simulator.directed.log; grep '^BENCH' $$log | sed 's/^/simulator, test=directed: /'; \
+	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then failed=$$((failed + 1)); fi; \
+	echo "$$failed failed"; [ $$failed -eq 0 ]
+
+# The late-change test must be what fails, so any other failure fails the target.
+LATE_EXPECTED = ^BENCH FAIL late change: request of cycle [0-9]* in slice [0-3] not granted
+
+eco-test-frozen: $(LATE_BUILD)/frozen/obj/bench $(LATE_MODELS)
+	@failed=0; $(call late_run,$(LATE_BUILD)/frozen,$(LATE_DIRECTED)); \
+	if grep -q '$(LATE_EXPECTED)' $$log; then echo "fails as expected"; else failed=$$((failed + 1)); fi; \
+	printf '%s\n' +incdir+$(LATE_SRC)/tb $(LATE_MODELS) $(LATE_FROZEN_RTL) $(LATE_BENCH) > $(LATE_BUILD)/frozen/files.f; \
+	$(call simulate,$(LATE_BUILD)/frozen/files.f,sched_tb,$(LATE_BUILD)/frozen/simulator.directed.log,$(LATE_DIRECTED)); \
+	log=$(LATE_BUILD)/frozen/simulator.directed.log; grep '^BENCH' $$log | sed 's/^/simulator, test=directed: /'; \
+	if grep -q '$(LATE_EXPECTED)' $$log; then echo "fails as expected"; else failed=$$((failed + 1)); fi; \
+	[ $$failed -eq 0 ]
