@@ -18,6 +18,9 @@
 #   slice-early       early sign-off on the placed DEF
 #   ci                the flow through placement, its checks, equivalence and early sign-off
 #   check-fails       the floorplan check run on a bad placement, which it must reject
+#   eco               the late change on the routed slice: GDS, views, size and equivalence (flow/eco_layout.mk)
+#   eco-top           the top with the patched slices (flow/eco_top.mk)
+#   eco-test          the patched testbench on the patched RTL (flow/eco.mk)
 # A stage runs again only when the checksum of its inputs changes.
 
 include tools/tools.mk
@@ -26,6 +29,9 @@ include flow/common/corners.mk
 include flow/slice/config.mk
 include tools/top.mk
 include flow/signoff.mk
+include flow/eco.mk
+include flow/eco_layout.mk
+include flow/eco_top.mk
 
 SLICE = build/sched_slice
 SLICE_NETLIST ?= $(SLICE)/synth.v

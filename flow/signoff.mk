@@ -5,13 +5,20 @@
 #   reset-unknowns   a four-state RTL run of the testbench, which fails on a control output unknown after reset
 #   targets          slice utilization, channels between slices, SLVT share, IR drop of both levels, clock-path slew
 #   signoff-checks   all of the above
-#   signoff          both levels rebuilt to GDS, a whole sign-off run of each, then the checks
-#   handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+#   signoff          both levels rebuilt to GDS and patched, four whole sign-off runs, then the checks on both designs
+#   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen and patched
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 # The checks read what the flow has built and build nothing themselves.
 
 SLICE_DIR = build/$(SLICE_MASTER)
 CHECKS = build/checks
+
+# what the checks read: the frozen design unless a caller names the patched one
+CHECK_SLICE = $(SLICE_DIR)
+CHECK_TOP = $(TOP)
+CHECK_DESIGN = design.json
+SLICE_RUN = $(SLICE_MASTER)
+TOP_RUN = $(TOP_DESIGN)
 MODELS = $(CHECKS)/models
 FLAT = $(CHECKS)/flat_timing
 HANDOFF = build/handoff
@@ -25,7 +32,7 @@ MAX_IR_DROP = 3
 
 SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets
 
-.PHONY: signoff-checks signoff handoff handoff-slice handoff-top signoff-checks-fail $(SIGNOFF_CHECKS) \
+.PHONY: signoff-checks signoff handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
@@ -60,13 +67,13 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(3) FLAT_NETLISTS="$(4)" FL
   FLAT_BLOCKS="$(6)" FLAT_SDC=$(strip $(7)) FLAT_LIB_FILES="$(FLAT_LIBS_$(2)) $(FLAT_MEMORY_LIBS)" FLAT_RESULT=$(strip $(8))
 
 # $(call flat_top,MODE,CORNER)
-flat_top = $(call flat_env,$(1),$(2),$(TOP_DESIGN),$(SLICE_DIR)/final.v $(TOP)/final.v,$(TOP)/final_$(2).spef, \
-  $(SLICE_MASTER) $(SLICE_DIR)/final_$(2).spef,$(FLAT_SDC_$(1)),$(FLAT)/$(1)_$(2))
+flat_top = $(call flat_env,$(1),$(2),$(TOP_DESIGN),$(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v, \
+  $(CHECK_TOP)/final_$(2).spef,$(SLICE_MASTER) $(CHECK_SLICE)/final_$(2).spef,$(FLAT_SDC_$(1)),$(FLAT)/$(1)_$(2))
 
 .PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(SLICE_DIR)/final.v $(TOP)/final.v
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v
 	@mkdir -p $(FLAT)
 	@rm -f $(FLAT)/$*.txt
 	$(call flat_top,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*))) \
@@ -84,23 +91,24 @@ $(call simulate,$(1)/files.f,scan_tb,$(1)/scan.log) || { tail -n 30 $(1)/scan.lo
 @grep '^scan shift passed' $(1)/scan.log
 endef
 
-SCAN_SLICE = --netlist $(SLICE_DIR)/final.v --top $(SLICE_MASTER) --chains $(SLICE_DIR)/reports/scan_chains.txt --clock clk
+SCAN_SLICE = --netlist $(CHECK_SLICE)/final.v --top $(SLICE_MASTER) --chains $(CHECK_SLICE)/reports/scan_chains.txt \
+  --clock clk
 
 # Top chain 4i+k runs through chain k of slice i, so the slice's four chains
 # take the first 16 of the top's scan ports.
-SCAN_TOP = --netlist $(TOP)/final.v --top $(TOP_DESIGN) --chains $(TOP_REPORTS)/scan_chains.txt \
-  --block-chains $(SLICE_DIR)/reports/scan_chains.txt --blocks 4 --clock clk --clock mgmt_clk
+SCAN_TOP = --netlist $(CHECK_TOP)/final.v --top $(TOP_DESIGN) --chains $(CHECK_TOP)/reports/scan_chains.txt \
+  --block-chains $(CHECK_SLICE)/reports/scan_chains.txt --blocks 4 --clock clk --clock mgmt_clk
 
-scan-slice: $(SIM_MODELS) $(SLICE_DIR)/final.v $(SLICE_DIR)/reports/scan_chains.txt scripts/scan_bench.py
-	$(call scan_shift,$(CHECKS)/scan_slice,$(SLICE_DIR)/final.v,$(SCAN_SLICE))
+scan-slice: $(SIM_MODELS) $(CHECK_SLICE)/final.v $(CHECK_SLICE)/reports/scan_chains.txt scripts/scan_bench.py
+	$(call scan_shift,$(CHECKS)/scan_slice,$(CHECK_SLICE)/final.v,$(SCAN_SLICE))
 
-scan-top: $(SIM_MODELS) $(SLICE_DIR)/final.v $(TOP)/final.v $(SLICE_DIR)/reports/scan_chains.txt \
-  $(TOP_REPORTS)/scan_chains.txt scripts/scan_bench.py
-	$(call scan_shift,$(CHECKS)/scan_top,$(SLICE_DIR)/final.v $(TOP)/final.v,$(SCAN_TOP))
+scan-top: $(SIM_MODELS) $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v $(CHECK_SLICE)/reports/scan_chains.txt \
+  $(CHECK_TOP)/reports/scan_chains.txt scripts/scan_bench.py
+	$(call scan_shift,$(CHECKS)/scan_top,$(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v,$(SCAN_TOP))
 
 # four-state RTL run of the testbench
 # The testbench fails the run on a control output that is unknown after reset.
-RTL_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+RTL_FILES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(*d["files"], *d["bench"]["files"])')
 RTL_RUN = $(CHECKS)/reset_unknowns
 
 reset-unknowns: $(MEMORY_MODELS) flow/signoff/extra_models.v
@@ -113,77 +121,105 @@ reset-unknowns: $(MEMORY_MODELS) flow/signoff/extra_models.v
 
 # targets beyond the sign-off runs
 # Utilization and IR drop come from the report of each level's whole run.
-targets: $(SLICE_DIR)/final.v $(TOP)/final.v $(TOP)/final.def scripts/check_targets.py
-	python3 scripts/check_targets.py --slice-report build/signoff/$(SLICE_MASTER)/report.json \
-	  --top-report build/signoff/$(TOP_DESIGN)/report.json --top-def $(TOP)/final.def \
-	  --slice-lef $(SLICE_DIR)/$(SLICE_MASTER).lef --slice-master $(SLICE_MASTER) \
-	  --netlist $(SLICE_DIR)/final.v --netlist $(TOP)/final.v $(foreach sdc,$(wildcard constraints/*.sdc),--sdc $(sdc)) \
+targets: $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v $(CHECK_TOP)/final.def scripts/check_targets.py
+	python3 scripts/check_targets.py --slice-report build/signoff/$(SLICE_RUN)/report.json \
+	  --top-report build/signoff/$(TOP_RUN)/report.json --top-def $(CHECK_TOP)/final.def \
+	  --slice-lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --slice-master $(SLICE_MASTER) \
+	  --netlist $(CHECK_SLICE)/final.v --netlist $(CHECK_TOP)/final.v \
+	  $(foreach sdc,$(wildcard constraints/*.sdc),--sdc $(sdc)) \
 	  --flat-results $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) \
 	  --utilization $(SLICE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
 	  --channel $(MAX_CHANNEL) --slvt $(MAX_SLVT) --ir-drop $(MAX_IR_DROP)
 
 # sign-off from the sources
 # Every level is built to GDS first, the slice with its views ahead of the
-# top. The two sign-off runs follow one at a time, the slice's first, since
-# the top's needs its verdict. Every run and check goes on after a failure, so
+# top, then the late change on the routed slice and the top with the patched
+# slices. The four sign-off runs follow one at a time, each slice ahead of its
+# top, since the top's needs its verdict. The own checks run on the frozen
+# and on the patched design. Every run and check goes on after a failure, so
 # that one pass lists all of them.
+SIGNOFF_CONFIGS = $(SLICE_MASTER) $(TOP_DESIGN) $(SLICE_MASTER)_eco $(TOP_DESIGN)_eco
+
 signoff:
 	$(MAKE) slice-gds slice-views
 	$(MAKE) top-gds
+	$(MAKE) eco eco-top
 	@mkdir -p $(CHECKS)
 	@failed=""; \
-	for level in $(SLICE_MASTER) $(TOP_DESIGN); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
-	  verdict=$$(tail -n 1 $(CHECKS)/signoff_$$level.log); \
-	  echo "$$level: $$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level" ;; esac; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(CHECKS)/signoff_$$config.log 2>&1; \
+	  verdict=$$(tail -n 1 $(CHECKS)/signoff_$$config.log); \
+	  echo "$$config: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config" ;; esac; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check $(ECO_CHECK_SETTINGS) || failed="$$failed eco:$$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off passed at both levels"
+	echo "sign-off passed on all four configurations"
 
 # hand-off views
-# The top's abstract and Liberty are written here, each Liberty in a session
-# of its own corner from the SDC without driving cells.
+# Both levels go out as frozen and as patched by the late change. The top's
+# abstract and Liberty are written here, each Liberty in a session of its own
+# corner from the SDC without driving cells. The manifest lists every file
+# with its checksum and the commit it was built from.
 HANDOFF_CORNERS = slow typical fast
-TOP_VIEWS = $(CHECKS)/top_views
+HANDOFF_SETS = frozen eco
+HANDOFF_SLICE_frozen = $(SLICE_DIR)
+HANDOFF_TOP_frozen = $(TOP)
+HANDOFF_SLICE_eco = build/eco/$(SLICE_MASTER)
+HANDOFF_TOP_eco = build/eco/$(TOP_DESIGN)
 
-handoff: handoff-slice handoff-top
+handoff: $(HANDOFF)/MANIFEST
 
-handoff-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/$(SLICE_MASTER).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/$(SLICE_MASTER)_$(corner).lib)
-	rm -rf $(HANDOFF)/$(SLICE_MASTER)
-	mkdir -p $(HANDOFF)/$(SLICE_MASTER)
-	cp $(SLICE_DIR)/final.gds $(HANDOFF)/$(SLICE_MASTER)/$(SLICE_MASTER).gds
-	cp $(SLICE_DIR)/final.v $(HANDOFF)/$(SLICE_MASTER)/$(SLICE_MASTER).v
-	cp $(filter %.lef %.lib,$^) constraints/$(SLICE_MASTER).sdc constraints/$(SLICE_MASTER)_shift.sdc $(HANDOFF)/$(SLICE_MASTER)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(SLICE_DIR)/final_$(corner).spef $(HANDOFF)/$(SLICE_MASTER)/$(SLICE_MASTER)_$(corner).spef;)
+# $(call handoff_level,SET,LEVEL,FOLDER,SDC FILES)
+define handoff_level
+$(HANDOFF)/$(1)/$(2).done: $(3)/final.gds $(3)/final.v $(3)/final.odb $(3)/$(2).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib $(3)/final_$(corner).spef) $(4)
+	rm -rf $(HANDOFF)/$(1)/$(2)
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/final.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
+	cp $(3)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib) $(4) $(HANDOFF)/$(1)/$(2)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/final_$(corner).spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef;)
+	touch $$@
+endef
 
-handoff-top: $(TOP)/final.gds $(TOP_VIEWS)/$(TOP_DESIGN).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP_DESIGN)_$(corner).lib)
-	rm -rf $(HANDOFF)/$(TOP_DESIGN)
-	mkdir -p $(HANDOFF)/$(TOP_DESIGN)
-	cp $(TOP)/final.gds $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).gds
-	cp $(TOP)/final.v $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).v
-	cp $(filter %.lef %.lib,$^) $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) $(HANDOFF)/$(TOP_DESIGN)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP)/final_$(corner).spef $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_$(corner).spef;)
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(SLICE_MASTER),$(HANDOFF_SLICE_$(set)), \
+  constraints/$(SLICE_MASTER).sdc constraints/$(SLICE_MASTER)_shift.sdc)))
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(TOP_DESIGN),$(HANDOFF_TOP_$(set)), \
+  $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE))))
 
-$(TOP_VIEWS)/views.sdc: $(TOP_SDC_FILE)
+$(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MASTER).done $(HANDOFF)/$(set)/$(TOP_DESIGN).done)
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	  cd $(HANDOFF) && find frozen eco -type f ! -name '*.done' | sort | xargs sha256sum; } > $@.new
+	mv $@.new $@
+	cat $@
+
+# the top's abstract and timing views, from its final database with the
+# slice views of the same set
+$(TOP_VIEWS_SDC): $(TOP_SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/$(TOP_DESIGN).lef: $(TOP)/final.odb flow/common/write_views.tcl
-	@mkdir -p $(@D)
-	STAGE_INPUT=$< VIEW_LEF=$@ $(call layout,flow/common/write_views.tcl,$(TOP_VIEWS)/lef.log)
+# $(call top_views,FOLDER,SLICE FOLDER)
+define top_views
+$(1)/$(TOP_DESIGN).lef: $(1)/final.odb flow/common/write_views.tcl
+	STAGE_INPUT=$(1)/final.odb VIEW_LEF=$$@ $$(call layout,flow/common/write_views.tcl,$(1)/logs/views_lef.log)
 
-$(TOP_VIEWS)/$(TOP_DESIGN)_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/views.sdc $(SLICE_DIR)/$(SLICE_MASTER)_%.lib \
-  flow/common/write_views.tcl
-	DESIGN_NAME=$(TOP_DESIGN) STAGE_INPUT=$< VIEW_SDC=$(TOP_VIEWS)/views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
-	  VIEW_SPEF=$(TOP)/final_$*.spef VIEW_LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
-	  MACRO_LIB_FILES="$(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(SLICE_DIR)/$(SLICE_MASTER)_$*.lib" \
-	  $(call layout,flow/common/write_views.tcl,$(TOP_VIEWS)/lib_$*.log)
+$(1)/$(TOP_DESIGN)_%.lib: $(1)/final.odb $(TOP_VIEWS_SDC) $(2)/$(SLICE_MASTER)_%.lib flow/common/write_views.tcl
+	DESIGN_NAME=$(TOP_DESIGN) STAGE_INPUT=$(1)/final.odb VIEW_SDC=$(TOP_VIEWS_SDC) VIEW_CORNER=$$* VIEW_LIB=$$@ \
+	  VIEW_SPEF=$(1)/final_$$*.spef VIEW_LIB_FILES="$$($$(shell echo $$* | tr a-z A-Z)_LIB_FILES)" \
+	  MACRO_LIB_FILES="$(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(2)/$(SLICE_MASTER)_$$*.lib" \
+	  $$(call layout,flow/common/write_views.tcl,$(1)/logs/views_$$*.log)
+endef
+
+TOP_VIEWS_SDC = $(CHECKS)/top_views/views.sdc
+$(foreach set,$(HANDOFF_SETS),$(eval $(call top_views,$(HANDOFF_TOP_$(set)),$(HANDOFF_SLICE_$(set)))))
 
 # bad inputs
 # Each target passes only when its check rejects the input, for the reason

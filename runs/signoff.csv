@@ -16,6 +16,24 @@ sched_slice,setup_slack_ns,0.079121
 sched_slice,synth_cells,18879
 sched_slice,timed_endpoints,20194
 sched_slice,wire_length_um,212540
+sched_slice_eco,bench_enqueue_mps,400
+sched_slice_eco,bench_grant_mps,400
+sched_slice_eco,bench_grant_polled_mps,392.2
+sched_slice_eco,bench_pull_to_grant_cycles,11
+sched_slice_eco,bench_slice_grant_mps,400
+sched_slice_eco,cell_area_um2,3351.21
+sched_slice_eco,core_area_um2,15779.2
+sched_slice_eco,die_area_um2,16357.2
+sched_slice_eco,eco_cells_changed,37
+sched_slice_eco,excepted_endpoints,0
+sched_slice_eco,exceptions,1
+sched_slice_eco,hold_slack_ns,0.009452
+sched_slice_eco,period_ns,1.25
+sched_slice_eco,power_mw,51.6713
+sched_slice_eco,setup_slack_ns,0.080049
+sched_slice_eco,synth_cells,18456
+sched_slice_eco,timed_endpoints,20144
+sched_slice_eco,wire_length_um,212098
 sched_top,bench_enqueue_mps,400
 sched_top,bench_grant_mps,400
 sched_top,bench_grant_polled_mps,392.2

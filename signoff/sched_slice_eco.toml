@@ -1,0 +1,112 @@
+include = "signoff/sched_slice.limits.toml"
+design = "designs/sched_slice_eco.json"
+
+[files]
+synth = "build/eco/sched_slice/synth.v"
+def = "build/eco/sched_slice/final.def"
+gds = "build/eco/sched_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sched_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sched_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# the top's memories, for the testbench, which tests the slice where it stands
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# the change keeps the outline, the pins and every cell that it does not remove
+[frozen]
+start = "build/sched_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  # the ten registers of the hold
+  "u_hold.*",
+  # the queue compare and the gating of the enqueue behind them
+  "_19397_", "_19400_", "_19404_", "_19408_", "_19412_", "_19413_", "_19414_", "_19418_", "_19422_",
+  "_19426_", "_19430_", "_19431_", "_19432_", "_19433_", "_34286_",
+  # the next state and the scan inputs of the removed registers
+  "_32482_", "_32483_", "hold4180", "hold4454", "hold5230",
+  # the clock tree leaf that fed only the removed registers
+  "clkbuf_leaf_32_clk",
+]
+reason = "the late change removes the enqueue hold, and with it its registers, the logic that fed them and the logic that they fed"
+
+# port budgets: the top's request budget at the west edge, and 30% of the
+# period kept inside the slice on every slice-top path at the east edge
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["func"]
+input_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+input_ns = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "resp_*"
+modes = ["func"]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "sum_*"
+modes = ["func"]
+output_ns = [0.0, 0.875]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.875]
+
+# at most 3% of the frozen slice's 23,578 placed cells change
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized"
+max = 707

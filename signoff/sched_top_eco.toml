@@ -1,0 +1,79 @@
+include = ["signoff/sched_top.limits.toml", "signoff/sched_top_bumps.toml"]
+design = "designs/sched_top_eco.json"
+patience = 3
+
+# the top's own layout as frozen, with the patched slices
+[files]
+synth = "build/sched_top/synth.v"
+def = "build/eco/sched_top/final.def"
+gds = "build/eco/sched_top/final.gds"
+
+[frozen]
+start = "build/sched_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the late change is inside the slices, whose abstract and pins stay as they were, and the top meets timing on the patched views without a change"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sched_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sched_top_shift.sdc"]
+
+[[macro]]
+name = "sched_slice"
+lef = "build/eco/sched_slice/sched_slice.lef"
+gds = "build/eco/sched_slice/final.gds"
+lib = { slow = "build/eco/sched_slice/sched_slice_slow.lib", typical = "build/eco/sched_slice/sched_slice_typical.lib", fast = "build/eco/sched_slice/sched_slice_fast.lib" }
+report = "build/signoff/sched_slice_eco/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]"]
+reason = "no register has a field in bit 30 of the write data"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "outside resets, each through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.core_ack"]
+gated_by = ["u_core_reset.rst", "u_mgmt_reset.rst"]
+reason = "register-port request and acknowledge, each through a two-flop synchronizer cleared by its own domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+gated_by = ["u_reg_port.request"]
+reason = "held in the management domain while the request is up, and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.access_rdata"]
+gated_by = ["u_reg_port.core_ack"]
+reason = "held in the core domain until the request falls, and taken in the management domain only after the synchronized acknowledge"
