@@ -1,0 +1,25 @@
+Release bars on the frozen design
+=================================
+
+``signoff run --release`` was run on both levels of the clean build of
+commit fcf9253 (runs 15 and 16), each with a folder of its own, one after
+the other::
+
+  signoff run signoff/sched_slice.toml --release --out build/signoff/release_sched_slice
+  signoff run signoff/sched_top.toml --release --out build/signoff/release_sched_top
+
+Both ended in SIGNOFF PASS, so no release bar fails on the frozen design::
+
+  SIGNOFF PASS sched_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sched_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release run also compares the main figures with ``runs/signoff.csv``
+(``record``), which passed 19 of 19 items at the slice and all items at the
+top. The checks that had nothing to judge were the same as in the whole
+runs: no configuration freezes anything, ASAP7 has no antenna rules, no
+committed view is listed under ``rebuilt``, the slice holds no hardened
+block, and no project fault is listed under ``faults``.
+
+Not run with ``--release`` here: the patched configurations
+(``sched_slice_eco``, ``sched_top_eco``), which release 1.0 will have to
+pass as well.
