@@ -1,8 +1,5 @@
-source flow/top/open_corners.tcl
-
-read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
+source flow/top/open_corners.tcl
 set_propagated_clock [all_clocks]
 
 # the frozen top's own parasitics, one file per corner
