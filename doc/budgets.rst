@@ -111,6 +111,10 @@ Clock latency and skew
      - 6.8 ps
      - 62.5 ps
 
+After the late change (run 17) the slice's mean latency is 188.0 ps, its
+skew 23.7 ps and its port registers lie within 16.1 ps of the mean. The
+top's layout and its figures are unchanged (run 18).
+
 The top's tree reaches the slices' clock pins early by the insertion delay
 of the slices' timing views. In the flat design the slices' registers still
 arrive before the top's, so that the mean over both levels lies 39 ps (FF)
@@ -144,6 +148,9 @@ the top, because the two drops add.
      - 51.7 mW for each slice
      - 224.2 mW in all
      -
+
+After the late change the slice's drop is unchanged (0.48% on the worst
+rail) and its power is 51.7 mW (run 17).
 
 The slice's power includes 30 mW of macros (6 mW for each payload macro and
 3 mW for each other macro). The top's total counts each slice with its own

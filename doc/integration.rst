@@ -11,8 +11,9 @@ the traffic manager. It runs at 800 MHz at the slow corner (SS, 0.63 V,
 Ports and budgets
 -----------------
 
-Budgets count from the block's mean clock arrival at its port registers, and
-the port registers sit within 62.5 ps of that mean. The chip side of each path
+Budgets count from the block's mean clock arrival over the registers of both
+levels, the slices' and the top's (Budgets, "Port budgets"), and every port
+path meets its budget against that mean in flat timing. The chip side of each path
 must meet the outside delay below, measured against the same clock. The block
 assumes a ``BUFx4_ASAP7_75t_L`` driver on each input and a 5 fF load on each
 output.
@@ -79,9 +80,12 @@ Input           Period or minimum length        Inside the block
 ==============  ==============================  ============================================
 
 The clock tree's insertion delay at ``clk`` and ``mgmt_clk`` is given in the
-Liberty view of ``sched_top``. At sign-off (run 14 of the runs table) the
-mean ``clk`` latency at the top's registers is 422.9 ps at the slow corner.
-The chip tree should balance the block's clock pins against that figure.
+Liberty view of ``sched_top`` at each corner. At sign-off (run 16 of the runs
+table) the mean ``clk`` latency is 421.6 ps at the top's own registers and
+359.8 ps over the registers of both levels, at the slow corner (255.3 and
+216.6 ps at the fast corner). The chip tree should balance the block's clock
+pin against the mean over both levels, which is the reference of the port
+budgets.
 
 Both resets are sampled by synchronizers, and all registers reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
@@ -119,10 +123,12 @@ Chains     ``scan_in``, ``scan_out``     Clock         Registers
 
 The chains pass through inverting scan flops (SDFHx1), so a pattern can come
 out inverted. Chain lengths and inversions are given by the layout's scan
-report (``build/sched_top/reports/scan_chains.txt``). At RTL freeze slice
-chains 0 to 2 hold 937 flops and invert, chain 3 holds 934 and does not,
-chains 16 and 17 hold 1,080, chain 18 holds 1,079 and inverts, and chain 19
-holds 86 (run 14). A chip-level chain that joins chain 19 to a
+report (``build/sched_top/reports/scan_chains.txt``). In the frozen design
+slice chains 0 to 2 hold 937 flops and invert, and chain 3 holds 934 and does
+not. The late change removes ten flops from the slice's chains 1 and 2, so
+that the patched slice's chains hold 937 (inverting), 936, 928 and 934 flops
+(not inverting). At the top, chains 16 and 17 hold 1,080, chain 18 holds
+1,079 and inverts, and chain 19 holds 86 (run 16). A chip-level chain that joins chain 19 to a
 ``clk`` chain needs a lockup latch at that junction.
 
 Power
@@ -139,49 +145,71 @@ spent inside the block, 1% in each slice and 2% at the top, counted from the
 bumps. Any drop ahead of the bumps is outside this budget.
 
 The 34 macros are estimated at 130 mW at 800 MHz. The block's total power,
-from the workload run on the final netlist, is 224.2 mW (run 14, an estimate
-that rests on the typical-only fakeram views).
+from the workload run on the final netlist, is 224.2 mW (run 16, an estimate
+that rests on the typical-only fakeram views). Each slice draws 51.7 mW
+(51.7 mW after the late change).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels under ``build/handoff/``, in
-one folder for each level.
+``make handoff`` writes the views of both levels, as frozen and as patched by
+the late change, under ``build/handoff/frozen/`` and ``build/handoff/eco/``,
+one folder for each level, and lists every file with its SHA-256 and the
+commit in ``build/handoff/MANIFEST``.
 
 ==================  ==========================================================
 View                Contents
 ==================  ==========================================================
 GDS                 the final layout, with the slices merged into the top
 LEF                 outline, pins and obstructions
-Liberty             timing view, one file for each corner (slow and fast),
-                    written without the constraints' driving cells
+Liberty             timing view at the slow, typical and fast corners, each
+                    written in a session of its own corner from the
+                    constraints without their driving cells
 netlist             the final Verilog netlist, with scan
-SPEF                extracted parasitics, one file for each corner
+SPEF                extracted parasitics at the slow, typical and fast
+                    corners (one set of extraction rules, so the files
+                    differ only in name)
 SDC                 constraints for the functional and the shift mode
-budgets             the port budgets of each level
-flat timing         setup and hold reports of both levels timed flat, with
-                    extracted parasitics
-ECO database        the routed database after the late change
+database            the final layout database; for the patched set, the
+                    database that the ECO wrote
 ==================  ==========================================================
 
-The Liberty and LEF of ``sched_slice`` are those that the top was built with.
+The Liberty and LEF of ``sched_slice`` are those that the top was built and
+signed off with. The views carry the clock insertion delay from the clock
+pin to the registers as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and the top's tree meets the slices' clock pins early by that amount.
+The slices are placed unmirrored in the top's west column, ``u_slice0`` at
+the north and ``u_slice3`` at the south, with 10.8 um channels between them. Their pins face the top's logic on the
+east edge and the request ports on the west edge, and their supply pins on
+M6 are joined by the top's M7 straps.
+
 The fakeram macros have no layout in the PDK, so the GDS holds them as empty
-cells. The chip must supply memory layouts of the same size and pins.
+cells, and DRC and LVS take them at their LEF pins. Their timing and power
+rest on the typical-only Liberty views, derated by 10% early and late at
+every corner, so the slacks of paths through them, the power and the IR drop are
+estimates. The chip must supply memory layouts of the same size and pins.
 
 Late change
 -----------
 
-After sign-off the slice takes one functional fix as an ECO on its routed
-database. When a queue's last entry is granted in the slot in which a request
-enters that queue, head and tail both take the new entry. The frozen design
-instead holds that request in the input buffer for one slot (Interface, "Cases
-that meet on one resource"), so after the change ``reqN_ready`` no longer falls
-for this case. No other behaviour at the ports changes.
+After sign-off the slice took one functional fix as an ECO on its routed
+database. When a queue's last entry is granted in the slot in which a
+request enters that queue, head and tail both take the new entry. The frozen
+design instead held that request in the input buffer for one slot, so after
+the change ``reqN_ready`` no longer falls for this case, and such a request
+is visible to pulls transferred 4 cycles after it in place of 6 (Interface,
+"After the late change"). No other behaviour at the ports changes.
 
-The ECO applies to all four slice instances and keeps the slice's outline, pin
-positions and macro placement. The LEF views of both levels are therefore
-unchanged, and the top is rerouted only where the slice's new timing view
-demands it. At most 3% of the slice's instances change. The patched netlist is
-proved equivalent to the patched RTL, and flat timing of both levels is rerun.
-The GDS, netlist, SPEF and Liberty views of the hand-off are then those of the
-ECO.
+The RTL change is a patch (``eco/rtl.patch``) that removes the hold and adds
+no logic. ``make eco`` synthesizes the patched RTL, keeps the frozen scan
+flops and chain order, changes the netlist of the routed database, places
+only the new cells with every other cell locked, routes incrementally,
+repairs with the frozen margins and writes the views. The change removed 31
+cells and added 6 (a tie cell, four hold buffers and a slew buffer): 53 of
+26,585 instances changed, counting 16 reconnected cells, or 0.20% against
+the limit of 3%. The ECO netlist is proved equivalent to the patched RTL,
+and the LEF is the frozen one, byte for byte. The top's layout is unchanged:
+it meets timing on the patched slice views, so only its GDS, which holds the
+slices' layout, was written again. Flat timing of both levels was rerun with
+the patched slices. The patched set of the hand-off is what the block ships
+with.

@@ -513,8 +513,9 @@ static IR drop             3% per rail              1% slice, 2% top   sign-off 
 pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    11
 enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             400.0 M/s
 grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               400.0 M/s
-late change                at most 3% of a          held-enqueue       project script on the ECO         to be measured
-                           slice's instances        logic only
+late change                at most 3% of a          held-enqueue       project script on the ECO         53 of 26,585
+                           slice's instances        logic only         (``make eco``), sign-off goals    (0.20%); 37 cells
+                                                                                                         at sign-off
 =========================  =======================  =================  ================================  ===============
 
 Planned size

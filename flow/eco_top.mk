@@ -35,6 +35,7 @@ $(ECO_TOP)/timing.txt: $(ECO_TOP)/lef.ok $(ECO_SLICE)/$(SLICE_MASTER)_slow.lib $
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.odb: $(ECO_TOP)/%: $(TOP)/% $(ECO_TOP)/timing.txt
 	cp $< $@
+	cmp $< $@
 
 $(ECO_TOP)/final_%.spef: $(TOP)/final_%.spef $(ECO_TOP)/timing.txt
 	cp $< $@

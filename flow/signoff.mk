@@ -145,12 +145,13 @@ signoff:
 	$(MAKE) top-gds
 	$(MAKE) eco eco-top
 	@mkdir -p $(CHECKS)
-	@failed=""; \
+	@failed=""; open=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(CHECKS)/signoff_$$config.log 2>&1; \
 	  verdict=$$(tail -n 1 $(CHECKS)/signoff_$$config.log); \
 	  echo "$$config: $$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config" ;; esac; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; "SIGNOFF OPEN"*) open="$$open $$config" ;; \
+	    *) failed="$$failed $$config" ;; esac; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
@@ -159,6 +160,7 @@ signoff:
 	  $(MAKE) $$check $(ECO_CHECK_SETTINGS) || failed="$$failed eco:$$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "not signed off, open items in signoff/pending:$$open"; exit 1; fi; \
 	echo "sign-off passed on all four configurations"
 
 # hand-off views

@@ -20,6 +20,7 @@ and DRC counts the router's own violations.
 6   final                  GDS, views, sign-off  +98.1    +8.4              0         0    24,138  57.2%
 12  outline at RTL freeze  whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 15  clean sign-off         whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+17  late change (ECO)      whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 ==  =====================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -54,6 +55,7 @@ cells.
 13  slices at RTL freeze        whole sign-off        +76.1    +10.0     0         0    13,610  55.4%
 14  scan_en slew repair         whole sign-off, PASS  +76.5    +10.1     0         0    13,629  55.4%
 16  pull hold from the block    whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
+18  patched slices              whole sign-off, FAIL  +7.5     +11.3     0         0    13,784  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -69,3 +71,7 @@ Records:
   verdicts and the own checks
 - ``closure.rst``: rows 15 and 16, the clean sign-off of commit fcf9253,
   with flat timing that judges the port paths
+- ``release.rst``: the release bars on rows 15 and 16
+- ``eco.rst``: rows 17 and 18, the late change on the routed slice and the
+  top with the patched slices (commit f048942)
+- ``eco_test.rst``: the late-change test on the frozen and the patched RTL
