@@ -204,6 +204,8 @@ $(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MAS
 
 # the top's abstract and timing views, from its final database with the
 # slice views of the same set
+TOP_VIEWS_SDC = $(CHECKS)/top_views/views.sdc
+
 $(TOP_VIEWS_SDC): $(TOP_SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
@@ -220,7 +222,6 @@ $(1)/$(TOP_DESIGN)_%.lib: $(1)/final.odb $(TOP_VIEWS_SDC) $(2)/$(SLICE_MASTER)_%
 	  $$(call layout,flow/common/write_views.tcl,$(1)/logs/views_$$*.log)
 endef
 
-TOP_VIEWS_SDC = $(CHECKS)/top_views/views.sdc
 $(foreach set,$(HANDOFF_SETS),$(eval $(call top_views,$(HANDOFF_TOP_$(set)),$(HANDOFF_SLICE_$(set)))))
 
 # bad inputs
