@@ -60,12 +60,13 @@
       "+test=grant_rate",
       "+test=latency",
       "+test=workload",
-      "+test=burst",
-      "+test=resets",
+      "+test=burst +start=mgmt_first",
+      "+test=resets +start=together",
+      "+test=crossings +start=core_first +mgmt_period_ns=10.3",
       "+test=errors",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +errors"
     ]
   },
   "spec": "doc/interface.rst",

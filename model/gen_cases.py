@@ -325,10 +325,10 @@ def errors(seed):
         f.write(0x0002, inject_word(TARGET_BUCKET, index, bit))
         if bit < 4:
             f.read(0x0002, MASK_INJECT & ~(1 << 31))
-        f.enqueue(index, service, key // 4, (0, 256, 1024, 4096)[key % 4])
+        f.enqueue(index, service, key // 4, bucket_size(key))
         f.sync()
         if bit % 3 == 1:
-            f.enqueue(index, service, key // 4, (0, 256, 1024, 4096)[key % 4])
+            f.enqueue(index, service, key // 4, bucket_size(key))
             f.sync()
         if bit < 4:
             f.read(0x0002, MASK_INJECT)
@@ -466,6 +466,159 @@ def errors(seed):
     f.save(ARGS.out)
 
 
+# the size hint of a key's bucket, plus a little
+def bucket_size(key, extra=0):
+    return (0, 256, 1024, 4096)[key % 4] + extra
+
+
+# a service row in each slice, 8 rows apart
+def row_services(config):
+    return [(config + 8 * index) % 32 for index in range(4)]
+
+
+def counts(seed):
+    f = CaseFile("counts.mem", 0x7000_0000, seed)
+    f.case(40, "single queues across the count cap and back, next to other queues of the row")
+    workers = [1800 + service for service in range(32)]
+    for service, worker in enumerate(workers):
+        f.write(0x2000 + worker, config_word(1, service))
+    for config in range(32):
+        services = row_services(config)
+        roles = []
+        for index in range(4):
+            first = (3 * config + 5 * index) % 16
+            step = 1 + config % 7
+            keys = sorted([first, (first + step) % 16, (first + step + 8) % 16])
+            crossing = keys[(config + index) % 3]
+            others = [key for key in keys if key != crossing]
+            roles.append((crossing, others[0], others[1]))
+        for n, role in enumerate((0, 1, 0, 2, 0, 1, 0, 1, 0)):
+            for index, service in enumerate(services):
+                key = roles[index][role]
+                f.enqueue(index, service, key // 4, bucket_size(key, n))
+        f.sync(8)
+        for service in services:
+            for _ in range(3):
+                f.pull(workers[service])
+        f.sync(8)
+        for index, service in enumerate(services):
+            for role in (0, 0, 2):
+                key = roles[index][role]
+                f.enqueue(index, service, key // 4, bucket_size(key, 200))
+        f.sync(8)
+        for service in services:
+            for _ in range(10):
+                f.pull(workers[service])
+        f.sync(8)
+
+    f.case(42, "a fresh queue of the row written while a better queue holds three")
+    for config in range(32):
+        services = row_services(config)
+        pairs = []
+        for index, service in enumerate(services):
+            better = (config + 7 * index) % 15
+            worse = better + 1 + (config + index) % (15 - better)
+            pairs.append((better, worse))
+            for n in range(3):
+                f.enqueue(index, service, better // 4, bucket_size(better, n))
+        f.sync(8)
+        for index, service in enumerate(services):
+            worse = pairs[index][1]
+            f.enqueue(index, service, worse // 4, bucket_size(worse))
+        f.sync(8)
+        # single pulls, each seeing the summary that the last dequeue left
+        for _ in range(2):
+            for service in services:
+                f.pull(workers[service])
+            f.sync(8)
+        for service in services:
+            for _ in range(3):
+                f.pull(workers[service])
+        f.sync(8)
+
+    f.case(43, "every key of the row with one request, then one more, drained at the full rate")
+    for config in range(32):
+        services = row_services(config)
+        for index, service in enumerate(services):
+            for key in range(16):
+                f.enqueue(index, service, key // 4, bucket_size(key))
+        f.sync(8)
+        for index, service in enumerate(services):
+            key = (5 * config + index) % 16
+            f.enqueue(index, service, key // 4, bucket_size(key, 200))
+        f.sync(8)
+        for service in services:
+            for _ in range(18):
+                f.pull(workers[service])
+        f.sync(8)
+
+    f.case(44, "every key of the row with two requests, drained at the full rate")
+    for config in range(32):
+        services = row_services(config)
+        for n in range(2):
+            for index, service in enumerate(services):
+                for key in range(16):
+                    f.enqueue(index, service, key // 4, bucket_size(key, n))
+        f.sync(8)
+        for service in services:
+            for _ in range(33):
+                f.pull(workers[service])
+        f.sync(8)
+    for index in range(4):
+        f.read(0x0010 + 4 * index, MASK_OCCUPANCY)
+    f.save(ARGS.out)
+
+
+def clears(seed):
+    f = CaseFile("clears.mem", 0x7800_0000, seed)
+    f.case(41, "link parity at key 0 and one more key of every row of every slice, the other queues waiting")
+    workers = [1850 + service for service in range(32)]
+    for service, worker in enumerate(workers):
+        f.write(0x2000 + worker, config_word(1, service))
+
+    for config in range(32):
+        services = row_services(config)
+        seconds = []
+        for index, service in enumerate(services):
+            second = (service + 2 + 4 * index) % 16
+            seconds.append(second if second else 8)
+            for key in range(16):
+                f.enqueue(index, service, key // 4, bucket_size(key))
+        f.sync(8)
+        for index, service in enumerate(services):
+            for n, key in enumerate((0, seconds[index])):
+                f.write(0x0002, inject_word(TARGET_LINK, index, (config + index + n) % 10))
+                f.enqueue(index, service, key // 4, bucket_size(key, 1))
+            for key in (0, seconds[index]):
+                f.enqueue(index, service, key // 4, bucket_size(key, 2))
+        f.sync(8)
+        for index, service in enumerate(services):
+            for key in (0, seconds[index]):
+                f.drop(index, service, key, keep=1)
+            f.pull(workers[service])
+        f.sync(8)
+        # a dropped queue is cleared without a summary update, so an enqueue
+        # to the row refreshes the dispatcher's view before the next pulls
+        for index, service in enumerate(services):
+            f.enqueue(index, service, 0, 3)
+        f.sync(8)
+        for index, service in enumerate(services):
+            for _ in range(seconds[index] + 1):
+                f.pull(workers[service])
+        f.sync(8)
+        for index, service in enumerate(services):
+            f.enqueue(index, service, seconds[index] // 4, bucket_size(seconds[index], 3))
+        f.sync(8)
+        for index, service in enumerate(services):
+            for _ in range(17 - seconds[index]):
+                f.pull(workers[service])
+        f.sync(8)
+    for index in range(4):
+        f.read(0x0013 + 4 * index, MASK_COUNT)
+        f.read(0x0010 + 4 * index, MASK_OCCUPANCY)
+    f.save(ARGS.out)
+
+
 def after_reset(seed):
     f = CaseFile("after_reset.mem", 0x6000_0000, seed)
     f.case(30, "state after the clearing sweep")
@@ -479,6 +632,31 @@ def after_reset(seed):
     for n in (0, 1, 31, 32, 95, 96, 127, 128, 160, 191, 192, 224, 255):
         f.read(0x1000 + 2 * n)
         f.read(0x1001 + 2 * n)
+    f.save(ARGS.out)
+
+
+def first_cycle(seed):
+    f = CaseFile("first_cycle.mem", 0x6800_0000, seed)
+    f.case(31, "a request on every port and a pull, waiting for the first cycle after the sweep")
+    for index in range(4):
+        f.enqueue(index, 12 + index, index, 700 * index)
+    f.pull(0, 3)
+    f.sync()
+    f.read(0x0001, 1)
+    f.read(0x2000, MASK_CONFIG)
+    f.read(0x3000, MASK_CREDIT)
+    for index in range(4):
+        f.read(0x0010 + 4 * index, MASK_OCCUPANCY)
+    for index in range(4):
+        f.write(0x2000 + 20 + index, config_word(1, 12 + index))
+    for index in range(4):
+        f.pull(20 + index)
+    f.pull(20, 0)
+    f.sync()
+    for index in range(4):
+        f.read(0x0010 + 4 * index, MASK_OCCUPANCY)
+    for n in used_counters(f):
+        f.read(0x1000 + 2 * n)
     f.save(ARGS.out)
 
 
@@ -498,4 +676,7 @@ if __name__ == "__main__":
     directed(ARGS.seed)
     errors(ARGS.seed)
     after_reset(ARGS.seed)
+    first_cycle(ARGS.seed)
     summary_age(ARGS.seed)
+    counts(ARGS.seed)
+    clears(ARGS.seed)

@@ -40,6 +40,14 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
+# The counters run loads some grant counters near 2^32 and 2^64 through a
+# backdoor bound into the counter memory model, which the design check does
+# not allow in the bench itself. It counts for coverage and mutants only.
+[[extra_bench]]
+top = "sched_tb"
+files = ["tb/sched_tb_pkg.sv", "tb/sched_tb.sv", "tb/sched_counter_backdoor.sv"]
+plusargs = ["+test=counters"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -3,7 +3,7 @@
 module sched_tb;
   import sched_tb_pkg::*;
 
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 32768;
   localparam logic [7:0] OP_ENQUEUE = 8'h01;
   localparam logic [7:0] OP_PULL = 8'h02;
   localparam logic [7:0] OP_WRITE = 8'h03;
@@ -29,10 +29,23 @@ module sched_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // the odd offset keeps management edges off the core edges
+  // The default offset keeps management edges off the core edges. A
+  // stretched high phase moves the phase within a run.
+  real mgmt_period_ns = 10.0;
+  real mgmt_phase_ns = 3.3;
+  real mgmt_stretch_ns = 0.0;
+
   initial begin
-    #3.3;
-    forever #5.0 mgmt_clk = ~mgmt_clk;
+    if (!$value$plusargs("mgmt_period_ns=%f", mgmt_period_ns)) mgmt_period_ns = 10.0;
+    if (!$value$plusargs("mgmt_phase_ns=%f", mgmt_phase_ns)) mgmt_phase_ns = 3.3;
+    #(mgmt_phase_ns);
+    forever begin
+      #(mgmt_period_ns / 2.0) mgmt_clk = ~mgmt_clk;
+      if (mgmt_clk && mgmt_stretch_ns > 0.0) begin
+        #(mgmt_stretch_ns);
+        mgmt_stretch_ns = 0.0;
+      end
+    end
   end
 
   // device
@@ -100,6 +113,8 @@ module sched_tb;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
   bit checks_on = 1'b0;
+  bit inject_errors = 1'b0;
+  bit errors_running = 1'b0;
   bit verbose = 1'b0;
   bit trace = 1'b0;
 
@@ -118,6 +133,8 @@ module sched_tb;
   pull_item_t pull_queue[$];
   longint transfers[4];
   longint last_transfer[4];
+  bit log_transfers = 1'b0;
+  longint transfer_log[4][$];
   longint pull_transfers = 0;
   longint last_pull_transfer = 0;
   longint pull_first_valid = 0;
@@ -202,6 +219,7 @@ module sched_tb;
                               queue_key(int'(item.data[6:5]), int'(item.data[22:7])), item.data[84:53]);
           if (message != "") fail(message);
           transfers[p]++;
+          if (log_transfers) transfer_log[p].push_back(cycle);
         end
         last_transfer[p] = cycle;
       end
@@ -562,9 +580,11 @@ module sched_tb;
     return 2000 + service;
   endfunction
 
+  // With errors injected, requests that a drain round cannot reach were lost.
   task automatic drain(int limit_rounds = 30);
     int rounds = 0;
     while (sb.pending() > 0) begin
+      int pending_before = sb.pending();
       for (int s = 0; s < SERVICES; s++) begin
         if (sb.pending_by_service[s] > 0 && !drain_ready[s]) begin
           configure_worker(drain_worker(s), s);
@@ -575,6 +595,10 @@ module sched_tb;
         for (int n = 0; n < sb.pending_by_service[s]; n++) push_pull(drain_worker(s), 1);
       end
       wait_traffic_idle(40000);
+      if (errors_running && sb.pending() == pending_before) begin
+        string message = sb.settle_drops();
+        if (message != "") fail(message);
+      end
       if (++rounds > limit_rounds) fail($sformatf("%0d requests not granted", sb.pending()));
     end
   endtask
@@ -600,7 +624,7 @@ module sched_tb;
     wait_cycles(40);
     if (sb.pulls.size() != 0) fail("pulls without response");
     check_counters();
-    for (int s = 0; s < SLICES; s++) expect_read(16'h0010 + 16'(4 * s), 32'h0, 32'h3FF);
+    for (int s = 0; s < SLICES; s++) expect_read(16'h0010 + 16'(4 * s), 32'(sb.leaked[s]), 32'h3FF);
   endtask
 
   // resets
@@ -664,24 +688,78 @@ module sched_tb;
     while (mgmt_in_reset) @(posedge mgmt_clk);
   endtask
 
+  // together, core_first or mgmt_first; empty holds both resets long
+  string start_order = "";
+
   task automatic start_of_run();
+    int id;
+    int status;
+    longint mgmt_release = 0;
     foreach (transfers[p]) begin
       transfers[p] = 0;
       last_transfer[p] = -1000000;
     end
-    rst_n <= 1'b0;
     mgmt_rst_n <= 1'b0;
     in_core_reset = 1'b1;
     reset_fall = 0;
-    repeat (8) @(posedge mgmt_clk);
-    @(posedge clk);
-    rst_n <= 1'b1;
-    reset_rise = cycle + 1;
-    @(posedge mgmt_clk);
-    mgmt_rst_n <= 1'b1;
+    reset_rise = NEVER;
+    if (start_order == "") begin
+      rst_n <= 1'b0;
+      repeat (8) @(posedge mgmt_clk);
+      @(posedge clk);
+      rst_n <= 1'b1;
+      reset_rise = cycle + 1;
+      @(posedge mgmt_clk);
+      mgmt_rst_n <= 1'b1;
+      mgmt_checks = 1'b1;
+      checks_on = 1'b1;
+      wait_sweep();
+      return;
+    end
+
+    // One reset has its minimum length from the start state. The core leaves
+    // reset only after the management reset has acted, because a request
+    // flop of the start state could otherwise reach the core as an access.
+    note($sformatf("start with the resets %s", start_order));
     mgmt_checks = 1'b1;
-    checks_on = 1'b1;
+    rst_n <= start_order != "mgmt_first";
+    reg_start(1'b0, 16'h2005, 32'h0, id);
+    fork
+      begin
+        repeat (start_order == "core_first" ? 12 : 4) @(posedge mgmt_clk);
+        mgmt_rst_n <= 1'b1;
+        mgmt_release = mgmt_edges;
+      end
+      begin
+        if (start_order == "mgmt_first") begin
+          repeat (12) @(posedge mgmt_clk);
+          @(posedge clk);
+        end else begin
+          repeat (3) @(posedge mgmt_clk);
+          @(posedge clk);
+          rst_n <= 1'b0;
+          reset_fall = cycle + 1;
+          repeat (4) @(posedge clk);
+        end
+        rst_n <= 1'b1;
+        reset_rise = cycle + 1;
+        checks_on = 1'b1;
+      end
+    join
+
+    // transfers waiting for the first ready cycle
+    run_case_file("first_cycle.mem");
+    for (int p = 0; p < 4; p++) begin
+      if (last_transfer[p] < reset_rise + SWEEP_CYCLES || last_transfer[p] > reset_rise + SWEEP_CYCLES + 64) begin
+        fail($sformatf("req%0d not accepted in the first cycles after the sweep", p));
+      end
+    end
     wait_sweep();
+    reg_wait_done(id, status);
+    if (status != 1 || reg_result[id] != 32'h0) fail("worker 5 read across the first resets");
+    if (reg_req_edge[id] > mgmt_release + 1) begin
+      fail($sformatf("first register access at management edge %0d, reset released at %0d", reg_req_edge[id], mgmt_release));
+    end
   endtask
 
   // case files
@@ -919,7 +997,12 @@ module sched_tb;
           end
         end
         worker = pool_worker(service);
-        if (worker >= 0) push_pull(worker, rng.range(0, 3) == 0 ? 0 : rng.range(1, 2));
+        if (worker >= 0) begin
+          int credit = rng.range(0, 3) == 0 ? 0 : rng.range(1, 2);
+          // a missed pick returns its credit late, and responses match pulls by worker
+          if (errors_running && credit == 0) credit = 1;
+          if (!errors_running || !worker_busy(worker)) push_pull(worker, credit);
+        end
       end
       @(posedge clk);
     end
@@ -965,26 +1048,183 @@ module sched_tb;
     $display("workload: %0d grants, %0d empty responses, %0d register accesses", sb.grants, sb.empties, reg_accesses);
   endtask
 
-  task automatic burst();
-    configure_worker(30, 22);
-    for (int s = 0; s < SLICES; s++) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        longint start;
-        push_request(s, 22, 0, 10);
-        wait_traffic_idle();
-        wait_cycles(12);
-        start = cycle + 4;
-        push_pull(30, 1, start);
-        push_request(s, 22, 0, 10, start + offset);
-        push_request(s, 22, 0, 10, start + offset);
-        push_request(s, 22, 1, 10, start + offset);
-        wait_traffic_idle();
-        wait_cycles(12);
-        for (int n = 0; n < 3; n++) push_pull(30, 1);
-        wait_traffic_idle();
-        if (sb.pending() != 0) fail("requests left after the hold case");
+  // held enqueues
+
+  int trial_service[SLICES];
+  int trial_key[SLICES];
+  int follow_service[SLICES];
+  int follow_key[SLICES];
+  longint trial_times[SLICES][4];
+
+  task automatic drain_workers();
+    for (int s = 0; s < SERVICES; s++) begin
+      if (!drain_ready[s]) begin
+        configure_worker(drain_worker(s), s);
+        drain_ready[s] = 1'b1;
       end
     end
+  endtask
+
+  // Requests wait in the trial queue of each slice, a pull takes one, and
+  // four follow at the offset, two to the follow queue and two to another
+  // key. Slice p runs 2p cycles late, so that each pull has a slot of its
+  // own. A spacing holds the last three back by that many cycles.
+  task automatic hold_trial(int waiting, int offset, int spacing);
+    longint start;
+    for (int p = 0; p < SLICES; p++) begin
+      for (int n = 0; n < waiting; n++) push_request(p, trial_service[p], trial_key[p] / 4, key_size(trial_key[p]));
+    end
+    wait_traffic_idle();
+    wait_cycles(12);
+    while (!pull_ready) @(posedge clk);
+    start = cycle + 4;
+    foreach (transfer_log[p]) transfer_log[p].delete();
+    log_transfers = 1'b1;
+    for (int p = 0; p < SLICES; p++) begin
+      longint at = start + 2 * p;
+      push_pull(drain_worker(trial_service[p]), 1, at);
+      for (int n = 0; n < 4; n++) begin
+        int key = n < 2 ? follow_key[p] : (follow_key[p] + 5) % KEYS;
+        longint delay = n == 0 || spacing == 0 ? 0 : spacing + n - 1;
+        push_request(p, follow_service[p], key / 4, key_size(key), at + offset + delay);
+      end
+    end
+    wait_traffic_idle();
+    log_transfers = 1'b0;
+    for (int p = 0; p < SLICES; p++) begin
+      if (transfer_log[p].size() != 4) fail($sformatf("hold trial: %0d transfers on port %0d", transfer_log[p].size(), p));
+      for (int n = 0; n < 4; n++) trial_times[p][n] = transfer_log[p][n] - (start + 2 * p);
+    end
+    drain();
+  endtask
+
+  // An enqueue that meets the dequeue of its queue's last entry is held for
+  // one slot, so the last of four back-to-back transfers comes two cycles
+  // later than for a queue one bit away, at the two offsets of exactly one
+  // enqueue slot. With two or three requests waiting nothing is held.
+  task automatic hold_offsets();
+    longint control[4][SLICES];
+    int pair = -1;
+    drain_workers();
+    for (int row = 0; row < 32; row++) begin
+      int bit_number = row % 9;
+      longint last[2][4][SLICES];
+      for (int p = 0; p < SLICES; p++) begin
+        trial_service[p] = (row + 8 * p) % SERVICES;
+        trial_key[p] = (3 * row + 5 * p) % KEYS;
+      end
+      for (int offset = 1; offset <= 4; offset++) begin
+        for (int variant = 0; variant < 2; variant++) begin
+          for (int p = 0; p < SLICES; p++) begin
+            int queue = trial_service[p] * KEYS + trial_key[p];
+            if (variant == 1) queue ^= 1 << bit_number;
+            follow_service[p] = queue / KEYS;
+            follow_key[p] = queue % KEYS;
+          end
+          hold_trial(1, offset, 0);
+          for (int p = 0; p < SLICES; p++) last[variant][offset - 1][p] = trial_times[p][3];
+        end
+      end
+      for (int p = 0; p < SLICES; p++) begin
+        int first = -1;
+        int count = 0;
+        for (int o = 0; o < 4; o++) begin
+          longint difference = last[0][o][p] - last[1][o][p];
+          if (difference != 0 && difference != 2) begin
+            fail($sformatf("slice %0d service %0d: %0d cycles more at offset %0d", p, trial_service[p], difference, o + 1));
+          end
+          if (difference == 2) begin
+            if (first < 0) first = o;
+            count++;
+          end
+          if (row == 0) control[o][p] = last[1][o][p];
+        end
+        if (count != 2 || first > 2 || last[0][first + 1][p] - last[1][first + 1][p] != 2) begin
+          fail($sformatf("slice %0d service %0d key %0d: held at %0d offsets, not at the two of one slot", p,
+                         trial_service[p], trial_key[p], count));
+        end
+        if (pair < 0) pair = first;
+      end
+    end
+
+    // two or three waiting, every key
+    for (int row = 0; row < 32; row++) begin
+      for (int p = 0; p < SLICES; p++) begin
+        trial_service[p] = (5 * row + 8 * p + 3) % SERVICES;
+        trial_key[p] = (row + 4 * p) % KEYS;
+        follow_service[p] = trial_service[p];
+        follow_key[p] = trial_key[p];
+      end
+      for (int o = pair; o <= pair + 1; o++) begin
+        hold_trial(2 + row / 16, o + 1, 0);
+        for (int p = 0; p < SLICES; p++) begin
+          if (trial_times[p][3] != control[o][p]) begin
+            fail($sformatf("slice %0d key %0d: held with %0d requests waiting", p, trial_key[p], 2 + row / 16));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Ready is low while an enqueue is held, so a request three cycles behind
+  // a held one transfers a cycle later, at exactly one offset.
+  task automatic ready_after_hold();
+    longint second[2][4][SLICES];
+    for (int p = 0; p < SLICES; p++) begin
+      trial_service[p] = 20 + p;
+      trial_key[p] = 4 * p + 1;
+    end
+    for (int offset = 1; offset <= 4; offset++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int p = 0; p < SLICES; p++) begin
+          follow_service[p] = trial_service[p] ^ variant;
+          follow_key[p] = trial_key[p];
+        end
+        hold_trial(1, offset, 3);
+        for (int p = 0; p < SLICES; p++) second[variant][offset - 1][p] = trial_times[p][1];
+      end
+    end
+    for (int p = 0; p < SLICES; p++) begin
+      int count = 0;
+      for (int o = 0; o < 4; o++) begin
+        if (second[0][o][p] > second[1][o][p]) count++;
+      end
+      if (count != 1) fail($sformatf("slice %0d: ready fell after %0d held enqueues of four", p, count));
+    end
+  endtask
+
+  // one deep queue of each slice, enqueued and dequeued at the full rate
+  task automatic deep_queue_rate();
+    real lowest = 1.0e9;
+    for (int s = 0; s < SLICES; s++) begin
+      int service = 24 + s;
+      longint base = transfers[s];
+      longint first_count;
+      longint first_cycle;
+      real rate;
+      for (int n = 0; n < 4; n++) configure_worker(1950 + 4 * s + n, service);
+      for (int n = 0; n < 40; n++) push_request(s, service, 2, 700);
+      wait_traffic_idle();
+      wait_cycles(16);
+      for (int n = 0; n < 500; n++) push_request(s, service, 2, 700);
+      for (int n = 0; n < 500; n++) push_pull(1950 + 4 * s + n % 4, 1);
+      while (transfers[s] < base + 40 + 100) @(posedge clk);
+      first_count = transfers[s];
+      first_cycle = last_transfer[s];
+      while (transfers[s] < first_count + 300) @(posedge clk);
+      rate = real'(transfers[s] - first_count) / real'(last_transfer[s] - first_cycle) * clock_mhz();
+      if (rate < lowest) lowest = rate;
+      wait_traffic_idle(40000);
+      drain();
+    end
+    $display("deep queue: enqueue %0.1f M/s", lowest);
+    if (lowest < 399.99) fail("enqueue into a deep queue below 400 M/s");
+  endtask
+
+  task automatic burst();
+    hold_offsets();
+    ready_after_hold();
+    deep_queue_rate();
 
     for (int p = 0; p < 4; p++) begin
       for (int n = 0; n < SLICE_ENTRIES + 40; n++) push_request(p, rng.range(0, 15), rng.range(0, 3), random_size());
@@ -1046,10 +1286,6 @@ module sched_tb;
     bit [COUNTERS-1:0] used;
     int id;
     int status;
-    logic [31:0] value;
-    logic [31:0] credit;
-    int length;
-    int answer;
 
     note("core reset alone in mid-traffic, then the sweep");
     reset_traffic(1500 + rng.range(0, 40));
@@ -1100,23 +1336,51 @@ module sched_tb;
     stop_traffic();
     wait_traffic_idle(40000);
 
-    note("a credit write crossing, cut by a management reset in each of its cycles");
-    length = 0;
-    reg_start(1'b1, 16'h3000 + 16'd710, 32'd1, id);
+    // a quarter of a core period further at each step
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase > 0) shift_mgmt_phase(period_ns / 4.0);
+      mgmt_reset_cuts(710 + phase);
+    end
+
+    both_resets();
+    core_reset_cuts();
+    table_write_cuts(0, 8);
+    busy_cuts(8);
+    clear_pool();
+  endtask
+
+  // the management edges move against the core edges by the stretch
+  task automatic shift_mgmt_phase(real stretch_ns);
+    mgmt_stretch_ns = stretch_ns;
+    while (mgmt_stretch_ns > 0.0) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // a credit write crossing, cut by a management reset in each of its cycles
+  task automatic mgmt_reset_cuts(int worker);
+    int id;
+    int status;
+    int length = 0;
+    int answer;
+    logic [31:0] value;
+    logic [31:0] credit = 1;
+    reg_start(1'b1, 16'h3000 + 16'(worker), 32'd1, id);
     while (reg_state != 1 || reg_current.id != id) @(posedge mgmt_clk);
     while (reg_state != 0) begin
       @(posedge mgmt_clk);
       length++;
     end
     answer = int'(reg_ack_edge[id] - reg_req_edge[id]);
-    credit = 1;
     for (int k = 0; k <= length + 1; k++) begin
       logic [31:0] written = 32'(k + 10);
-      reg_start(1'b1, 16'h3000 + 16'd710, written, id);
+      reg_start(1'b1, 16'h3000 + 16'(worker), written, id);
       while (reg_state != 1 || reg_current.id != id) @(posedge mgmt_clk);
       repeat (k) @(posedge mgmt_clk);
       mgmt_reset(4);
-      reg_start(1'b0, 16'h3000 + 16'd710, 32'h0, id);
+      reg_start(1'b0, 16'h3000 + 16'(worker), 32'h0, id);
       reg_wait_done(id, status);
       value = reg_result[id];
       if (reg_ack_edge[id] - reg_req_edge[id] > answer + 4 + 1) begin
@@ -1126,11 +1390,15 @@ module sched_tb;
         fail($sformatf("credit %0d after a cut write of %0d over %0d", value[7:0], written, credit));
       end
       credit = value;
-      expect_read(16'h2000 + 16'd710, 32'h0, 32'hBFFF_FFFF);
+      expect_read(16'h2000 + 16'(worker), 32'h0, 32'hBFFF_FFFF);
     end
-    sb.set_credit(710, credit);
+    sb.set_credit(worker, credit);
     note($sformatf("crossing of %0d management cycles", length));
+  endtask
 
+  task automatic both_resets();
+    int id;
+    int status;
     note("both resets together, at their minimum lengths");
     reset_traffic(700 + rng.range(0, 20));
     fork
@@ -1146,9 +1414,49 @@ module sched_tb;
     if (status != 1) fail("status read after both resets");
     expect_read(16'h0001, 32'h1, 32'h1);
     for (int s = 0; s < SLICES; s++) expect_read(16'h0010 + 16'(4 * s), 32'h0, 32'h3FF);
+  endtask
 
+  // A core reset in each core cycle of a write crossing. The error injection
+  // register answers during the sweep, so the resets need not wait for it.
+  // The write is repeated after the reset or cleared by it, and after the
+  // crossing only the clearing is left.
+  task automatic core_reset_cuts();
+    int id;
+    int status;
+    longint first;
+    int length;
+    logic [31:0] value;
+    reg_start(1'b1, 16'h0002, 32'h0000_1230, id);
+    while (reg_state != 1 || reg_current.id != id) @(posedge clk);
+    first = cycle;
+    while (reg_state != 0) @(posedge clk);
+    length = int'(cycle - first);
+    note($sformatf("core reset in each of the %0d core cycles of a crossing", length));
+    for (int offset = 0; offset < length + 8; offset++) begin
+      logic [31:0] written = {15'd0, 1'b1, 6'(offset), 6'(offset + 3), 2'd0, 2'(offset)};
+      reg_start(1'b1, 16'h0002, written, id);
+      while (reg_state != 1 || reg_current.id != id) @(posedge clk);
+      wait_cycles(offset);
+      core_reset(4);
+      reg_wait_done(id, status);
+      if (status != 1) fail("write lost to a core reset");
+      reg_read_word(16'h0002, value);
+      if (value != written && value != 32'h0) begin
+        fail($sformatf("injection register %h after a cut write of %h", value, written));
+      end
+      if (offset >= length + 2 && value != 32'h0) fail("core reset after the crossing did not clear the register");
+    end
+    wait_sweep();
+    expect_read(16'h0002, 32'h0);
+  endtask
+
+  // core reset at points of a credit write crossing, each followed by the sweep
+  task automatic table_write_cuts(int first, int step);
+    int id;
+    int status;
+    logic [31:0] value;
     note("core reset at points of a register write crossing");
-    for (int offset = 0; offset < 60; offset += 4) begin
+    for (int offset = first; offset < 60; offset += step) begin
       logic [31:0] written = 32'(offset + 100);
       configure_worker(720, 3);
       reg_start(1'b1, 16'h3000 + 16'd720, written, id);
@@ -1163,24 +1471,34 @@ module sched_tb;
       sb.set_credit(720, value);
       expect_read(16'h2000 + 16'd720, 32'h0, 32'hBFFF_FFFF);
     end
+  endtask
 
-    note("a worker write waiting for the sweep, cut by a management reset");
-    for (int trial = 0; trial < 2; trial++) begin
-      logic [31:0] entry = {2'b00, 24'hC0FFEE, 5'd7, 1'b1};
+  // A worker write waits for the sweep and takes the first slot after it. A
+  // management reset drops the request near that slot, with the trials one
+  // core cycle apart against the management edges, so that in some trial it
+  // falls while the access is under way. The address changes during the
+  // reset, and the write either happens as requested or not at all.
+  task automatic busy_cuts(int trials);
+    int id;
+    int status;
+    logic [31:0] value;
+    note("a worker write in its slot at the end of the sweep, cut by a management reset");
+    for (int trial = 0; trial < trials; trial++) begin
+      logic [31:0] entry = {2'b00, 24'hC0FFEE, 5'(trial), 1'b1};
+      @(posedge mgmt_clk);
+      wait_cycles(trial);
       core_reset(4);
       reg_start(1'b1, 16'h2005, entry, id);
-      while (reg_state != 1 || reg_current.id != id) @(posedge mgmt_clk);
-      repeat (trial == 0 ? 3 : 150) @(posedge mgmt_clk);
+      wait_until(reset_rise + SWEEP_CYCLES - 22);
       override_address = 16'h2000;
       reset_override = 1'b1;
       mgmt_reset(4);
       reset_override = 1'b0;
+      wait_sweep();
       expect_read(16'h2000, 32'h0, 32'hBFFF_FFFF);
       reg_read_word(16'h2005, value);
       if (value != 32'h0 && value != entry) fail($sformatf("worker 5 reads %h after a cut write", value));
       sb.set_config(5, value);
-      wait_sweep();
-      expect_read(16'h2000, 32'h0, 32'hBFFF_FFFF);
       configure_worker(6, 2, 4);
       push_pull(0, 1);
       push_pull(6, 0);
@@ -1189,6 +1507,36 @@ module sched_tb;
         fail("pull after the sweep");
       end
     end
+  endtask
+
+  // run with a management period that is no multiple of the core period
+  task automatic crossings();
+    int id;
+    int status;
+    logic [31:0] value;
+
+    note("register traffic under pulls while the phase walks");
+    reset_traffic(200);
+    for (int n = 0; n < 24; n++) begin
+      int worker = 1000 + n;
+      logic [31:0] entry = {2'b00, 24'(rng.next()), 5'(rng.range(0, 31)), 1'b0};
+      reg_write_word(16'h2000 + 16'(worker), entry);
+      reg_write_word(16'h3000 + 16'(worker), 32'(n + 40));
+      sb.set_config(worker, entry);
+      sb.set_credit(worker, 32'(n + 40));
+      expect_read(16'h2000 + 16'(worker), entry, 32'hBFFF_FFFF);
+      reg_read_word(16'h1000 + 16'(2 * rng.range(0, 63)), value);
+      expect_read(16'h3000 + 16'(worker), 32'(n + 40), 32'hFF);
+    end
+    stop_traffic();
+    wait_random_idle();
+    drain();
+
+    mgmt_reset_cuts(730);
+    both_resets();
+    core_reset_cuts();
+    table_write_cuts(4, 8);
+    busy_cuts(4);
     clear_pool();
   endtask
 
@@ -1233,8 +1581,12 @@ module sched_tb;
   endtask
 
   task automatic errors();
+    sb.exact_latency = 1'b0;
     run_case_file("errors.mem");
     link_drop_under_enqueue();
+    core_reset(4);
+    wait_sweep();
+    run_case_file("clears.mem");
     core_reset(4);
     wait_sweep();
     for (int s = 0; s < SLICES; s++) expect_read(16'h0010 + 16'(4 * s), 32'h0, 32'h3FF);
@@ -1550,6 +1902,7 @@ module sched_tb;
     rotation();
     every_row();
     every_queue();
+    run_case_file("counts.mem");
   endtask
 
   // random runs
@@ -1570,18 +1923,69 @@ module sched_tb;
     wait_cycles(2);
   endtask
 
+  // error injection at full traffic
+
+  int injected[3][SLICES];
+
+  task automatic inject_error();
+    int s = rng.range(0, SLICES - 1);
+    int kind = rng.range(0, 2);
+    int first = rng.range(0, kind == 2 ? 9 : 33);
+    int second = (first + rng.range(1, 33)) % 34;
+    logic [31:0] data;
+    if (kind == 1) data = {1'b1, 14'd0, 1'b1, 6'(second), 6'(first), 2'd1, 2'(s)};
+    else data = {1'b1, 14'd0, 1'b0, 6'd0, 6'(first), kind == 2 ? 2'd2 : 2'd1, 2'(s)};
+    reg_write_word(16'h0002, data);
+    injected[kind][s]++;
+    if (kind > 0) sb.drops_open[s]++;
+    note($sformatf("error %0d injected into slice %0d, bits %0d and %0d", kind, s, first, second));
+  endtask
+
+  // After a drain the entries in use are those that the scoreboard lost. A
+  // drop stays open while an injection has not shown in the counters.
+  task automatic check_errors(bit final_check);
+    int seen[3] = '{0, 0, 0};
+    for (int s = 0; s < SLICES; s++) begin
+      logic [31:0] count[3];
+      for (int k = 0; k < 3; k++) begin
+        reg_read_word(16'h0011 + 16'(4 * s + k), count[k]);
+        if (count[k] > injected[k][s]) begin
+          fail($sformatf("slice %0d: error counter %0d at %0d after %0d injections", s, k, count[k], injected[k][s]));
+        end
+        seen[k] += int'(count[k]);
+      end
+      if (sb.drop_events[s] > int'(count[1] + count[2])) begin
+        fail($sformatf("slice %0d lost %0d queues on %0d errors", s, sb.drop_events[s], count[1] + count[2]));
+      end
+      expect_read(16'h0010 + 16'(4 * s), 32'(sb.leaked[s]), 32'h3FF);
+      sb.drops_open[s] = injected[1][s] + injected[2][s] - int'(count[1] + count[2]);
+    end
+    if (final_check) begin
+      for (int k = 0; k < 3; k++) if (seen[k] == 0) fail($sformatf("no error of kind %0d seen in the counters", k));
+    end
+  endtask
+
   task automatic random_run();
     int rounds = 10;
     setup_pool(24, 2);
     traffic_services = 24;
     for (int round = 0; round < rounds; round++) begin
+      bit error_round = inject_errors && round >= rounds / 2;
       traffic_gap_low = rng.range(1, 4);
       traffic_gap_high = traffic_gap_low + rng.range(2, 24);
       burst_percent = rng.chance(30) ? rng.range(10, 60) : 0;
       pull_pool_percent = rng.range(40, 100);
+      if (error_round) begin
+        traffic_gap_low = 1;
+        traffic_gap_high = 2;
+        pull_pool_percent = 100;
+      end
+      errors_running = error_round;
+      sb.out_of_order = error_round;
+      sb.exact_latency = !error_round;
       start_traffic();
       for (int step = 0; step < 6; step++) begin
-        int action = rng.range(0, 5);
+        int action = rng.range(0, error_round ? 7 : 5);
         wait_cycles(rng.range(100, 300));
         if (action == 0) begin
           logic [31:0] value;
@@ -1601,21 +2005,30 @@ module sched_tb;
           if (worker >= 0) begin
             worker_locked[worker] = 1'b1;
             while (worker_busy(worker)) @(posedge clk);
-            reg_write_word(16'h3000 + 16'(worker), 32'(rng.range(0, 255)));
+            // away from saturation, where a late credit return would differ
+            reg_write_word(16'h3000 + 16'(worker), 32'(rng.range(0, error_round ? 200 : 255)));
             worker_locked[worker] = 1'b0;
           end
         end else if (action == 3) begin
           logic [31:0] value;
           reg_read_word(16'h0010 + 16'(4 * rng.range(0, 3)), value);
+        end else if (action >= 6) begin
+          inject_error();
         end
       end
       stop_traffic();
-      if (rng.chance(50)) begin
+      if (error_round) begin
+        wait_random_idle();
+        drain();
+        check_errors(round == rounds - 1);
+      end else if (rng.chance(50)) begin
         wait_random_idle();
         if (rng.chance(50)) drain();
       end
     end
     wait_random_idle();
+    errors_running = 1'b0;
+    sb.out_of_order = 1'b0;
     for (int s = 0; s < traffic_services; s++) begin
       for (int i = 0; i < workers_of_service[s].size(); i++) begin
         int worker = workers_of_service[s][i];
@@ -1623,7 +2036,87 @@ module sched_tb;
         expect_read(16'h3000 + 16'(worker), {24'h0, entry[13:6]}, 32'hFF);
       end
     end
-    $display("random: %0d grants, %0d empty responses", sb.grants, sb.empties);
+    $display("random: %0d grants, %0d empty responses, %0d requests lost to errors", sb.grants, sb.empties,
+             sb.leaked[0] + sb.leaked[1] + sb.leaked[2] + sb.leaked[3]);
+  endtask
+
+  // grant counters and the parity count
+
+  localparam int COUNTER_CROSSING = 1 * SERVICES + 3;
+  localparam int COUNTER_WRAP = 2 * SERVICES + 4;
+  localparam int COUNTER_EMPTY = 128 + 5;
+  localparam int COUNTER_PARITY = 128 + REASON_PARITY * SERVICES + 6;
+
+  logic [31:0] captured_high = '0;
+
+  task automatic read_counter_low(int n);
+    longint unsigned value = sb.counters[n];
+    expect_read(16'h1000 + 16'(2 * n), value[31:0]);
+    captured_high = value[63:32];
+  endtask
+
+  task automatic read_counter_high(int n);
+    expect_read(16'h1001 + 16'(2 * n), captured_high);
+  endtask
+
+  // The backdoor of the counter bench loads some counters near 2^32 and 2^64
+  // before these grants, in the memory and in the scoreboard. Without it the
+  // same reads see small values.
+  task automatic counters();
+    int parity_worker = 1500;
+    logic [31:0] entry = {2'b00, 24'h5A5A5A, 5'd6, 1'b1};
+    int total = 0;
+    wait_cycles(8);
+    configure_worker(1400, 3);
+    configure_worker(1401, 4);
+    configure_worker(1402, 5);
+    for (int n = 0; n < 6; n++) begin
+      push_request(n % 4, 3, 1, 300);
+      push_request(n % 4, 4, 2, 5000);
+    end
+    wait_traffic_idle();
+    wait_cycles(16);
+    for (int n = 0; n < 6; n++) begin
+      push_pull(1400, 1);
+      push_pull(1401, 1);
+      push_pull(1402, 1);
+    end
+    wait_traffic_idle();
+    read_counter_low(COUNTER_CROSSING);
+    read_counter_high(COUNTER_CROSSING);
+    read_counter_low(COUNTER_WRAP);
+    read_counter_high(COUNTER_CROSSING);
+    read_counter_high(COUNTER_WRAP);
+    read_counter_low(COUNTER_EMPTY);
+    read_counter_high(COUNTER_WRAP);
+    for (int n = 0; n < COUNTERS; n += 17) begin
+      read_counter_low(n);
+      read_counter_high(n);
+    end
+
+    // parity count to saturation
+    configure_worker(parity_worker, 6, 5);
+    reg_write_word(16'h0002, {1'b1, 14'd0, 1'b0, 6'd0, 6'd20, 2'd3, 2'd0});
+    reg_write_word(16'h2000 + 16'(parity_worker), entry);
+    sb.set_config(parity_worker, entry);
+    sb.workers[parity_worker][20] ^= 1'b1;
+    expect_read(16'h2000 + 16'(parity_worker), entry ^ 32'h8000_1000);
+    while (sb.worker_parity_errors + pull_queue.size() + sb.pulls.size() < 65534) begin
+      while (pull_queue.size() < 8) push_pull(parity_worker, total++ % 3);
+      @(posedge clk);
+    end
+    wait_traffic_idle();
+    expect_read(16'h0003, 32'(sb.worker_parity_errors));
+    for (int n = 0; n < 4; n++) push_pull(parity_worker, 1);
+    wait_traffic_idle();
+    if (sb.worker_parity_errors <= 65535) fail("parity count not taken past its saturation");
+    expect_read(16'h0003, 32'hFFFF);
+    read_counter_low(COUNTER_PARITY);
+    read_counter_high(COUNTER_PARITY);
+    reg_write_word(16'h2000 + 16'(parity_worker), entry);
+    sb.set_config(parity_worker, entry);
+    expect_read(16'h2000 + 16'(parity_worker), entry);
+    expect_read(16'h0003, 32'hFFFF);
   endtask
 
   // main
@@ -1631,12 +2124,16 @@ module sched_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("start=%s", start_order)) start_order = "";
+    inject_errors = $test$plusargs("errors");
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
     rng = new(longint'(seed) + 64'd7919 * longint'(test_name.len()));
     case (test_name)
-      "resets": watchdog_cycles = 200000;
-      "errors": watchdog_cycles = 200000;
+      "resets": watchdog_cycles = 300000;
+      "crossings": watchdog_cycles = 300000;
+      "errors": watchdog_cycles = 300000;
+      "counters": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
     endcase
     start_of_run();
@@ -1647,6 +2144,8 @@ module sched_tb;
       "workload": workload();
       "burst": burst();
       "resets": resets();
+      "crossings": crossings();
+      "counters": counters();
       "errors": errors();
       "directed": directed();
       "random": random_run();

@@ -121,8 +121,20 @@ package sched_tb_pkg;
     int worker_parity_errors;
     bit check_workers = 1;
     bit out_of_order = 0;
+
+    // Without an injected error no pick misses, so every response leaves
+    // exactly LATENCY cycles after its pull's transfer.
+    bit exact_latency = 1;
     longint grants;
     longint empties;
+
+    // Injected double flips and link parity errors may each drop one queue
+    // of their slice. Which queue it was shows only when a later request of
+    // that queue is granted, so the order rules are not judged in a slice
+    // while one of its drops is unaccounted for.
+    int drops_open[SLICES];
+    int drop_events[SLICES];
+    int leaked[SLICES];
 
     function new();
       clear();
@@ -138,6 +150,11 @@ package sched_tb_pkg;
       end
       foreach (pending_by_service[i]) pending_by_service[i] = 0;
       foreach (pending_by_slice[i]) pending_by_slice[i] = 0;
+      foreach (leaked[i]) begin
+        leaked[i] = 0;
+        drops_open[i] = 0;
+        drop_events[i] = 0;
+      end
       pulls.delete();
       foreach (workers[i]) workers[i] = '0;
       foreach (counters[i]) counters[i] = 0;
@@ -190,7 +207,7 @@ package sched_tb_pkg;
     function bit visible(int id, longint cycle_of_pull);
       request_t r = requests[id];
       longint age = SUMMARY_AGE;
-      if (!r.quiet) return 1'b0;
+      if (!r.quiet || drops_open[r.slice] > 0) return 1'b0;
       if (r.predecessor >= 0) begin
         request_t ahead = requests[r.predecessor];
         if (ahead.state == STATE_GRANTED && ahead.pull_cycle >= r.cycle - HOLD_BEFORE && ahead.pull_cycle <= r.cycle + HOLD_AFTER) begin
@@ -238,6 +255,36 @@ package sched_tb_pkg;
       for (int i = 0; i < fifo[index].size(); i++) begin
         if (requests[fifo[index][i]].quiet) quiet_fifo[index].push_back(fifo[index][i]);
       end
+    endfunction
+
+    // requests lost to an error, from the head of their queue up to keep
+    function void lose(int slice, int queue, int keep_id);
+      int index = slice * QUEUES + queue;
+      while (fifo[index].size() > 0 && fifo[index][0] != keep_id) begin
+        int id = fifo[index].pop_front();
+        requests[id].state = STATE_DROPPED;
+        pending_by_service[requests[id].service]--;
+        pending_by_slice[slice]--;
+        leaked[slice]++;
+        if (quiet_fifo[index].size() > 0 && quiet_fifo[index][0] == id) void'(quiet_fifo[index].pop_front());
+      end
+    endfunction
+
+    // after a drain, what is still pending in a slice with open drops was lost
+    function string settle_drops();
+      for (int s = 0; s < SLICES; s++) begin
+        int queues = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          if (fifo[s * QUEUES + q].size() > 0) begin
+            queues++;
+            lose(s, q, -1);
+          end
+        end
+        if (queues > drops_open[s]) return $sformatf("slice %0d lost %0d queues, %0d drops open", s, queues, drops_open[s]);
+        drop_events[s] += queues;
+        drops_open[s] = 0;
+      end
+      return "";
     endfunction
 
     function void set_config(int worker, logic [31:0] data);
@@ -301,7 +348,9 @@ package sched_tb_pkg;
       end
       p = pulls[position];
       pulls.delete(position);
-      if (cycle < p.cycle + LATENCY) return $sformatf("w%0d answered after %0d cycles", worker, cycle - p.cycle);
+      if (cycle < p.cycle + LATENCY || (exact_latency && cycle != p.cycle + LATENCY)) begin
+        return $sformatf("w%0d answered after %0d cycles", worker, cycle - p.cycle);
+      end
 
       if (check_workers && !unchecked[worker]) begin
         message = check_worker(p, granted, code, service);
@@ -321,7 +370,12 @@ package sched_tb_pkg;
         if (r.tag != tag) return $sformatf("tag %0h upper bits differ", id);
         if (r.cycle >= p.cycle) return $sformatf("tag %0h of cycle %0d granted to a pull of cycle %0d", id, r.cycle, p.cycle);
         index = r.slice * QUEUES + r.service * KEYS + r.key;
-        if (fifo[index][0] != id) return $sformatf("tag %0h granted ahead of %0h in its queue", id, fifo[index][0]);
+        if (fifo[index][0] != id) begin
+          if (drops_open[r.slice] == 0) return $sformatf("tag %0h granted ahead of %0h in its queue", id, fifo[index][0]);
+          lose(r.slice, r.service * KEYS + r.key, id);
+          drops_open[r.slice]--;
+          drop_events[r.slice]++;
+        end
         if (best_visible_key(service, p.cycle) < r.key) begin
           return $sformatf("w%0d pull of cycle %0d got key %0d while %s with key %0d was visible", worker, p.cycle, r.key,
                            visible_detail(service, p.cycle), best_visible_key(service, p.cycle));
