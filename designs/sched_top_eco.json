@@ -72,12 +72,13 @@
       "+test=grant_rate",
       "+test=latency",
       "+test=workload",
-      "+test=burst",
-      "+test=resets",
+      "+test=burst +start=mgmt_first",
+      "+test=resets +start=together",
+      "+test=crossings +start=core_first +mgmt_period_ns=10.3",
       "+test=errors",
       "+test=directed +cases=build/eco/src/tests/cases",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +errors"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

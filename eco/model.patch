@@ -1,5 +1,5 @@
---- a/model/sched_model.py	2026-12-25 19:17:53.292294335 +0000
-+++ b/model/sched_model.py	2026-12-25 19:18:08.240035647 +0000
+--- a/model/sched_model.py	2026-12-25 22:15:55.998450840 +0000
++++ b/model/sched_model.py	2026-12-25 22:15:56.005796676 +0000
 @@ -10,6 +10,9 @@
  COUNTERS = 256
  SUMMARY_AGE = 6
@@ -24,8 +24,8 @@
 +        if offset >= age:
              return 2
          return 1
---- a/model/gen_cases.py	2026-12-25 19:17:53.292219585 +0000
-+++ b/model/gen_cases.py	2026-12-25 19:18:00.295945054 +0000
+--- a/model/gen_cases.py	2026-12-25 22:15:55.998550697 +0000
++++ b/model/gen_cases.py	2026-12-25 22:15:58.372743951 +0000
 @@ -6,6 +6,7 @@
  
  from sched_model import (
@@ -34,7 +34,7 @@
      Scheduler,
      TARGET_BUCKET,
      TARGET_LINK,
-@@ -489,6 +490,13 @@
+@@ -667,6 +668,13 @@
      f.save(ARGS.out)
  
  
@@ -48,8 +48,8 @@
  if __name__ == "__main__":
      parser = argparse.ArgumentParser()
      parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-@@ -499,3 +507,4 @@
-     errors(ARGS.seed)
-     after_reset(ARGS.seed)
+@@ -680,3 +688,4 @@
      summary_age(ARGS.seed)
+     counts(ARGS.seed)
+     clears(ARGS.seed)
 +    late_change(ARGS.seed)

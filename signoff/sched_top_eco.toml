@@ -43,6 +43,12 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram_256x64"
+# the counters run, as at the frozen top, on the patched testbench
+[[extra_bench]]
+top = "sched_tb"
+files = ["build/eco/src/tb/sched_tb_pkg.sv", "build/eco/src/tb/sched_tb.sv", "build/eco/src/tb/sched_counter_backdoor.sv"]
+plusargs = ["+test=counters"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
