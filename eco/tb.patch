@@ -1,6 +1,59 @@
---- a/tb/sched_tb.sv	2026-12-25 19:32:25.966873202 +0000
-+++ b/tb/sched_tb.sv	2026-12-25 19:17:53.461546126 +0000
-@@ -1540,8 +1540,11 @@
+--- a/tb/sched_tb.sv	2026-12-25 22:20:47.072121036 +0000
++++ b/tb/sched_tb.sv	2026-12-25 22:24:29.863268261 +0000
+@@ -1098,10 +1098,10 @@
+     drain();
+   endtask
+ 
+-  // An enqueue that meets the dequeue of its queue's last entry is held for
+-  // one slot, so the last of four back-to-back transfers comes two cycles
+-  // later than for a queue one bit away, at the two offsets of exactly one
+-  // enqueue slot. With two or three requests waiting nothing is held.
++  // After the late change an enqueue that meets the dequeue of its queue's
++  // last entry is no longer held, so the last of four back-to-back transfers
++  // comes at the same cycle as for a queue one bit away, at every offset.
++  // With two or three requests waiting nothing is held either.
+   task automatic hold_offsets();
+     longint control[4][SLICES];
+     int pair = -1;
+@@ -1139,11 +1139,13 @@
+           end
+           if (row == 0) control[o][p] = last[1][o][p];
+         end
+-        if (count != 2 || first > 2 || last[0][first + 1][p] - last[1][first + 1][p] != 2) begin
+-          fail($sformatf("slice %0d service %0d key %0d: held at %0d offsets, not at the two of one slot", p,
++        if (count != 0) begin
++          fail($sformatf("slice %0d service %0d key %0d: held at %0d offsets after the late change", p,
+                          trial_service[p], trial_key[p], count));
+         end
+-        if (pair < 0) pair = first;
++
++        // the offsets at which the dequeue meets the enqueue's slot
++        if (pair < 0) pair = 2;
+       end
+     end
+ 
+@@ -1166,8 +1168,9 @@
+     end
+   endtask
+ 
+-  // Ready is low while an enqueue is held, so a request three cycles behind
+-  // a held one transfers a cycle later, at exactly one offset.
++  // After the late change no enqueue is held, so ready never falls for one
++  // and a request three cycles behind transfers at the same cycle at every
++  // offset.
+   task automatic ready_after_hold();
+     longint second[2][4][SLICES];
+     for (int p = 0; p < SLICES; p++) begin
+@@ -1189,7 +1192,7 @@
+       for (int o = 0; o < 4; o++) begin
+         if (second[0][o][p] > second[1][o][p]) count++;
+       end
+-      if (count != 1) fail($sformatf("slice %0d: ready fell after %0d held enqueues of four", p, count));
++      if (count != 0) fail($sformatf("slice %0d: ready fell after %0d enqueues of four after the late change", p, count));
+     end
+   endtask
+ 
+@@ -1892,8 +1895,11 @@
      end
    endtask
  

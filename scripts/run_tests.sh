@@ -38,6 +38,9 @@ step "slice equivalence" make slice-eqcheck
 step "slice early sign-off" signoff_step ci_slice_early signoff/sched_slice.toml --early build/sched_slice/placed.def --out build/signoff/ci_slice_early
 step "top synthesis on placed slice views" make slice-early-views top-synth SLICE_LEF=build/sched_slice/early/sched_slice.lef SLICE_LIB=build/sched_slice/early/sched_slice_slow.lib
 step "top early sign-off" signoff_step ci_top_early signoff/sched_top.toml -D slice_views=build/sched_slice/early --early build/sched_top/synth.v --out build/signoff/ci_top_early
+step "late-change patches apply to the sources" make eco-check
+step "late-change testbench on the patched RTL" make eco-test
+step "late-change test fails on the frozen RTL" make eco-test-frozen
 step "floorplan check rejects a bad placement" make check-fails
 step "scan check rejects a broken chain" make scan-fails
 step "reset check rejects an unknown output" make reset-unknowns-fails

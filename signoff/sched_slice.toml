@@ -30,6 +30,14 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
+# checkers bound into the slice: deq_slot alternation at its ports, and the
+# held enqueue exactly when an enqueue meets the queue whose last entry the
+# previous dequeue took; sign-off does not allow a bind in the bench itself
+[[extra_bench]]
+top = "sched_tb"
+files = ["tb/sched_tb_pkg.sv", "tb/sched_tb.sv", "tb/sched_slice_checks.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -30,6 +30,13 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
+# the slice's checkers, as for the frozen slice; the hold's checker finds no
+# hold module here and drops out
+[[extra_bench]]
+top = "sched_tb"
+files = ["build/eco/src/tb/sched_tb_pkg.sv", "build/eco/src/tb/sched_tb.sv", "build/eco/src/tb/sched_slice_checks.sv"]
+plusargs = ["+test=directed +cases=build/eco/src/tests/cases", "+test=random +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
