@@ -38,7 +38,8 @@ in ``+test=directed``.
      - serious
      - The count is stored minus one, since an empty queue is marked
        elsewhere. The word has 27 data bits and 7 check bits.
-     - ``+test=errors``, ``+test=directed``
+     - ``+test=errors``, ``+test=directed``, ``+test=random +seed=2
+       +errors`` (single and double flips under full traffic)
    * - DR-3
      - Four pipes at full rate fill all four slices after about 1,365
        cycles, and each slice then enqueues about 100 M/s. The planned run cannot show
@@ -122,7 +123,10 @@ in ``+test=directed``.
        meet the clearing sweep.
      - minor
      - Each outcome is stated in Interface, "Resets".
-     - ``+test=resets``
+     - ``+test=resets`` (10 ns management clock at four phases),
+       ``+test=crossings`` (10.3 ns, phase walking over the core period),
+       ``+test=burst`` and ``+test=resets`` start orders (access in the first
+       cycle after each reset)
    * - DR-13
      - The fakeram inputs need 50 ps of hold at the fast corner, more than a
        flop's clock-to-output, so about 1,000 hold buffers go into each slice.
@@ -161,7 +165,9 @@ in ``+test=directed``.
        word one cycle after a dequeue, so the summary is exact (Plan, "Capped
        counts and summaries").
      - ``+test=directed`` (one request in the best queue and five in the
-       next, grants stay at one every two cycles), ``+test=grant_rate``
+       next, grants stay at one every two cycles; single queues across the
+       cap and back in every service row, ``counts.mem``),
+       ``+test=grant_rate``
    * - R2-3
      - A management reset during an access changed the address and data
        registers while the core still saw the synchronized request. The core
@@ -171,8 +177,9 @@ in ``+test=directed``.
      - The address, write-data and write-flag registers are kept out of the
        management reset. After a management reset a new request waits until
        the core side is idle.
-     - ``+test=directed``, ``+test=resets`` (management reset in each cycle
-       of a crossing), sign-off logic: crossings
+     - ``+test=directed``, ``+test=resets`` and ``+test=crossings``
+       (management reset in each cycle of a crossing at four phases and with
+       a walking phase), sign-off logic: crossings
    * - R2-4
      - Software could change a worker's service or enable only by writing the
        whole entry, which overwrote the live credit that pulls were using.
