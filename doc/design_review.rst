@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the specification by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-15 come from the
 first review, R2-1 to R2-4 from a second review of the revised plan, R3-1 and
-R3-2 from the review of changes made while the RTL was written, and R4-1 from
-the flat timing of both levels after RTL freeze. Each
+R3-2 from the review of changes made while the RTL was written, R4-1 from
+the flat timing of both levels after RTL freeze, and R4-2 from a simulation
+probe of the bucket table after RTL freeze. Each
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
@@ -224,3 +225,16 @@ in ``+test=directed``.
        "Port budgets"), and the top's constraints hold the pull inputs from
        60 ps earlier while the slices are views.
      - ``make flat-timing`` (every port path judged, run 16)
+   * - R4-2
+     - The updated word goes to the lowest bank that no read uses in that
+       cycle and that does not hold the partner's live word. With at most two
+       banks excluded, one of banks 0 to 2 is always free, so bank 3 of the
+       bucket table is never written. A probe of a copy of the RTL confirmed
+       it. The fourth fakeram7_256x34 of each slice serves no function, and
+       three banks would serve the same traffic.
+     - minor
+     - None in this release. The RTL was frozen before the finding, and the
+       late change is the only change taken after it. Removing the bank
+       changes the slice's floorplan, so it is left to a later revision.
+     - not covered: the capped-counts cases (``counts.mem``) write only
+       banks 0 to 2, as the finding expects
