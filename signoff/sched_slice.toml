@@ -32,10 +32,23 @@ name = "fakeram_256x64"
 
 # checkers bound into the slice: deq_slot alternation at its ports, and the
 # held enqueue exactly when an enqueue meets the queue whose last entry the
-# previous dequeue took; sign-off does not allow a bind in the bench itself
+# previous dequeue took; sign-off does not allow a bind in the bench itself,
+# and the slice is tested where it stands, so the top's RTL comes first
 [[extra_bench]]
 top = "sched_tb"
-files = ["tb/sched_tb_pkg.sv", "tb/sched_tb.sv", "tb/sched_slice_checks.sv"]
+files = [
+  "rtl/top/sched_dispatcher.sv",
+  "rtl/top/sched_grant_counters.sv",
+  "rtl/top/sched_reg_port.sv",
+  "rtl/top/sched_register_file.sv",
+  "rtl/top/sched_slice_pick.sv",
+  "rtl/top/sched_summary_table.sv",
+  "rtl/top/sched_sweep.sv",
+  "rtl/top/sched_top.sv",
+  "tb/sched_tb_pkg.sv",
+  "tb/sched_tb.sv",
+  "tb/sched_slice_checks.sv",
+]
 plusargs = ["+test=directed", "+test=random +seed=1"]
 
 [[inserted]]

@@ -34,7 +34,19 @@ name = "fakeram_256x64"
 # hold module here and drops out
 [[extra_bench]]
 top = "sched_tb"
-files = ["build/eco/src/tb/sched_tb_pkg.sv", "build/eco/src/tb/sched_tb.sv", "build/eco/src/tb/sched_slice_checks.sv"]
+files = [
+  "build/eco/src/rtl/top/sched_dispatcher.sv",
+  "build/eco/src/rtl/top/sched_grant_counters.sv",
+  "build/eco/src/rtl/top/sched_reg_port.sv",
+  "build/eco/src/rtl/top/sched_register_file.sv",
+  "build/eco/src/rtl/top/sched_slice_pick.sv",
+  "build/eco/src/rtl/top/sched_summary_table.sv",
+  "build/eco/src/rtl/top/sched_sweep.sv",
+  "build/eco/src/rtl/top/sched_top.sv",
+  "build/eco/src/tb/sched_tb_pkg.sv",
+  "build/eco/src/tb/sched_tb.sv",
+  "build/eco/src/tb/sched_slice_checks.sv",
+]
 plusargs = ["+test=directed +cases=build/eco/src/tests/cases", "+test=random +seed=1"]
 
 [[inserted]]
