@@ -21,6 +21,8 @@ and DRC counts the router's own violations.
 12  outline at RTL freeze  whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 15  clean sign-off         whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 17  late change (ECO)      whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+19  patched, new bench     whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+21  frozen, new bench      whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 ==  =====================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -56,6 +58,8 @@ cells.
 14  scan_en slew repair         whole sign-off, PASS  +76.5    +10.1     0         0    13,629  55.4%
 16  pull hold from the block    whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 18  patched slices              whole sign-off, FAIL  +7.5     +11.3     0         0    13,784  55.4%
+20  patched slices, new bench   whole sign-off, OPEN  +7.5     +11.3     0         0    13,784  55.4%
+22  frozen, new bench           whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -75,3 +79,5 @@ Records:
 - ``eco.rst``: rows 17 and 18, the late change on the routed slice and the
   top with the patched slices (commit f048942)
 - ``eco_test.rst``: the late-change test on the frozen and the patched RTL
+- ``final.rst``: rows 19 to 22, the four configurations run whole again with
+  the extended testbench (commit b6b6f6d)

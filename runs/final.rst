@@ -1,92 +1,37 @@
-Final layout and sign-off
-=========================
+Whole runs with the extended testbench
+======================================
 
-The final layout has the 96 nm gap between stacked macros, a buffer at each
-scan output, no placement regions during the clock tree and a clock buffer
-of its own for each macro. ``runs/signoff.csv`` holds its recorded figures.
+After the testbench gained the runs for the surviving mutants, the clock
+relations and errors under traffic, and the slice's checkers were bound in
+an extra bench, the four configurations were run whole again, one at a
+time, on the clean build (layouts of runs 15 to 18), at commit b6b6f6d, each
+with ``--record``. Rows 19 to 22 of the runs table are these runs. The
+layouts did not change, so the layout and timing figures equal those of runs
+15 to 18.
 
-Clock tree
-----------
+A first attempt with ``make signoff`` at commit 7e81c04 failed at the slice's
+coverage and mutants, because the slice's extra bench lacked the top's RTL
+(``Cannot find file containing module: 'sched_top'``). The configurations
+were mended in commit b6b6f6d, and the make run was stopped before the top.
 
-The tree has 412 buffers from the root buffer at the clock pin on the east
-edge, plus one buffer for each macro. Latency is the mean arrival at the
-register clock pins, taken midway between early and late.
+====================  ===========================================  ========================
+Configuration         Verdict                                      Mutants (all, control)
+====================  ===========================================  ========================
+``sched_slice_eco``   SIGNOFF PASS, 29 passed                      29 of 30, 20 of 20
+``sched_top_eco``     SIGNOFF OPEN, 29 passed, open: frozen        29 of 30, 19 of 20
+``sched_slice``       SIGNOFF PASS, 28 passed                      30 of 30, 20 of 20
+``sched_top``         SIGNOFF PASS, 29 passed                      29 of 30, 19 of 20
+====================  ===========================================  ========================
 
-==========================  =========  =========  =========
-Figure (sign-off)           Slow       Typical    Fast
-==========================  =========  =========  =========
-mean latency                190.6 ps   139.2 ps   110.7 ps
-==========================  =========  =========  =========
+Lines and branches are covered to 100% in every configuration. The figures
+that ``--record`` wrote equal those already in ``runs/signoff.csv``, so the
+file did not change. The open
+item of ``sched_top_eco`` is the tool row of ``signoff/pending``::
 
-The skew between registers is 36.7 ps, and every port register lies within
-19.4 ps of the mean arrival. The worst clock pin slew at the typical corner
-is 30.2 ps. The macros' clock pins arrive 9 to 27 ps after the mean at the
-slow corner.
+  OPEN  frozen       0 of 1 items passed, 6 s
+        error run: frozen.start is the final layout itself [open: tool: ...]
 
-Timing
-------
-
-Hold repair at both corners added about 2,900 buffers, most of them on the
-fakeram inputs, which ask 50 ps of hold, and on the scan chains.
-
-=========================  ============  ============  ============
-Slack (sign-off)           Slow          Typical       Fast
-=========================  ============  ============  ============
-setup, func                +98.1 ps      +192.7 ps     +232.8 ps
-hold, func                 +18.2 ps      +11.5 ps      +8.4 ps
-=========================  ============  ============  ============
-
-The shift mode has the same hold slacks and over 4.6 ns of setup slack.
-
-Layout
-------
-
-=========================  ======================
-Figure                     Value
-=========================  ======================
-cells (no fill or taps)    24,138, 3,407.3 um2
-utilization                57.2%
-global route overflow      0
-router violations          0
-wire length                212,258 um, M2 to M6
-DRC (judged rules)         0
-=========================  ======================
-
-The 16,128 DRC markers in rules that stock blocks break too are not judged
-by sign-off.
-
-Sign-off
---------
-
-The whole run failed on the checks that need the testbench: bench,
-coverage, mutants, gatesim, power and ir, and the goal
-``bench_enqueue_mps`` that the bench measures. The testbench runs the top,
-whose RTL holds the ``fakeram_256x64`` and ``fakeram7_2048x39`` memories,
-and the slice's sign-off configuration names only the slice's own
-macros::
-
-  ERROR bench  error run: the bench does not build: %Error-MODMISSING:
-  rtl/common/sched_sram.sv:20:5: Cannot find file containing module:
-  'fakeram_256x64' (a macro needs its [[macro]] entry, ...)
-
-All other checks passed: placement, grid, size, structure, macros, design,
-crossings, equiv, rtl, electrical, parasitics, slack, corners, lvs, routing,
-drc, exceptions, clocks, constrained and sdc.
-
-A copy of the configuration that also names the two memories was run whole
-on the same layout, outside the project. Bench, coverage, power, ir and the
-goal then passed: 51.6 mW, of which 48.3 mW is in the macros, a static drop
-of 0.54% (3.75 mV) against the limit of 1%, and 400 enqueues per
-microsecond. These figures rest on the typical-only fakeram models and are
-estimates. That run still failed on items outside the layout:
-
-- design: the two memories are missing from the design description's macros.
-- gatesim: every run fails from random starts on the synthesized netlist as
-  well as on the final one (``BENCH FAIL response for w1917 without a pull
-  (cycle 0)``).
-- mutants: 25 of 30 mutants caught, 83.3% against 85%.
-- record: the bench's figures are not yet in ``runs/signoff.csv``.
-
-The final netlist was also proved equal to the RTL, with scan held off, by
-the same equivalence flow that ``make slice-eqcheck`` runs on the placed
-netlist.
+The four-state reset run passed on the frozen and on the patched RTL with
+the extended testbench. CI (``.ci/run`` on a fresh clone of commit 7e81c04
+with an empty ``HOME``) passed 17 of 17 steps in 22 minutes 52 seconds,
+while the sign-off runs above shared the machine.
