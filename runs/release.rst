@@ -20,6 +20,13 @@ runs: no configuration freezes anything, ASAP7 has no antenna rules, no
 committed view is listed under ``rebuilt``, the slice holds no hardened
 block, and no project fault is listed under ``faults``.
 
-Not run with ``--release`` here: the patched configurations
-(``sched_slice_eco``, ``sched_top_eco``), which release 1.0 will have to
-pass as well.
+The patched slice was run with ``--release`` after its whole run 19, at
+commit d9256db on the same build::
+
+  signoff run signoff/sched_slice_eco.toml --release --out build/signoff/release_sched_slice_eco
+  SIGNOFF PASS sched_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The patched top was not run with ``--release``. A release allows no open
+item, and its frozen check stands open in ``signoff/pending`` (``tool:``),
+so release 1.0 cannot be signed off until the sign-off command judges an
+unchanged layout.
