@@ -14,7 +14,7 @@
 #   slice-signoff     the whole sign-off of the slice
 #   slice-layout-checks  constraints that match nothing, unconstrained endpoints, macros, supplies
 #   slice-check       floorplan and scan targets held against the placed design
-#   slice-eqcheck     the placed netlist proved equal to the RTL
+#   slice-equivalence  the placed netlist proved equal to the RTL
 #   slice-early       early sign-off on the placed DEF
 #   ci                the flow through placement, its checks, equivalence and early sign-off
 #   check-fails       the floorplan check run on a bad placement, which it must reject
@@ -39,7 +39,7 @@ LOGS = $(SLICE)/logs
 REPORTS = $(SLICE)/reports
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-check slice-layout-checks \
-  slice-eqcheck slice-early ci check-fails clean-slice FORCE slice-cts slice-route slice-final slice-gds \
+  slice-equivalence slice-early ci check-fails clean-slice FORCE slice-cts slice-route slice-final slice-gds \
   slice-views slice-routed-picture slice-timing slice-signoff \
   slice-early-views test doc-pictures cases
 .DELETE_ON_ERROR:
@@ -218,14 +218,14 @@ check-fails:
 	$(CHECK_FLOORPLAN) --def tests/cases/bad_floorplan/placed.def; test $$? -eq 1
 
 # equivalence of the placed netlist with the RTL, scan held off
-slice-eqcheck: $(SLICE)/4_place.odb
-	SYNTH_STAGES=$(SLICE)/synth_stages $(call equivalence,$(SLICE)/4_place.v,$(SLICE)/eqcheck)
+slice-equivalence: $(SLICE)/4_place.odb
+	SYNTH_STAGES=$(SLICE)/synth_stages $(call equivalence,$(SLICE)/4_place.v,$(SLICE)/equivalence)
 
 # early sign-off on the placed DEF
 slice-early: $(SLICE)/4_place.odb
 	signoff run signoff/sched_slice.toml --early $(SLICE)/placed.def
 
-ci: slice-layout-checks slice-check check-fails slice-eqcheck slice-early
+ci: slice-layout-checks slice-check check-fails slice-equivalence slice-early
 
 $(SLICE)/placed.png: $(SLICE)/4_place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(SLICE)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \

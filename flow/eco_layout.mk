@@ -19,9 +19,9 @@ ECO_VERILOG_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(EC
 ECO_MAX_CHANGE = 3
 
 .PHONY: eco eco-synth eco-patch eco-place eco-route eco-repair eco-final eco-gds eco-views eco-size \
-  eco-size-fails eco-eqcheck eco-scan eco-timing eco-signoff clean-eco
+  eco-size-fails eco-equivalence eco-scan eco-timing eco-signoff clean-eco
 
-eco: eco-gds eco-views eco-size eco-eqcheck eco-scan
+eco: eco-gds eco-views eco-size eco-equivalence eco-scan
 eco-synth: $(ECO)/synth.v
 eco-patch: $(ECO)/2_patch.odb
 eco-place: $(ECO)/3_place.odb
@@ -138,9 +138,9 @@ eco-size-fails: scripts/eco_size.py
 	grep -q '^eco size: FAIL' $(ECO_BAD)/oversized.log
 
 # equivalence of the final netlist with the patched RTL, scan held off
-eco-eqcheck: $(ECO)/final.odb
+eco-equivalence: $(ECO)/final.odb
 	VERILOG_FILES="$(ECO_VERILOG_FILES)" SYNTH_STAGES=$(ECO)/synth_stages \
-	  $(call equivalence,$(ECO)/final.v,$(ECO)/eqcheck)
+	  $(call equivalence,$(ECO)/final.v,$(ECO)/equivalence)
 
 # a known pattern through each chain of the final netlist
 eco-scan: $(SIM_MODELS) $(ECO)/final.odb scripts/scan_bench.py

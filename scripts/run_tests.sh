@@ -34,7 +34,7 @@ step "no control output unknown after reset" make reset-unknowns
 step "slice flow through placement" make slice-place
 step "slice layout checks" make slice-layout-checks
 step "slice floorplan and scan targets" make slice-check
-step "slice equivalence" make slice-eqcheck
+step "slice equivalence" make slice-equivalence
 step "slice early sign-off" signoff_step ci_slice_early signoff/sched_slice.toml --early build/sched_slice/placed.def --out build/signoff/ci_slice_early
 step "top synthesis on placed slice views" make slice-early-views top-synth SLICE_LEF=build/sched_slice/early/sched_slice.lef SLICE_LIB=build/sched_slice/early/sched_slice_slow.lib
 step "top early sign-off" signoff_step ci_top_early signoff/sched_top.toml -D slice_views=build/sched_slice/early --early build/sched_top/synth.v --out build/signoff/ci_top_early
