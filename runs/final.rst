@@ -32,6 +32,7 @@ item of ``sched_top_eco`` is the tool row of ``signoff/pending``::
         error run: frozen.start is the final layout itself [open: tool: ...]
 
 The four-state reset run passed on the frozen and on the patched RTL with
-the extended testbench. CI (``.ci/run`` on a fresh clone of commit 7e81c04
-with an empty ``HOME``) passed 17 of 17 steps in 22 minutes 52 seconds,
-while the sign-off runs above shared the machine.
+the extended testbench. CI (``.ci/run`` on a fresh clone with an empty
+``HOME``) passed 17 of 17 steps at commit 7e81c04 in 22 minutes 52 seconds,
+while the sign-off runs above shared the machine, and again at commit
+ca96684 in 21 minutes 42 seconds, beside a second CI run.
