@@ -6,6 +6,7 @@
 #   targets          slice utilization, channels between slices, SLVT share, IR drop of both levels, clock-path slew
 #   signoff-checks   all of the above
 #   signoff          both levels rebuilt to GDS and patched, four whole sign-off runs, then the checks on both designs
+#   release          the release bars (signoff run --release) on the four configurations, after signoff
 #   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen and patched
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 # The checks read what the flow has built and build nothing themselves.
@@ -32,7 +33,7 @@ MAX_IR_DROP = 3
 
 SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets
 
-.PHONY: signoff-checks signoff handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
+.PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
@@ -162,6 +163,23 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "not signed off, open items in signoff/pending:$$open"; exit 1; fi; \
 	echo "sign-off passed on all four configurations"
+
+# release bars
+# Each configuration is run again with --release, which allows no open item,
+# in a folder of its own so that the whole runs' folders stay as they are.
+# It reads what `make signoff` built, and builds nothing.
+release:
+	@mkdir -p $(CHECKS)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config \
+	    > $(CHECKS)/release_$$config.log 2>&1; \
+	  verdict=$$(tail -n 1 $(CHECKS)/release_$$config.log); \
+	  echo "$$config --release: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release bars not met:$$failed"; exit 1; fi; \
+	echo "release bars met on all four configurations"
 
 # hand-off views
 # Both levels go out as frozen and as patched by the late change. The top's
