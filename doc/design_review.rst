@@ -5,8 +5,10 @@ The plan was reviewed against the specification by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-15 come from the
 first review, R2-1 to R2-4 from a second review of the revised plan, R3-1 and
 R3-2 from the review of changes made while the RTL was written, R4-1 from
-the flat timing of both levels after RTL freeze, and R4-2 from a simulation
-probe of the bucket table after RTL freeze. Each
+the flat timing of both levels after RTL freeze, R4-2 from a simulation
+probe of the bucket table after RTL freeze, and R4-3 and R4-4 from tracing
+the simulator's reset failures and from a power-up probe, both after the
+late change. Each
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
@@ -238,3 +240,21 @@ in ``+test=directed``.
        changes the slice's floorplan, so it is left to a later revision.
      - not covered: the capped-counts cases (``counts.mem``) write only
        banks 0 to 2, as the finding expects
+   * - R4-4
+     - At power-up both resets are applied together at their minimum
+       lengths, or the core reset ends before the management reset has
+       acted. The register port's request flop, which only the management
+       reset clears, starts at 1, so the core makes one access with the
+       unknown address, write data and write flag of registers that no reset
+       clears. A write to the error injection register can stay armed and
+       flip bits of the first worker-table write, and a write to a worker's
+       credit survives a configuration write. ``reg_ack`` can rise without
+       ``reg_req``.
+     - serious
+     - Interface, "Resets" and the integration notes require ``rst_n`` to
+       stay low until the management reset has acted, and give the software
+       writes that repair the state where that order cannot be kept. The RTL
+       is frozen, so clearing the request flop with the core reset is left to
+       a later revision.
+     - not covered by the testbench, whose power-up orders keep the rule. A
+       probe of the other order is recorded in ``runs/powerup.rst``.

@@ -90,8 +90,19 @@ budgets.
 Both resets are sampled by synchronizers, and all registers reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
 clock must therefore run while its reset is low. The minimum lengths above are
-those of Interface, "Resets". A reset may be applied alone or together with the
-other, in any order.
+those of Interface, "Resets". At power-up, ``rst_n`` must stay low until
+``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``, because
+only the management reset clears the register port's request flop, which
+the core would otherwise take as an access to an unknown address. After
+that a reset may be applied alone or together with the other, in any order.
+
+Where a system cannot keep the power-up order, software must, after both
+resets and before any pull or worker write, write 0 to the error injection
+register (0x0002) and write the configuration and the credit of every worker
+that it uses. A stray access can arm an injection into the first
+worker-table write, and a worker configuration write keeps the live credit.
+A worker that is never written may hold a random entry and must not pull
+(Design review, R4-4).
 
 After ``rst_n`` rises, the block clears its worker table and grant counters in
 a sweep of 2,048 cycles (2.56 us). ``reqN_ready`` and ``pull_ready`` stay low

@@ -330,7 +330,15 @@ completes uses the values that were requested. After the reset, a new
 request is taken only once the core side has returned to idle, which takes
 at most 4 cycles of ``mgmt_clk``. Core traffic continues unaffected.
 
-Both resets may be applied together or apart, in any order.
+Power-up. The port's request flop on the management side starts in an
+unknown state, and only the management reset clears it. At power-up,
+``rst_n`` must stay low until ``mgmt_rst_n`` has been low for three rising
+edges of ``mgmt_clk``, with both clocks running. A core reset that ends
+earlier, or both resets applied together at their minimum lengths, can let
+the core take that flop as a request and make one register access with an
+unknown address, write data and write flag (Design review, R4-4). Once the
+management reset has acted, both resets may be applied together or apart,
+in any order.
 
 Cases that meet on one resource
 -------------------------------

@@ -249,11 +249,12 @@ Known weaknesses
   injection register, which answers during the sweep. Crossings of worker
   entries, which wait for the sweep, are cut at every fourth core cycle over
   the two runs, because each cut costs a sweep of 2,048 cycles.
-* At power-up the core reset ends only after the management reset has acted.
-  A core reset that ends earlier lets the core sample the request flop of the
-  start state, which only the management reset clears, and the core could
-  then make an access to a random address. The interface does not exclude
-  that order, and it is not tested.
+* At power-up the core reset ends only after the management reset has acted,
+  as Interface, "Resets" now requires. A probe of the other order
+  (``runs/powerup.rst``) showed the core making an access with the unknown
+  address and data of the start state, which can leave an armed injection or
+  a worker's credit behind (Design review, R4-4). That order is excluded,
+  and no testbench run covers it.
 * The high words of the grant counters, their wrap at 2^64 and the capture of
   another counter's high word are read only in the counters run of the extra
   bench, which does not count at a release.
