@@ -240,6 +240,23 @@ in ``+test=directed``.
        changes the slice's floorplan, so it is left to a later revision.
      - not covered: the capped-counts cases (``counts.mem``) write only
        banks 0 to 2, as the finding expects
+   * - R4-3
+     - The testbench changed ``rst_n`` at a clock edge. Verilator lets the
+       design take such a change at that edge, and the project's simulator,
+       as the language standard says, at the next one. The reset windows of
+       the interface were set to what Verilator showed, one cycle short of the
+       RTL: a pull is still accepted in the third cycle of a core reset and a
+       request in the fifth, and both are discarded. The simulator therefore
+       failed the resets, errors and crossings runs, and grant_rate failed in
+       it because random draws inside call arguments were taken in another
+       order.
+     - minor
+     - Interface, "Resets" gives the RTL's windows, which the RTL has always
+       had. The testbench changes each reset a quarter period after an edge,
+       checks every window at its exact end, and draws its random values in
+       a fixed order. Every run passes in both simulators.
+     - ``+test=resets``, ``+test=crossings``, ``+test=errors``, the start
+       orders of every run
    * - R4-4
      - At power-up both resets are applied together at their minimum
        lengths, or the core reset ends before the management reset has

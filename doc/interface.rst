@@ -310,13 +310,16 @@ Reset           Minimum length              Effect
 
 Core reset. The reset is synchronized in two stages. The first cycle after
 ``rst_n`` falls is the cycle that ends with the first rising edge of ``clk``
-at which ``rst_n`` is low. A transfer on ``pull_`` in the first two such
-cycles, or on ``reqN_`` in the first four, can still be accepted. It is discarded and gets no
-response. Pulls in flight when the
-reset takes effect get no response. After ``rst_n`` rises, the core clears
-all 2,048 worker entries (all fields 0, parity consistent) and all 256 grant
-counters in a sweep of 2,048 cycles, during which ``reqN_ready`` and
-``pull_ready`` stay low. A register access to a worker entry or a grant
+at which ``rst_n`` is low. A transfer on ``pull_`` in the first three such
+cycles, or on ``reqN_`` in the first five, can still be accepted. It is
+discarded and gets no response. A response can still leave in the first
+three such cycles, and pulls in flight when the reset takes effect get no
+response. The cycles after ``rst_n`` rises are counted in the same way. The
+core clears all 2,048 worker entries (all fields 0, parity consistent) and
+all 256 grant counters in a sweep of 2,048 cycles, from the third such cycle
+to the 2,050th. ``pull_ready`` stays low through the 2,051st cycle and
+``reqN_ready`` through the 2,053rd, so a request that waits through the
+sweep is accepted in the 2,054th. A register access to a worker entry or a grant
 counter that is pending during the sweep waits for it to end. Other registers
 answer during the sweep. The management side and its pending access are
 unaffected by a core reset.

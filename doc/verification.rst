@@ -38,7 +38,20 @@ management side is still in reset. In ``mgmt_first`` the management reset
 lasts 4 cycles and the core reset 12 management cycles. A worker read is
 requested in the first management cycle after the management reset, and a
 request on every port and a pull wait for the first ready cycle after the
-sweep (``first_cycle.mem``). Their outcome is checked against the model.
+sweep (``first_cycle.mem``). Their outcome is checked against the model, and
+each request must be accepted exactly in the 2,054th cycle after the rise of
+``rst_n`` (Interface, "Resets").
+
+Both resets change a quarter period after an edge of their own clock, as
+asynchronous inputs do. A reset written at the edge itself is taken at that
+edge by Verilator, which sign-off uses, and at the next edge by the
+project's simulator, so the two would count the reset windows one cycle
+apart (Design review, R4-3). Every window of Interface, "Resets" is checked
+at its exact end: transfers accepted in the first three (pulls) and five
+(requests) cycles of a core reset and none later, ready again from the
+2,052nd (pulls) and 2,054th (requests) cycle after its rise, and ``reg_ack``
+low after the third management edge of a management reset. Each was seen
+to fail in both simulators with its bound one cycle tighter.
 
 Runs
 ----
@@ -274,12 +287,12 @@ Known weaknesses
 * The slice's internal assertions are absent from its own gate-level runs,
   where the slice is a netlist, and the bound checkers run only in the extra
   bench, which does not count at a release.
-* The project's simulator fails the grant_rate, resets and errors runs of
-  the frozen design (``BENCH FAIL req0_ready high in reset (cycle 5148)`` in
-  the resets run), which Verilator, as sign-off uses it, passes. The cause was
-  not traced beyond the order of events on one clock edge, so it is not known
-  whether the bench or the simulator takes the edge wrongly. The late-change
-  targets therefore build the bench in Verilator as well.
+* Responses may leave in the first three cycles of a core reset, but no run
+  has a response due in the third, so a design that stopped them one cycle
+  earlier would pass as well.
+* The grant_rate run reports 15,815 cycles in the project's simulator and
+  21,311 in Verilator, with the same traffic and the same rates. The cause of
+  the difference in that count was not traced.
 * A core reset between the core's acknowledge and the fall of ``reg_req``
   makes the core repeat the access after the sweep. Every register access is
   idempotent, so the repeat leaves the same state.

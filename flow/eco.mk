@@ -37,41 +37,23 @@ eco-check:
 	rm -rf $(LATE_BUILD)/check
 
 # testbench runs
-# The simulator of tools.mk fails the grant_rate, resets and errors runs on the
-# frozen RTL as well, where Verilator passes them. The runs are therefore built
-# in Verilator as the sign-off's bench check builds them, and the directed run,
-# which holds the late-change test, is repeated in the simulator.
 late_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(*$(2))')
 LATE_RTL = $(call late_json,$(LATE_DESIGN),d["files"])
 LATE_BENCH = $(call late_json,$(LATE_DESIGN),d["bench"]["files"])
 LATE_FROZEN_RTL = $(call late_json,design.json,d["files"])
 LATE_PERIOD = $(call late_json,$(LATE_DESIGN),[d["clocks"][0]["period_ns"]])
 LATE_MODELS = $(MEMORY_MODELS) flow/signoff/extra_models.v
-LATE_JOBS = 2
 
-LATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module sched_tb \
-  -I$(LATE_SRC)/tb --build-jobs $(LATE_JOBS)
-
-# $(call late_build,FOLDER,RTL FILES)
-define late_build
-rm -rf $(1)
-mkdir -p $(1)
-$(LATE_VERILATOR) --Mdir $(1)/obj -o bench $(LATE_MODELS) $(2) $(LATE_BENCH) > $(1)/build.log 2>&1 || \
-  { tail -n 20 $(1)/build.log; exit 1; }
-endef
-
-$(LATE_BUILD)/patched/obj/bench: $(LATE_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
-	$(call late_build,$(LATE_BUILD)/patched,$(LATE_RTL))
-
-$(LATE_BUILD)/frozen/obj/bench: $(LATE_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
-	$(call late_build,$(LATE_BUILD)/frozen,$(LATE_FROZEN_RTL))
+$(LATE_BUILD)/%/files.f: $(LATE_BUILD)/applied $(LATE_DESIGN) design.json $(LATE_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' +incdir+$(LATE_SRC)/tb $(LATE_MODELS) $(if $(filter frozen,$*),$(LATE_FROZEN_RTL),$(LATE_RTL)) \
+	  $(LATE_BENCH) > $@
 
 # one run of the bench, named as the sign-off names it
 # $(call late_run,FOLDER,PLUSARGS)
 late_run = name=$$(echo "$(2)" | sed 's/^+//; s/ +/,/g; s|=[^,]*/|=|g'); log=$(1)/run.$$name.log; \
-  $(1)/obj/bench +verilator+seed+1 $(2) +period_ns=$(LATE_PERIOD) > $$log 2>&1; status=$$?; \
-  tail -n 20 $$log | grep '^BENCH' | tail -n 1 | sed "s/^/$$name: /"
+  $(call simulate,$(1)/files.f,sched_tb,$$log,$(2) +period_ns=$(LATE_PERIOD)); status=$$?; \
+  grep '^BENCH' $$log | tail -n 1 | sed "s/^/$$name: /"
 
 LATE_RUNS = $(LATE_BUILD)/runs.txt
 LATE_DIRECTED = +test=directed +cases=$(LATE_SRC)/tests/cases
@@ -80,25 +62,16 @@ $(LATE_RUNS): $(LATE_DESIGN)
 	@mkdir -p $(@D)
 	python3 -c 'import json; print(*json.load(open("$<"))["bench"]["plusargs"], sep="\n")' > $@
 
-eco-test: $(LATE_BUILD)/patched/obj/bench $(LATE_RUNS) $(LATE_MODELS)
+eco-test: $(LATE_BUILD)/patched/files.f $(LATE_RUNS)
 	@failed=0; while read -r args; do \
 	  $(call late_run,$(LATE_BUILD)/patched,$$args); \
 	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then failed=$$((failed + 1)); fi; \
 	done < $(LATE_RUNS); \
-	printf '%s\n' +incdir+$(LATE_SRC)/tb $(LATE_MODELS) $(LATE_RTL) $(LATE_BENCH) > $(LATE_BUILD)/patched/files.f; \
-	$(call simulate,$(LATE_BUILD)/patched/files.f,sched_tb,$(LATE_BUILD)/patched/simulator.directed.log,$(LATE_DIRECTED)); \
-	status=$$?; log=$(LATE_BUILD)/patched/simulator.directed.log; grep '^BENCH' $$log | sed 's/^/simulator, test=directed: /'; \
-	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then failed=$$((failed + 1)); fi; \
 	echo "$$failed failed"; [ $$failed -eq 0 ]
 
 # The late-change test must be what fails, so any other failure fails the target.
 LATE_EXPECTED = ^BENCH FAIL late change: request of cycle [0-9]* in slice [0-3] not granted
 
-eco-test-frozen: $(LATE_BUILD)/frozen/obj/bench $(LATE_MODELS)
-	@failed=0; $(call late_run,$(LATE_BUILD)/frozen,$(LATE_DIRECTED)); \
-	if grep -q '$(LATE_EXPECTED)' $$log; then echo "fails as expected"; else failed=$$((failed + 1)); fi; \
-	printf '%s\n' +incdir+$(LATE_SRC)/tb $(LATE_MODELS) $(LATE_FROZEN_RTL) $(LATE_BENCH) > $(LATE_BUILD)/frozen/files.f; \
-	$(call simulate,$(LATE_BUILD)/frozen/files.f,sched_tb,$(LATE_BUILD)/frozen/simulator.directed.log,$(LATE_DIRECTED)); \
-	log=$(LATE_BUILD)/frozen/simulator.directed.log; grep '^BENCH' $$log | sed 's/^/simulator, test=directed: /'; \
-	if grep -q '$(LATE_EXPECTED)' $$log; then echo "fails as expected"; else failed=$$((failed + 1)); fi; \
-	[ $$failed -eq 0 ]
+eco-test-frozen: $(LATE_BUILD)/frozen/files.f
+	@$(call late_run,$(LATE_BUILD)/frozen,$(LATE_DIRECTED)); \
+	if grep -q '$(LATE_EXPECTED)' $$log; then echo "fails as expected"; else exit 1; fi

@@ -157,6 +157,7 @@ module sched_tb;
   longint reset_rise = -1000000;
   bit in_core_reset = 1'b0;
   longint discarded = 0;
+  longint first_transfer[4];
 
   // case files
   logic [255:0] case_words [CASE_WORDS];
@@ -195,21 +196,21 @@ module sched_tb;
 
   // request ports
 
-  function automatic bit reset_window(longint c);
-    return in_core_reset && c >= reset_fall && c < reset_rise + SWEEP_CYCLES;
+  function automatic bit reset_window(longint c, int resume);
+    return in_core_reset && c >= reset_fall && c < reset_rise + SWEEP_CYCLES + resume;
   endfunction
 
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (checks_on && $isunknown(req_ready[p])) fail($sformatf("req%0d_ready unknown", p));
-      if (checks_on && reset_window(cycle) && cycle >= reset_fall + REQUEST_ACCEPT && req_ready[p])
+      if (checks_on && reset_window(cycle, REQUEST_RESUME) && cycle >= reset_fall + REQUEST_ACCEPT && req_ready[p])
         fail($sformatf("req%0d_ready high in reset", p));
       if (req_valid[p] && req_ready[p]) begin
         enqueue_item_t item;
         string message;
         if (enqueue_queue[p].size() > 0) item = enqueue_queue[p].pop_front();
         else item.data = '0;
-        if (reset_window(cycle)) begin
+        if (reset_window(cycle, REQUEST_RESUME)) begin
           if (cycle >= reset_fall + REQUEST_ACCEPT) fail($sformatf("req%0d accepted in reset", p));
           discarded++;
         end else begin
@@ -219,6 +220,7 @@ module sched_tb;
                               queue_key(int'(item.data[6:5]), int'(item.data[22:7])), item.data[84:53]);
           if (message != "") fail(message);
           transfers[p]++;
+          if (first_transfer[p] == NEVER) first_transfer[p] = cycle;
           if (log_transfers) transfer_log[p].push_back(cycle);
         end
         last_transfer[p] = cycle;
@@ -238,14 +240,14 @@ module sched_tb;
     if (checks_on) begin
       if ($isunknown(pull_ready)) fail("pull_ready unknown");
       if (pull_ready && pull_ready_before) fail("pull_ready high in two cycles");
-      if (reset_window(cycle) && cycle >= reset_fall + PULL_ACCEPT && pull_ready) fail("pull_ready high in reset");
+      if (reset_window(cycle, PULL_RESUME) && cycle >= reset_fall + PULL_ACCEPT && pull_ready) fail("pull_ready high in reset");
     end
     pull_ready_before <= pull_ready;
     if (pull_valid && pull_ready) begin
       pull_item_t item;
       if (pull_queue.size() > 0) item = pull_queue.pop_front();
       else item.worker = -1;
-      if (reset_window(cycle)) begin
+      if (reset_window(cycle, PULL_RESUME)) begin
         if (cycle >= reset_fall + PULL_ACCEPT) fail("pull accepted in reset");
         discarded++;
       end else begin
@@ -273,7 +275,7 @@ module sched_tb;
     // before the first reset has acted the outputs come from a random state
     if (checks_on && grant_valid === 1'b1) begin
       if ($isunknown(grant_data)) fail("grant_data unknown");
-      if (reset_window(cycle) && cycle >= reset_fall + RESPONSE_STOP) fail("response during reset");
+      if (reset_window(cycle, PULL_RESUME) && cycle >= reset_fall + RESPONSE_STOP) fail("response during reset");
       handle_response(grant_data);
     end
     if (in_core_reset && cycle == reset_fall + RESPONSE_STOP - 1) begin
@@ -489,7 +491,10 @@ module sched_tb;
     data[4:0] = service[4:0];
     data[6:5] = priority_level[1:0];
     data[22:7] = size[15:0];
-    data[52:23] = {rng.next(), rng.next()};
+    // One draw fills the field. Verilator skips a call whose bits a
+    // concatenation would lose entirely, so a second draw here would split
+    // the random sequence between simulators.
+    data[52:23] = 30'(rng.next());
     data[84:53] = next_id;
     data[127:85] = {rng.next(), rng.next()};
     next_id++;
@@ -505,6 +510,15 @@ module sched_tb;
 
   task automatic push_request(int port, int service, int priority_level, int size, longint not_before = 0);
     push_data(port, make_request(service, priority_level, size), not_before);
+  endtask
+
+  // The language leaves the order of call arguments open. The draws are
+  // made last argument first, the order of the Verilator runs, so that their
+  // traffic stays the same.
+  task automatic push_random_request(int port, int services, longint not_before = 0);
+    int size = random_size();
+    int priority_level = rng.range(0, 3);
+    push_request(port, rng.range(0, services - 1), priority_level, size, not_before);
   endtask
 
   task automatic push_pull(int worker, int credit, longint not_before = 0);
@@ -629,18 +643,33 @@ module sched_tb;
 
   // resets
 
-  task automatic core_reset_begin(int length);
+  // The resets change a quarter period after an edge of their own clock, as
+  // asynchronous inputs do. A reset written at the edge itself is taken at
+  // that edge by Verilator and at the next one by other simulators.
+  task automatic core_step();
     @(posedge clk);
-    rst_n <= 1'b0;
-    reset_fall = cycle + 1;
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic mgmt_step();
+    @(posedge mgmt_clk);
+    #(mgmt_period_ns / 4.0);
+  endtask
+
+  // low for length edges of clk, from the cycle after the call
+  task automatic core_reset_begin(int length);
+    core_step();
+    rst_n = 1'b0;
+    reset_fall = cycle;
     reset_rise = NEVER;
     in_core_reset = 1'b1;
+    foreach (first_transfer[p]) first_transfer[p] = NEVER;
     note($sformatf("rst_n low from cycle %0d for %0d cycles", reset_fall, length));
     fork
       begin
-        repeat (length) @(posedge clk);
-        rst_n <= 1'b1;
-        reset_rise = cycle + 1;
+        repeat (length) core_step();
+        rst_n = 1'b1;
+        reset_rise = cycle;
       end
     join_none
   endtask
@@ -659,7 +688,7 @@ module sched_tb;
     longint limit;
     wait_core_release();
     limit = reset_rise + SWEEP_CYCLES + 64;
-    while (cycle < reset_rise + SWEEP_CYCLES) @(posedge clk);
+    while (cycle < reset_rise + SWEEP_CYCLES + REQUEST_RESUME) core_step();
     in_core_reset = 1'b0;
     while (!(pull_ready && &req_ready) && !(pull_ready_before && &req_ready)) begin
       @(posedge clk);
@@ -671,13 +700,13 @@ module sched_tb;
   bit mgmt_in_reset = 1'b0;
 
   task automatic mgmt_reset_begin(int length);
-    @(posedge mgmt_clk);
-    mgmt_rst_n <= 1'b0;
+    mgmt_step();
+    mgmt_rst_n = 1'b0;
     mgmt_in_reset = 1'b1;
     fork
       begin
-        repeat (length) @(posedge mgmt_clk);
-        mgmt_rst_n <= 1'b1;
+        repeat (length) mgmt_step();
+        mgmt_rst_n = 1'b1;
         mgmt_in_reset = 1'b0;
       end
     join_none
@@ -698,19 +727,20 @@ module sched_tb;
     foreach (transfers[p]) begin
       transfers[p] = 0;
       last_transfer[p] = -1000000;
+      first_transfer[p] = NEVER;
     end
-    mgmt_rst_n <= 1'b0;
+    mgmt_rst_n = 1'b0;
     in_core_reset = 1'b1;
     reset_fall = 0;
     reset_rise = NEVER;
     if (start_order == "") begin
-      rst_n <= 1'b0;
+      rst_n = 1'b0;
       repeat (8) @(posedge mgmt_clk);
-      @(posedge clk);
-      rst_n <= 1'b1;
-      reset_rise = cycle + 1;
-      @(posedge mgmt_clk);
-      mgmt_rst_n <= 1'b1;
+      core_step();
+      rst_n = 1'b1;
+      reset_rise = cycle;
+      mgmt_step();
+      mgmt_rst_n = 1'b1;
       mgmt_checks = 1'b1;
       checks_on = 1'b1;
       wait_sweep();
@@ -722,27 +752,32 @@ module sched_tb;
     // flop of the start state could otherwise reach the core as an access.
     note($sformatf("start with the resets %s", start_order));
     mgmt_checks = 1'b1;
-    rst_n <= start_order != "mgmt_first";
+    rst_n = start_order != "mgmt_first";
     reg_start(1'b0, 16'h2005, 32'h0, id);
     fork
       begin
-        repeat (start_order == "core_first" ? 12 : 4) @(posedge mgmt_clk);
-        mgmt_rst_n <= 1'b1;
+        repeat (start_order == "core_first" ? 11 : 3) @(posedge mgmt_clk);
+        mgmt_step();
+        mgmt_rst_n = 1'b1;
         mgmt_release = mgmt_edges;
       end
       begin
         if (start_order == "mgmt_first") begin
           repeat (12) @(posedge mgmt_clk);
-          @(posedge clk);
+          core_step();
         end else begin
           repeat (3) @(posedge mgmt_clk);
-          @(posedge clk);
-          rst_n <= 1'b0;
-          reset_fall = cycle + 1;
-          repeat (4) @(posedge clk);
+          core_step();
+          rst_n = 1'b0;
+          reset_fall = cycle;
+          repeat (4) core_step();
         end
-        rst_n <= 1'b1;
-        reset_rise = cycle + 1;
+        rst_n = 1'b1;
+        reset_rise = cycle;
+
+        // From a random start state the core outputs are known only once the
+        // reset has reached every port.
+        while (cycle < reset_fall + REQUEST_ACCEPT) core_step();
         checks_on = 1'b1;
       end
     join
@@ -750,14 +785,14 @@ module sched_tb;
     // transfers waiting for the first ready cycle
     run_case_file("first_cycle.mem");
     for (int p = 0; p < 4; p++) begin
-      if (last_transfer[p] < reset_rise + SWEEP_CYCLES || last_transfer[p] > reset_rise + SWEEP_CYCLES + 64) begin
-        fail($sformatf("req%0d not accepted in the first cycles after the sweep", p));
+      if (first_transfer[p] != reset_rise + SWEEP_CYCLES + REQUEST_RESUME) begin
+        fail($sformatf("req%0d accepted in cycle %0d after the rise of rst_n", p, first_transfer[p] - reset_rise));
       end
     end
     wait_sweep();
     reg_wait_done(id, status);
     if (status != 1 || reg_result[id] != 32'h0) fail("worker 5 read across the first resets");
-    if (reg_req_edge[id] > mgmt_release + 1) begin
+    if (reg_req_edge[id] > mgmt_release) begin
       fail($sformatf("first register access at management edge %0d, reset released at %0d", reg_req_edge[id], mgmt_release));
     end
   endtask
@@ -863,7 +898,7 @@ module sched_tb;
 
   task automatic fill_for_grants(int per_port, int services);
     for (int p = 0; p < 4; p++) begin
-      for (int n = 0; n < per_port; n++) push_request(p, rng.range(0, services - 1), rng.range(0, 3), random_size());
+      for (int n = 0; n < per_port; n++) push_random_request(p, services);
     end
   endtask
 
@@ -937,7 +972,10 @@ module sched_tb;
     wait_traffic_idle();
     wait_cycles(20);
     for (int p = 0; p < 4; p++) begin
-      for (int n = 0; n < 400; n++) push_request(p, 28, rng.range(0, 3), random_size());
+      for (int n = 0; n < 400; n++) begin
+        int size = random_size();
+        push_request(p, 28, rng.range(0, 3), size);
+      end
     end
     wait_cycles(20);
     for (int trial = 0; trial < 32; trial++) begin
@@ -977,7 +1015,7 @@ module sched_tb;
       if (enqueue_queue[port].size() < 2) begin
         int gap = rng.range(traffic_gap_low, traffic_gap_high);
         if (burst_percent > 0 && rng.chance(burst_percent)) gap = 1;
-        push_request(port, rng.range(0, traffic_services - 1), rng.range(0, 3), random_size(), next_cycle);
+        push_random_request(port, traffic_services, next_cycle);
         next_cycle = next_cycle + gap;
         if (next_cycle < cycle) next_cycle = cycle;
       end
@@ -1227,7 +1265,7 @@ module sched_tb;
     deep_queue_rate();
 
     for (int p = 0; p < 4; p++) begin
-      for (int n = 0; n < SLICE_ENTRIES + 40; n++) push_request(p, rng.range(0, 15), rng.range(0, 3), random_size());
+      for (int n = 0; n < SLICE_ENTRIES + 40; n++) push_random_request(p, 16);
     end
     for (int waited = 0; waited < 4000; waited++) begin
       @(posedge clk);
@@ -1311,9 +1349,12 @@ module sched_tb;
     wait_sweep();
     wait_cycles(4);
     for (int p = 0; p < 4; p++) begin
-      if (last_transfer[p] < reset_rise + SWEEP_CYCLES || last_transfer[p] > reset_rise + SWEEP_CYCLES + 64) begin
-        fail($sformatf("req%0d not accepted after the sweep", p));
+      if (first_transfer[p] != reset_rise + SWEEP_CYCLES + REQUEST_RESUME) begin
+        fail($sformatf("req%0d accepted in cycle %0d after the rise of rst_n", p, first_transfer[p] - reset_rise));
       end
+    end
+    if (last_pull_transfer != reset_rise + SWEEP_CYCLES + PULL_RESUME) begin
+      fail($sformatf("pull accepted in cycle %0d after the rise of rst_n", last_pull_transfer - reset_rise));
     end
     wait_traffic_idle();
     if (last_response[11] || last_response[13:12] != 2'(REASON_DISABLED)) fail("cleared worker not answered disabled");

@@ -13,15 +13,22 @@ package sched_tb_pkg;
   localparam int SWEEP_CYCLES = 2048;
   localparam int LATENCY = 10;
 
-  // rst_n falls at the edge that starts cycle reset_fall. A pull may still be
-  // accepted in that cycle and the next, a request in the first four.
-  localparam int PULL_ACCEPT = 2;
-  localparam int REQUEST_ACCEPT = 4;
+  // Cycle reset_fall ends with the first clk edge at which rst_n is low. A
+  // pull may still be accepted in the first three cycles from there, a
+  // request in the first five.
+  localparam int PULL_ACCEPT = 3;
+  localparam int REQUEST_ACCEPT = 5;
 
   // responses may still leave in the first three cycles of a core reset
   localparam int RESPONSE_STOP = 3;
 
-  // management edges of a reset after which reg_ack must be low
+  // Cycle reset_rise ends with the first clk edge at which rst_n is high.
+  // pull_ready may be high again from cycle reset_rise + SWEEP_CYCLES + 3,
+  // reqN_ready from reset_rise + SWEEP_CYCLES + 5.
+  localparam int PULL_RESUME = 3;
+  localparam int REQUEST_RESUME = 5;
+
+  // mgmt_clk edges with mgmt_rst_n low after which reg_ack must be low
   localparam int MGMT_ACK_CLEAR = 3;
 
   // a request meets an empty input buffer when its port was idle this long
