@@ -15,13 +15,14 @@ Both targets ran on the patched copy in ``build/eco/src``::
 
   make eco-test eco-test-frozen THREADS=2
 
-The bench was built in Verilator, as the sign-off's bench check builds it.
-The simulator of the tools fails the grant_rate, resets and errors runs on the
-frozen RTL as well, where Verilator passes them. In the resets run
+The bench was built in Verilator, as the sign-off's bench check builds it,
+since at that commit the simulator of the tools failed the grant_rate,
+resets and errors runs on the frozen RTL as well, where Verilator passed them. In the resets run
 ``req0_ready`` was still high in the fourth cycle that the bench counts from
 the fall of ``rst_n`` (``BENCH FAIL req0_ready high in reset (cycle 5148)``).
-The cause was not traced beyond the order of events on one clock edge, which
-the two simulators take differently. The directed run, which holds the new
+The cause, traced later, was the bench's reset written at a clock edge,
+which the two simulators take at different edges (last section). The
+directed run, which holds the new
 test, was repeated in the simulator, where it behaves as in Verilator.
 
 Patched RTL
@@ -99,3 +100,29 @@ bench check add up to 16.6 s at the top and 12.2 s at the slice, against
 
 Only the function was checked here. The layout, timing and equivalence of the
 patched slice are left to the physical ECO.
+
+In the project's simulator
+--------------------------
+
+Once the testbench changed its resets between clock edges (Design review,
+R4-3), every run passed in the project's simulator as well, and the targets
+now run in it alone. At commit 0dedf12::
+
+  make eco-test eco-test-frozen THREADS=4
+
+  test=enqueue_rate: BENCH PASS
+  test=grant_rate: BENCH PASS
+  test=latency: BENCH PASS
+  test=workload: BENCH PASS
+  test=burst,start=mgmt_first: BENCH PASS
+  test=resets,start=together: BENCH PASS
+  test=crossings,start=core_first,mgmt_period_ns=10.3: BENCH PASS
+  test=errors: BENCH PASS
+  test=directed,cases=cases: BENCH PASS
+  test=random,seed=1: BENCH PASS
+  test=random,seed=2,errors: BENCH PASS
+  0 failed
+  test=directed,cases=cases: BENCH FAIL late change: request of cycle 19455 in slice 0 not granted to the pull 4 cycles later (cycle 19470)
+  fails as expected
+
+The late-change test still fails on the frozen RTL at its first trial.
