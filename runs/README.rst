@@ -23,6 +23,8 @@ and DRC counts the router's own violations.
 17  late change (ECO)      whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 19  patched, new bench     whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 21  frozen, new bench      whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+23  release 1.0, frozen    whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+25  release 1.0, patched   whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 ==  =====================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -60,6 +62,8 @@ cells.
 18  patched slices              whole sign-off, FAIL  +7.5     +11.3     0         0    13,784  55.4%
 20  patched slices, new bench   whole sign-off, OPEN  +7.5     +11.3     0         0    13,784  55.4%
 22  frozen, new bench           whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
+24  release 1.0, frozen         whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
+26  release 1.0, patched        whole sign-off, OPEN  +7.5     +11.3     0         0    13,784  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -81,3 +85,5 @@ Records:
 - ``eco_test.rst``: the late-change test on the frozen and the patched RTL
 - ``final.rst``: rows 19 to 22, the four configurations run whole again with
   the extended testbench (commit b6b6f6d)
+- ``release_1_0.rst``: rows 23 to 26, release 1.0 from a clean checkout of
+  commit 5d58d5e (``make signoff``, ``make release``, ``make handoff``)

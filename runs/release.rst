@@ -30,3 +30,8 @@ The patched top was not run with ``--release``. A release allows no open
 item, and its frozen check stands open in ``signoff/pending`` (``tool:``),
 so release 1.0 cannot be signed off until the sign-off command judges an
 unchanged layout.
+
+Release 1.0 (commit 5d58d5e) ran ``make release`` on all four configurations
+of its clean build; its verdicts are in ``release_1_0.rst``. The three
+signed-off configurations passed, and the patched top failed only its
+pending frozen check.
