@@ -184,35 +184,39 @@ release:
 # hand-off views
 # Both levels go out as frozen and as patched by the late change. The top's
 # abstract and Liberty are written here, each Liberty in a session of its own
-# corner from the SDC without driving cells. The manifest lists every file
-# with its checksum and the commit it was built from.
+# corner from the SDC without driving cells. The patched top is the frozen
+# top's layout with the patched slices, so only its GDS and timing views come
+# from a folder of their own. The manifest lists every file with its checksum
+# and the commit it was built from.
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SETS = frozen eco
 HANDOFF_SLICE_frozen = $(SLICE_DIR)
 HANDOFF_TOP_frozen = $(TOP)
+HANDOFF_TOP_VIEWS_frozen = $(TOP)
 HANDOFF_SLICE_eco = build/eco/$(SLICE_MASTER)
-HANDOFF_TOP_eco = build/eco/$(TOP_DESIGN)
+HANDOFF_TOP_eco = $(TOP)
+HANDOFF_TOP_VIEWS_eco = build/eco/$(TOP_DESIGN)
 
 handoff: $(HANDOFF)/MANIFEST
 
-# $(call handoff_level,SET,LEVEL,FOLDER,SDC FILES)
+# $(call handoff_level,SET,LEVEL,LAYOUT FOLDER,VIEW FOLDER,SDC FILES)
 define handoff_level
-$(HANDOFF)/$(1)/$(2).done: $(3)/final.gds $(3)/final.v $(3)/final.odb $(3)/$(2).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib $(3)/final_$(corner).spef) $(4)
+$(HANDOFF)/$(1)/$(2).done: $(4)/final.gds $(3)/final.v $(3)/final.odb $(4)/$(2).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib $(3)/final_$(corner).spef) $(5)
 	rm -rf $(HANDOFF)/$(1)/$(2)
 	mkdir -p $(HANDOFF)/$(1)/$(2)
-	cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(4)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(3)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	cp $(3)/final.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
-	cp $(3)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib) $(4) $(HANDOFF)/$(1)/$(2)
+	cp $(4)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib) $(5) $(HANDOFF)/$(1)/$(2)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/final_$(corner).spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef;)
 	touch $$@
 endef
 
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(SLICE_MASTER),$(HANDOFF_SLICE_$(set)), \
-  constraints/$(SLICE_MASTER).sdc constraints/$(SLICE_MASTER)_shift.sdc)))
+  $(HANDOFF_SLICE_$(set)),constraints/$(SLICE_MASTER).sdc constraints/$(SLICE_MASTER)_shift.sdc)))
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(TOP_DESIGN),$(HANDOFF_TOP_$(set)), \
-  $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE))))
+  $(HANDOFF_TOP_VIEWS_$(set)),$(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE))))
 
 $(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MASTER).done $(HANDOFF)/$(set)/$(TOP_DESIGN).done)
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
@@ -228,19 +232,22 @@ $(TOP_VIEWS_SDC): $(TOP_SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# $(call top_views,FOLDER,SLICE FOLDER)
+# $(call top_views,VIEW FOLDER,LAYOUT FOLDER,SLICE FOLDER,PREREQUISITES)
 define top_views
-$(1)/$(TOP_DESIGN).lef: $(1)/final.odb flow/common/write_views.tcl
-	STAGE_INPUT=$(1)/final.odb VIEW_LEF=$$@ $$(call layout,flow/common/write_views.tcl,$(1)/logs/views_lef.log)
+$(1)/$(TOP_DESIGN).lef: $(2)/final.odb flow/common/write_views.tcl $(4)
+	@mkdir -p $(1)/logs
+	STAGE_INPUT=$(2)/final.odb VIEW_LEF=$$@ $$(call layout,flow/common/write_views.tcl,$(1)/logs/views_lef.log)
 
-$(1)/$(TOP_DESIGN)_%.lib: $(1)/final.odb $(TOP_VIEWS_SDC) $(2)/$(SLICE_MASTER)_%.lib flow/common/write_views.tcl
-	DESIGN_NAME=$(TOP_DESIGN) STAGE_INPUT=$(1)/final.odb VIEW_SDC=$(TOP_VIEWS_SDC) VIEW_CORNER=$$* VIEW_LIB=$$@ \
-	  VIEW_SPEF=$(1)/final_$$*.spef VIEW_LIB_FILES="$$($$(shell echo $$* | tr a-z A-Z)_LIB_FILES)" \
-	  MACRO_LIB_FILES="$(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(2)/$(SLICE_MASTER)_$$*.lib" \
+$(1)/$(TOP_DESIGN)_%.lib: $(2)/final.odb $(TOP_VIEWS_SDC) $(3)/$(SLICE_MASTER)_%.lib flow/common/write_views.tcl $(4)
+	@mkdir -p $(1)/logs
+	DESIGN_NAME=$(TOP_DESIGN) STAGE_INPUT=$(2)/final.odb VIEW_SDC=$(TOP_VIEWS_SDC) VIEW_CORNER=$$* VIEW_LIB=$$@ \
+	  VIEW_SPEF=$(2)/final_$$*.spef VIEW_LIB_FILES="$$($$(shell echo $$* | tr a-z A-Z)_LIB_FILES)" \
+	  MACRO_LIB_FILES="$(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(3)/$(SLICE_MASTER)_$$*.lib" \
 	  $$(call layout,flow/common/write_views.tcl,$(1)/logs/views_$$*.log)
 endef
 
-$(foreach set,$(HANDOFF_SETS),$(eval $(call top_views,$(HANDOFF_TOP_$(set)),$(HANDOFF_SLICE_$(set)))))
+$(eval $(call top_views,$(TOP),$(TOP),$(SLICE_DIR)))
+$(eval $(call top_views,build/eco/$(TOP_DESIGN),$(TOP),build/eco/$(SLICE_MASTER),build/eco/$(TOP_DESIGN)/lef.ok))
 
 # bad inputs
 # Each target passes only when its check rejects the input, for the reason

@@ -2,17 +2,12 @@ include = ["signoff/sched_top.limits.toml", "signoff/sched_top_bumps.toml"]
 design = "designs/sched_top_eco.json"
 patience = 3
 
-# the top's own layout as frozen, with the patched slices
+# The late change leaves the top's own layout as it is, so its DEF and
+# netlist are those of the frozen top. The GDS holds the patched slices.
 [files]
 synth = "build/sched_top/synth.v"
-def = "build/eco/sched_top/final.def"
+def = "build/sched_top/final.def"
 gds = "build/eco/sched_top/final.gds"
-
-[frozen]
-start = "build/sched_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the late change is inside the slices, whose abstract and pins stay as they were, and the top meets timing on the patched views without a change"
 
 [[mode]]
 name = "func"
