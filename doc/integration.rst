@@ -181,8 +181,9 @@ SPEF                extracted parasitics at the slow, typical and fast
                     corners (one set of extraction rules, so the files
                     differ only in name)
 SDC                 constraints for the functional and the shift mode
-database            the final layout database; for the patched set, the
-                    database that the ECO wrote
+database            the final layout database; for the patched slice, the
+                    database that the ECO wrote, and for the patched top,
+                    the frozen top's
 ==================  ==========================================================
 
 The Liberty and LEF of ``sched_slice`` are those that the top was built and
@@ -221,6 +222,9 @@ cells and added 6 (a tie cell, four hold buffers and a slew buffer): 53 of
 the limit of 3%. The ECO netlist is proved equivalent to the patched RTL,
 and the LEF is the frozen one, byte for byte. The top's layout is unchanged:
 it meets timing on the patched slice views, so only its GDS, which holds the
-slices' layout, was written again. Flat timing of both levels was rerun with
-the patched slices. The patched set of the hand-off is what the block ships
+slices' layout, and its timing views were written again. The patched top
+is signed off as ``sched_top_eco`` on the frozen top's own DEF and netlist,
+with the patched slice's LEF, Liberty, GDS and sign-off report. It has no
+``[frozen]`` table, since its own layout takes no change. Flat timing of
+both levels was rerun with the patched slices. The patched set of the hand-off is what the block ships
 with.

@@ -245,7 +245,8 @@ The late change is tested by the patched testbench on the patched RTL
 4 and then 3 cycles after the pull that takes the last entry of its queue, in
 every slice, and a second pull must be granted it 4 cycles after the request
 (Interface, "After the late change"). The run fails on the frozen RTL (``make
-eco-test-frozen``). The patched burst run expects no held enqueue and no fall
+eco-test-frozen``). Sign-off runs the patched testbench at both patched
+configurations, ``sched_slice_eco`` and ``sched_top_eco``. The patched burst run expects no held enqueue and no fall
 of ready in the trials that find the hold in the frozen design. On the
 patched RTL the function checks give 100% of lines and branches at the slice,
 and 28 of 30 and 17 of 20 mutants at the top and 29 of 30 and 17 of 20 at the

@@ -94,6 +94,12 @@ patched top is not signed off by the sign-off command. The levels check
 passed on the patched slice's run 17, and the top's figures equal those of
 run 16 (setup +7.5 ps at SS, hold +11.3 ps at FF, power 224.1 mW).
 
+The ``tool:`` row was a mistake of the project, not of the command: a
+``[frozen]`` table belongs to a level that takes a fix, and the top takes
+none. From release 1.0.1 the patched top is signed off again on the frozen
+top's own DEF and netlist with the patched slice views and GDS, without a
+``[frozen]`` table (``release_1_0_1.rst``).
+
 Flat timing and own checks
 --------------------------
 

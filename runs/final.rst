@@ -31,6 +31,10 @@ item of ``sched_top_eco`` is the tool row of ``signoff/pending``::
   OPEN  frozen       0 of 1 items passed, 6 s
         error run: frozen.start is the final layout itself [open: tool: ...]
 
+That row is withdrawn in release 1.0.1, which signs the patched top off
+without a ``[frozen]`` table, because its layout takes no change
+(``release_1_0_1.rst``).
+
 The four-state reset run passed on the frozen and on the patched RTL with
 the extended testbench. CI (``.ci/run`` on a fresh clone with an empty
 ``HOME``) passed 17 of 17 steps at commit 7e81c04 in 22 minutes 52 seconds,

@@ -35,3 +35,7 @@ Release 1.0 (commit 5d58d5e) ran ``make release`` on all four configurations
 of its clean build; its verdicts are in ``release_1_0.rst``. The three
 signed-off configurations passed, and the patched top failed only its
 pending frozen check.
+
+The row was the project's mistake, since a level that takes no fix needs no
+``[frozen]`` table. Release 1.0.1 signs the patched top off again without
+one (``release_1_0_1.rst``).

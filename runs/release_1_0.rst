@@ -164,3 +164,18 @@ build folder is kept, so no report of them is committed.
 
 CI (``.ci/run`` on a fresh clone of commit 5d58d5e with an empty ``HOME``)
 passed 17 of 17 steps in 19 minutes 31 seconds, beside ``make signoff``.
+
+Correction (release 1.0.1)
+--------------------------
+
+This record and the README of release 1.0 said that the sign-off command
+could not judge the patched top, and kept its frozen check as a ``tool:``
+row. That was wrong. The ``frozen`` check compares a final layout with its
+start, for a level that takes a fix. The late change leaves the top's own
+layout as it is: its DEF, netlist and pins are the frozen ones, and only the
+slice views under it are new. A ``[frozen]`` table on a level with nothing
+changed has nothing to compare, and the command said so. The level is
+signed off again on its unchanged files with the new views of the slice
+below it, and without a ``[frozen]`` table. Release 1.0.1 does that
+(``release_1_0_1.rst``). The figures of runs 23 to 26 above stand as they
+were measured.
