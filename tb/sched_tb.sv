@@ -909,6 +909,11 @@ module sched_tb;
     end
   endtask
 
+  // The polling loop stops on a module variable. Verilator gives a join_none
+  // process its own copy of an automatic variable that the process only
+  // reads, so a flag local to the task would never be seen cleared there.
+  bit polling_on = 1'b0;
+
   task automatic grant_rate();
     longint first_grants;
     longint first_cycle;
@@ -917,7 +922,7 @@ module sched_tb;
     real polled;
     int polls;
     int counter;
-    bit polling = 1'b1;
+    int stopped_accesses;
     logic [31:0] value;
 
     for (int s = 0; s < 8; s++) begin
@@ -942,8 +947,9 @@ module sched_tb;
     pull_stream(1200, 8);
     while (grant_count < first_grants + 1100 + 50) @(posedge clk);
     counter = 0;
+    polling_on = 1'b1;
     fork
-      while (polling) reg_read_word(16'h1000 + 16'(2 * counter), value);
+      while (polling_on) reg_read_word(16'h1000 + 16'(2 * counter), value);
     join_none
     while (grant_count < first_grants + 1100 + 100) @(posedge clk);
     first_grants = grant_count;
@@ -957,9 +963,15 @@ module sched_tb;
     if (real'(grant_count - first_grants) < real'(last_grant_cycle - first_cycle) / 2.0 - real'(polls) - 2.0) begin
       fail("polling costs more than one slot per access");
     end
-    polling = 1'b0;
+    polling_on = 1'b0;
+    stopped_accesses = reg_accesses;
     wait_traffic_idle(40000);
     wait_cycles(200);
+
+    // only the read in flight may end after the stop
+    if (reg_accesses - stopped_accesses > 1) begin
+      fail($sformatf("polling went on for %0d register accesses after its stop", reg_accesses - stopped_accesses));
+    end
   endtask
 
   task automatic latency();
