@@ -291,9 +291,15 @@ Known weaknesses
 * Responses may leave in the first three cycles of a core reset, but no run
   has a response due in the third, so a design that stopped them one cycle
   earlier would pass as well.
-* The grant_rate run reports 15,815 cycles in the project's simulator and
-  21,311 in Verilator, with the same traffic and the same rates. The cause of
-  the difference in that count was not traced.
+* Verilator gives a process started by ``fork ... join_none`` its own copy
+  of an automatic variable that the process only reads, where the language
+  shares it. The register polling of the grant_rate run stopped on such a
+  flag, so in Verilator it went on to the end of the run, which counted
+  21,311 cycles there and 15,815 in the project's simulator. The flag is now
+  a module variable, the run fails if more than the read in flight ends
+  after the stop, and every run counts the same cycles in both simulators.
+  The other forked loops of the bench stop on module variables and have no
+  such check.
 * A core reset between the core's acknowledge and the fall of ``reg_req``
   makes the core repeat the access after the sweep. Every register access is
   idempotent, so the repeat leaves the same state.
