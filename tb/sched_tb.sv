@@ -1399,7 +1399,38 @@ module sched_tb;
     core_reset_cuts();
     table_write_cuts(0, 8);
     busy_cuts(8);
+    response_window();
     clear_pool();
+  endtask
+
+  // A lone grant falls due in the last cycle of the response window and then
+  // in the first cycle after it, where the grant port's check fails the run.
+  // The reset is timed from the pull's transfer, which waits for a dispatch
+  // slot.
+  task automatic response_window();
+    for (int due = RESPONSE_STOP - 1; due <= RESPONSE_STOP; due++) begin
+      longint pulls_before;
+      longint responses_before;
+      longint transfer;
+      note($sformatf("a grant due in cycle %0d of a core reset", due + 1));
+      configure_worker(740, 12);
+      push_request(0, 12, 1, 300);
+      wait_traffic_idle();
+      wait_cycles(SUMMARY_AGE + 2);
+      pulls_before = pull_transfers;
+      responses_before = response_count;
+      push_pull(740, 1);
+      while (pull_transfers == pulls_before) core_step();
+      transfer = last_pull_transfer;
+      while (cycle < transfer + LATENCY - due - 1) core_step();
+      core_reset_begin(4);
+      if (reset_fall != transfer + LATENCY - due) fail($sformatf("core reset %0d cycles after the pull", reset_fall - transfer));
+      wait_sweep();
+      if (due < RESPONSE_STOP && (response_count != responses_before + 1 || last_response_cycle != reset_fall + due ||
+                                  !last_response[11])) begin
+        fail($sformatf("grant due in cycle %0d of a core reset did not leave", due + 1));
+      end
+    end
   endtask
 
   // the management edges move against the core edges by the stretch

@@ -19,7 +19,7 @@ package sched_tb_pkg;
   localparam int PULL_ACCEPT = 3;
   localparam int REQUEST_ACCEPT = 5;
 
-  // responses may still leave in the first three cycles of a core reset
+  // a response due in the first three cycles of a core reset leaves, and none later
   localparam int RESPONSE_STOP = 3;
 
   // Cycle reset_rise ends with the first clk edge at which rst_n is high.
