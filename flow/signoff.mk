@@ -9,6 +9,7 @@
 #   release          the release bars (signoff run --release) on the four configurations, after signoff
 #   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen and patched
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
+#   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
 # The checks read what the flow has built and build nothing themselves.
 
 SLICE_DIR = build/$(SLICE_MASTER)
@@ -34,7 +35,7 @@ MAX_IR_DROP = 3
 SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets
 
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
-  flat-timing-fails scan-fails reset-unknowns-fails targets-fails
+  flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -289,3 +290,22 @@ targets-fails:
 	  --channel $(MAX_CHANNEL) --slvt $(MAX_SLVT) --ir-drop $(MAX_IR_DROP) > $(CHECKS)/missed_targets.log; test $$? -eq 1
 	cat $(CHECKS)/missed_targets.log
 	test $$(grep -c ': FAIL$$' $(CHECKS)/missed_targets.log) -eq 5
+
+# The grant flop is cleared as the synchronized core reset rises, not at the
+# next edge, so the grant due in the third cycle of a core reset is lost. The
+# same run must pass on the RTL itself.
+WINDOW = $(BAD)/response_window
+WINDOW_MUTANT = $(WINDOW)/sched_dispatcher.sv
+WINDOW_RUN = +test=resets +start=together
+
+response-window-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
+	@mkdir -p $(WINDOW)
+	sed -z 's/always_ff @(posedge clk)\( begin\n    if (rst) begin\n      grant_valid <=\)/always_ff @(posedge clk or posedge rst)\1/' \
+	  rtl/top/sched_dispatcher.sv > $(WINDOW_MUTANT)
+	test $$(grep -c 'posedge rst' $(WINDOW_MUTANT)) -eq 1
+	printf '%s\n' $(RTL_FILES) $^ > $(WINDOW)/real.f
+	printf '%s\n' $(patsubst rtl/top/sched_dispatcher.sv,$(WINDOW_MUTANT),$(RTL_FILES)) $^ > $(WINDOW)/mutant.f
+	$(call simulate,$(WINDOW)/real.f,sched_tb,$(WINDOW)/real.log,$(WINDOW_RUN)) || { tail -n 20 $(WINDOW)/real.log; exit 1; }
+	@! grep -q '^BENCH FAIL' $(WINDOW)/real.log && grep '^BENCH PASS' $(WINDOW)/real.log
+	$(call simulate,$(WINDOW)/mutant.f,sched_tb,$(WINDOW)/mutant.log,$(WINDOW_RUN))
+	grep '^BENCH FAIL grant due in cycle 3 of a core reset did not leave' $(WINDOW)/mutant.log

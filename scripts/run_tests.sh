@@ -44,6 +44,7 @@ step "late-change test fails on the frozen RTL" make eco-test-frozen
 step "floorplan check rejects a bad placement" make check-fails
 step "scan check rejects a broken chain" make scan-fails
 step "reset check rejects an unknown output" make reset-unknowns-fails
+step "resets run rejects a response window a cycle short" make response-window-fails
 step "targets check rejects missed targets" make targets-fails
 
 [ -n "$failures" ] && echo "failed:$failures"
