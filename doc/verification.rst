@@ -53,6 +53,18 @@ at its exact end: transfers accepted in the first three (pulls) and five
 low after the third management edge of a management reset. Each was seen
 to fail in both simulators with its bound one cycle tighter.
 
+Responses are checked in the same way. The window of Interface, "Resets" is
+taken to mean that a response due in the first three cycles of a core reset
+leaves on time, and that none leaves later. The resets run times two core
+resets from the transfer of a lone pull, so that its grant falls due in the
+third and then in the fourth cycle of the reset. The first grant must leave
+in exactly that cycle, and any response in the second reset fails the run.
+A copy of the RTL whose grant flop is cleared as the synchronized reset
+rises, a cycle early, fails the run in both simulators (``make
+response-window-fails``, ``runs/response_window.rst``). A copy that clears
+it a cycle late failed in the project's simulator at the first core reset
+under traffic.
+
 Runs
 ----
 
@@ -83,7 +95,8 @@ Run                        Checks
                            every eighth cycle of a worker-table crossing, a
                            management reset of a worker write in its slot
                            after the sweep at eight offsets one core cycle
-                           apart
+                           apart, a lone grant due in the third and then in
+                           the fourth cycle of a core reset
 ``+test=crossings``        with ``+start=core_first +mgmt_period_ns=10.3``, a
                            management period of 8.24 core periods, so that the
                            phase walks across the core period in every
@@ -288,9 +301,11 @@ Known weaknesses
 * The slice's internal assertions are absent from its own gate-level runs,
   where the slice is a netlist, and the bound checkers run only in the extra
   bench, which does not count at a release.
-* Responses may leave in the first three cycles of a core reset, but no run
-  has a response due in the third, so a design that stopped them one cycle
-  earlier would pass as well.
+* A response due in the first three cycles of a core reset is required to
+  leave only for the lone grant of the resets run, which is due in the third.
+  Under traffic the scoreboard drops the open pulls at the end of the third
+  cycle without requiring their responses, so a design that lost responses
+  due in the first two cycles would pass.
 * Verilator gives a process started by ``fork ... join_none`` its own copy
   of an automatic variable that the process only reads, where the language
   shares it. The register polling of the grant_rate run stopped on such a

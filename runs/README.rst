@@ -89,3 +89,5 @@ Records:
   the extended testbench (commit b6b6f6d)
 - ``release_1_0.rst``: rows 23 to 26, release 1.0 from a clean checkout of
   commit 5d58d5e (``make signoff``, ``make release``, ``make handoff``)
+- ``response_window.rst``: the grant due in the third cycle of a core reset,
+  on the RTL and on copies that stop responses a cycle early or late
