@@ -312,9 +312,9 @@ Core reset. The reset is synchronized in two stages. The first cycle after
 ``rst_n`` falls is the cycle that ends with the first rising edge of ``clk``
 at which ``rst_n`` is low. A transfer on ``pull_`` in the first three such
 cycles, or on ``reqN_`` in the first five, can still be accepted. It is
-discarded and gets no response. A response can still leave in the first
-three such cycles, and pulls in flight when the reset takes effect get no
-response. The cycles after ``rst_n`` rises are counted in the same way. The
+discarded and gets no response. A response that falls due in the first
+three such cycles still leaves, and none leaves later, so pulls in flight
+when the reset takes effect get no response. The cycles after ``rst_n`` rises are counted in the same way. The
 core clears all 2,048 worker entries (all fields 0, parity consistent) and
 all 256 grant counters in a sweep of 2,048 cycles, from the third such cycle
 to the 2,050th. ``pull_ready`` stays low through the 2,051st cycle and
