@@ -84,7 +84,7 @@ Records:
   top with the patched slices (commit f048942)
 - ``eco_test.rst``: the late-change test on the frozen and the patched RTL
 - ``grant_rate_cycles.rst``: the grant_rate run's cycle count in the two
-  simulators, made the same by a testbench fix (commit c54058c)
+  simulators, made the same by a testbench fix (commit 2e37abb)
 - ``final.rst``: rows 19 to 22, the four configurations run whole again with
   the extended testbench (commit b6b6f6d)
 - ``release_1_0.rst``: rows 23 to 26, release 1.0 from a clean checkout of

@@ -49,7 +49,7 @@ cycle 9382, so both figures were the same in both simulators.
 Fix
 ---
 
-The flag is a module variable (``polling_on``, commit c54058c), which every
+The flag is a module variable (``polling_on``, commit 2e37abb), which every
 simulator shares with the forked process. After clearing it the run waits
 for the traffic to go idle and 200 more cycles and then fails if more than
 the one read in flight has ended since the stop. The check was seen to fail

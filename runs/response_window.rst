@@ -1,9 +1,10 @@
 Response window of a core reset
 ===============================
 
-Interface, "Resets" lets a response leave in the first three cycles after
-``rst_n`` falls. No run of the testbench had a response due in the third of
-them, so a design that stopped responses a cycle earlier passed every run.
+A response that falls due in the first three cycles after ``rst_n`` falls
+still leaves (Interface, "Resets", whose text only allowed it before this
+change). No run of the testbench had a response due in the third of them,
+so a design that stopped responses a cycle earlier passed every run.
 
 In the RTL the core reset passes two synchronizer flops
 (``sched_reset_sync``). The first takes the low ``rst_n`` at the edge that
@@ -17,7 +18,7 @@ Case
 ----
 
 The resets run now ends with two core resets timed from the transfer of a
-lone pull (commit c13be9c). Worker 740 serves service 12, one request of
+lone pull (commit 0070e23). Worker 740 serves service 12, one request of
 that service waits in slice 0, and ``rst_n`` falls so that the pull's grant
 is due 10 cycles after its transfer, in the third and then in the fourth
 cycle of the reset. The first grant must leave in exactly that cycle, and any
