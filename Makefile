@@ -21,6 +21,7 @@
 #   eco               the late change on the routed slice: GDS, views, size and equivalence (flow/eco_layout.mk)
 #   eco-top           the top with the patched slices (flow/eco_top.mk)
 #   eco-test          the patched testbench on the patched RTL (flow/eco.mk)
+#   mutant-proofs     bounded proofs on the two surviving top mutants (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.
 
 include tools/tools.mk
@@ -32,6 +33,7 @@ include flow/signoff.mk
 include flow/eco.mk
 include flow/eco_layout.mk
 include flow/eco_top.mk
+include flow/formal.mk
 
 SLICE = build/sched_slice
 SLICE_NETLIST ?= $(SLICE)/synth.v
