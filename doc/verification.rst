@@ -197,8 +197,20 @@ term only delays the first refill after the slice reset by one cycle. The
 slice reset lasts through the sweep, and a request reaches the allocator no
 earlier than the third cycle after it, because ``req_ready`` is a register
 that the reset clears and an accepted request enters the buffer one cycle
-later. By then both designs have taken the same entry (group 0, entry 0)
-and hold the same state, so no input sequence shows the difference.
+later. By then both designs have taken the same entry (group 0, entry 0).
+Registers that copy the entry without a valid operation, such as the entry
+pipeline's ``waiting_entry``, can still differ, but no output reads them.
+
+Both survivors are proved equal to the original slice for 8 cycles from
+reset (run record "Proofs on the two surviving top mutants"). The proof
+compares every output of the slice and every memory pin that the memory
+reads, from any start state that both copies share, with the slice's
+``rst_n`` low for at least 2 cycles whenever it falls and with every other
+input and all memory read data free. A second proof shows that the top
+holds each slice's reset that long once its synchronized reset has been
+seen. With a reset of one cycle the mutant is caught in cycle 4. No
+unbounded proof was reached (abc pdr stopped after 25 minutes), so the two
+survivors stay listed, proved to 8 cycles only.
 
 Internal assertions
 -------------------
@@ -315,6 +327,9 @@ Known weaknesses
   after the stop, and every run counts the same cycles in both simulators.
   The other forked loops of the bench stop on module variables and have no
   such check.
+* The two surviving top mutants are proved equal to the original slice only
+  for 8 cycles from reset, with the clock gates taken as enables. That a
+  longer or later reset adds nothing rests on an argument from the RTL.
 * A core reset between the core's acknowledge and the fall of ``reg_req``
   makes the core repeat the access after the sweep. Every register access is
   idempotent, so the repeat leaves the same state.
