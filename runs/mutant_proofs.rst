@@ -96,8 +96,10 @@ addresses::
 From power-up, before the core reset has been seen, the four slice resets
 can differ and a low phase can be a single cycle, so the power-up cycles
 before the reset reaches the slices are outside the claim. The run with
-2,050 cycles shows a low phase of exactly 2,049 cycles after a core reset
-of one cycle, which matches the sweep.
+2,050 cycles fails in cycle 2,050, so some low phase is shorter than 2,050
+cycles. The RTL gives 2,049 after a core reset of one cycle (the reset
+cycle and the 2,048 cycles of the sweep), but no trace was read to confirm
+that.
 
 What stopped
 ------------
