@@ -28,7 +28,7 @@ $(FORMAL)/mutant_%/rtl/slice/sched_free_alloc.sv: rtl/slice/sched_free_alloc.sv 
 	rm -rf $(FORMAL)/mutant_$*/rtl
 	mkdir -p $(FORMAL)/mutant_$*/rtl
 	cp -r rtl/common rtl/slice $(FORMAL)/mutant_$*/rtl/
-	sed -i '58$(MUTATION_$*)' $@
+	sed -i "58$(MUTATION_$*)" $@
 	test "$$(diff rtl/slice/sched_free_alloc.sv $@ | grep -c '^>')" = 1
 
 $(FORMAL)/mutant_%/check.il: $(FORMAL)/mutant_%/rtl/slice/sched_free_alloc.sv tests/formal/slice_miter.tcl \
