@@ -9,23 +9,25 @@ up to global routing and from extracted wires after it. Figures marked
 sign-off are those of ``signoff run``. Overflow is that of global routing,
 and DRC counts the router's own violations.
 
-==  =====================  ====================  =======  ================  ========  ===  ======  ===========
-#   Run                    Stage reached         Setup    Hold              Overflow  DRC  Cells   Utilization
-==  =====================  ====================  =======  ================  ========  ===  ======  ===========
-1   placement              placement             +101.7   -11.4 (ideal)     --        --   20,596  54.7%
-2   abutted macro columns  detailed route        +37.2    +10.0             0         3    23,824  57.0%
-3   mirrored upper macros  detailed route        +60.2    +10.1             0         7    24,157  57.2%
-4   96 nm stack gap        placement             +42.1    -8.8 (ideal)      --        --   20,696  54.8%
-5   first timing sign-off  final, sign-off       +79.0    +9.5              0         0    24,297  57.2%
-6   final                  GDS, views, sign-off  +98.1    +8.4              0         0    24,138  57.2%
-12  outline at RTL freeze  whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
-15  clean sign-off         whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
-17  late change (ECO)      whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
-19  patched, new bench     whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
-21  frozen, new bench      whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
-23  release 1.0, frozen    whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
-25  release 1.0, patched   whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
-==  =====================  ====================  =======  ================  ========  ===  ======  ===========
+==  ======================  ====================  =======  ================  ========  ===  ======  ===========
+#   Run                     Stage reached         Setup    Hold              Overflow  DRC  Cells   Utilization
+==  ======================  ====================  =======  ================  ========  ===  ======  ===========
+1   placement               placement             +101.7   -11.4 (ideal)     --        --   20,596  54.7%
+2   abutted macro columns   detailed route        +37.2    +10.0             0         3    23,824  57.0%
+3   mirrored upper macros   detailed route        +60.2    +10.1             0         7    24,157  57.2%
+4   96 nm stack gap         placement             +42.1    -8.8 (ideal)      --        --   20,696  54.8%
+5   first timing sign-off   final, sign-off       +79.0    +9.5              0         0    24,297  57.2%
+6   final                   GDS, views, sign-off  +98.1    +8.4              0         0    24,138  57.2%
+12  outline at RTL freeze   whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+15  clean sign-off          whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+17  late change (ECO)       whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+19  patched, new bench      whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+21  frozen, new bench       whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+23  release 1.0, frozen     whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+25  release 1.0, patched    whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+27  release 1.0.1, frozen   whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+29  release 1.0.1, patched  whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
 in both placements. The hold TNS of the placements is -969.3 ps and
@@ -64,6 +66,8 @@ cells.
 22  frozen, new bench           whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 24  release 1.0, frozen         whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 26  release 1.0, patched        whole sign-off, OPEN  +7.5     +11.3     0         0    13,784  55.4%
+28  release 1.0.1, frozen       whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
+30  release 1.0.1, patched      whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -89,5 +93,10 @@ Records:
   the extended testbench (commit b6b6f6d)
 - ``release_1_0.rst``: rows 23 to 26, release 1.0 from a clean checkout of
   commit 5d58d5e (``make signoff``, ``make release``, ``make handoff``)
+- ``release_1_0_1.rst``: rows 27 to 30, release 1.0.1 from a clean
+  checkout of commit 08390b9, with the patched top signed off without a
+  ``[frozen]`` table
+- ``mutant_proofs.rst``: the bounded proofs of the two surviving top
+  mutants (``make mutant-proofs``)
 - ``response_window.rst``: the grant due in the third cycle of a core reset,
   on the RTL and on copies that stop responses a cycle early or late

@@ -76,6 +76,11 @@ mutant 6, 20 cycles                            smtbmc yices  no answer    cycle 
 mutant 6, unbounded                            abc pdr       no answer    stopped, 25 min
 =============================================  ============  ===========  ==========
 
+``make mutant-proofs`` ran again on the main line once its sed quoting was
+mended (commit e078980), with the same verdicts: the slice reset
+proved and both bad inputs failing, mutant 6 passing 8 cycles in 53 s and
+mutant 106 in 49 s, and each one-cycle reset failing in step 4.
+
 Figures after "fails" are the cycle of the counterexample. Both mutants are
 thus proved equal to the original slice at every compared pin for 8 cycles
 from reset (cycles 0 to 7), under the rules above. With the shortest reset
