@@ -1,7 +1,7 @@
 name,figure,value
 sched_slice,bench_enqueue_mps,400
 sched_slice,bench_grant_mps,400
-sched_slice,bench_grant_polled_mps,392.2
+sched_slice,bench_grant_polled_mps,391.4
 sched_slice,bench_pull_to_grant_cycles,11
 sched_slice,bench_slice_grant_mps,400
 sched_slice,cell_area_um2,3357
@@ -11,14 +11,14 @@ sched_slice,excepted_endpoints,0
 sched_slice,exceptions,1
 sched_slice,hold_slack_ns,0.009183
 sched_slice,period_ns,1.25
-sched_slice,power_mw,51.6992
+sched_slice,power_mw,51.7172
 sched_slice,setup_slack_ns,0.079121
 sched_slice,synth_cells,18879
 sched_slice,timed_endpoints,20194
 sched_slice,wire_length_um,212540
 sched_slice_eco,bench_enqueue_mps,400
 sched_slice_eco,bench_grant_mps,400
-sched_slice_eco,bench_grant_polled_mps,392.2
+sched_slice_eco,bench_grant_polled_mps,391.4
 sched_slice_eco,bench_pull_to_grant_cycles,11
 sched_slice_eco,bench_slice_grant_mps,400
 sched_slice_eco,cell_area_um2,3351.21
@@ -29,14 +29,14 @@ sched_slice_eco,excepted_endpoints,0
 sched_slice_eco,exceptions,1
 sched_slice_eco,hold_slack_ns,0.009452
 sched_slice_eco,period_ns,1.25
-sched_slice_eco,power_mw,51.6713
+sched_slice_eco,power_mw,51.6886
 sched_slice_eco,setup_slack_ns,0.080049
 sched_slice_eco,synth_cells,18456
 sched_slice_eco,timed_endpoints,20144
 sched_slice_eco,wire_length_um,212098
 sched_top,bench_enqueue_mps,400
 sched_top,bench_grant_mps,400
-sched_top,bench_grant_polled_mps,392.2
+sched_top,bench_grant_polled_mps,391.4
 sched_top,bench_pull_to_grant_cycles,11
 sched_top,bench_slice_grant_mps,400
 sched_top,cell_area_um2,2274.44
@@ -47,14 +47,14 @@ sched_top,exceptions,14
 sched_top,hold_slack_ns,0.011349
 sched_top,max_delays_ns,1.25
 sched_top,period_ns,1.25
-sched_top,power_mw,224.214
+sched_top,power_mw,224.303
 sched_top,setup_slack_ns,0.007465
 sched_top,synth_cells,8048
 sched_top,timed_endpoints,15422
 sched_top,wire_length_um,195155
 sched_top_eco,bench_enqueue_mps,400
 sched_top_eco,bench_grant_mps,400
-sched_top_eco,bench_grant_polled_mps,392.2
+sched_top_eco,bench_grant_polled_mps,391.4
 sched_top_eco,bench_pull_to_grant_cycles,11
 sched_top_eco,bench_slice_grant_mps,400
 sched_top_eco,cell_area_um2,2274.44
@@ -65,7 +65,7 @@ sched_top_eco,exceptions,14
 sched_top_eco,hold_slack_ns,0.011349
 sched_top_eco,max_delays_ns,1.25
 sched_top_eco,period_ns,1.25
-sched_top_eco,power_mw,224.102
+sched_top_eco,power_mw,224.189
 sched_top_eco,setup_slack_ns,0.007465
 sched_top_eco,synth_cells,8048
 sched_top_eco,timed_endpoints,15422
