@@ -144,3 +144,7 @@ Not covered
 * The power-up cycles before the top's synchronized reset reaches the
   slices (three cycles after ``rst_n`` falls).
 * The clock gates are modelled as enables, not as latches.
+* The top-side proof runs on a harness that instantiates
+  ``sched_reset_sync`` and ``sched_sweep`` wired as ``sched_top`` wires
+  them, not on ``sched_top`` itself. That the top drives each slice's
+  ``rst_n`` straight from ``slice_rst_n`` was read from the RTL, not proved.
