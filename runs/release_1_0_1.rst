@@ -186,3 +186,6 @@ CI
 
 CI (``.ci/run`` on a fresh clone of commit 08390b9 with an empty ``HOME``)
 passed 18 of 18 steps in 19 minutes 18 seconds, beside ``make signoff``.
+On a fresh clone of commit ecfac16, which adds the records and the mutant
+proofs, it passed 18 of 18 steps in 14 minutes 37 seconds, alone on the
+machine.
