@@ -80,6 +80,14 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	  $(TOP_REPORTS)/synth_cells.txt > $(TOP_REPORTS)/synth_mix.txt
 	cat $(TOP_REPORTS)/synth_mix.txt
 
+# synthesis and layout of the top with settings of the caller's, which
+# override the top's own, for its functional ECO
+# $(call top_synthesize,VERILOG FILES,STAGES FOLDER,REPORTS FOLDER,NETLIST,LOG,SETTINGS)
+top_synthesize = $(TOP_ENV) $(6) VERILOG_FILES="$(1)" SYNTH_THREADS=$(TOP_THREADS) SYNTH_STAGES=$(2) \
+  SYNTH_REPORTS=$(3) SYNTH_NETLIST=$(4) taskset -c $(TOP_CPUS) gatesyn tools/synth.tcl > $(5) 2>&1
+# $(call top_layout,SETTINGS,SCRIPT,LOG)
+top_layout = $(TOP_ENV) $(1) taskset -c $(TOP_CPUS) laypnr -exit -no_splash -threads $(TOP_THREADS) -log $(3) $(2) > /dev/null
+
 # floorplan
 $(TOP)/floorplan.sum: $(TOP)/synth.v FORCE
 	$(call top_stamp,$< $(TOP_SDC_FILE) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES) $(TOP_COMMON) \
