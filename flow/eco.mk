@@ -8,7 +8,10 @@
 LATE_BUILD = build/eco
 LATE_SRC = $(LATE_BUILD)/src
 LATE_TREES = rtl tb model tests doc
-LATE_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch eco/doc.patch
+# the late change of release 1.0, then the reset fix of release 1.1
+LATE_CHANGE_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch eco/doc.patch
+RESET_PATCHES = eco/reset_rtl.patch
+LATE_PATCHES = $(LATE_CHANGE_PATCHES) $(RESET_PATCHES)
 LATE_DESIGN = designs/sched_top_eco.json
 
 .PHONY: eco-sources eco-test eco-test-frozen eco-check
