@@ -19,7 +19,7 @@
 #   ci                the flow through placement, its checks, equivalence and early sign-off
 #   check-fails       the floorplan check run on a bad placement, which it must reject
 #   eco               the late change on the routed slice: GDS, views, size and equivalence (flow/eco_layout.mk)
-#   eco-top           the top with the patched slices (flow/eco_top.mk)
+#   eco-top           the reset fix of release 1.1 on the routed top, with the patched slices (flow/eco_top.mk)
 #   eco-test          the patched testbench on the patched RTL (flow/eco.mk)
 #   mutant-proofs     bounded proofs on the two surviving top mutants (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.

@@ -135,8 +135,8 @@ targets: $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v $(CHECK_TOP)/final.def scri
 
 # sign-off from the sources
 # Every level is built to GDS first, the slice with its views ahead of the
-# top, then the late change on the routed slice and the top with the patched
-# slices. The four sign-off runs follow one at a time, each slice ahead of its
+# top, then the late change on the routed slice and the reset fix on the
+# routed top, with the patched slices. The four sign-off runs follow one at a time, each slice ahead of its
 # top, since the top's needs its verdict. The own checks run on the frozen
 # and on the patched design. Every run and check goes on after a failure, so
 # that one pass lists all of them.
@@ -183,19 +183,18 @@ release:
 	echo "release bars met on all four configurations"
 
 # hand-off views
-# Both levels go out as frozen and as patched by the late change. The top's
-# abstract and Liberty are written here, each Liberty in a session of its own
-# corner from the SDC without driving cells. The patched top is the frozen
-# top's layout with the patched slices, so only its GDS and timing views come
-# from a folder of their own. The manifest lists every file with its checksum
-# and the commit it was built from.
+# Both levels go out as frozen and as patched, the slice by the late change
+# and the top by the reset fix of release 1.1. The top's abstract and Liberty
+# are written here, each Liberty in a session of its own corner from the SDC
+# without driving cells. The manifest lists every file with its checksum and
+# the commit it was built from.
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SETS = frozen eco
 HANDOFF_SLICE_frozen = $(SLICE_DIR)
 HANDOFF_TOP_frozen = $(TOP)
 HANDOFF_TOP_VIEWS_frozen = $(TOP)
 HANDOFF_SLICE_eco = build/eco/$(SLICE_MASTER)
-HANDOFF_TOP_eco = $(TOP)
+HANDOFF_TOP_eco = build/eco/$(TOP_DESIGN)
 HANDOFF_TOP_VIEWS_eco = build/eco/$(TOP_DESIGN)
 
 handoff: $(HANDOFF)/MANIFEST
@@ -248,7 +247,7 @@ $(1)/$(TOP_DESIGN)_%.lib: $(2)/final.odb $(TOP_VIEWS_SDC) $(3)/$(SLICE_MASTER)_%
 endef
 
 $(eval $(call top_views,$(TOP),$(TOP),$(SLICE_DIR)))
-$(eval $(call top_views,build/eco/$(TOP_DESIGN),$(TOP),build/eco/$(SLICE_MASTER),build/eco/$(TOP_DESIGN)/lef.ok))
+$(eval $(call top_views,build/eco/$(TOP_DESIGN),build/eco/$(TOP_DESIGN),build/eco/$(SLICE_MASTER),build/eco/$(TOP_DESIGN)/lef.ok))
 
 # bad inputs
 # Each target passes only when its check rejects the input, for the reason

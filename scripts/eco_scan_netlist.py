@@ -130,6 +130,9 @@ def main():
     parser.add_argument("--frozen", required=True, help="netlist of the frozen layout")
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--chains", required=True, help="chain report to write, in the form of the flow's")
+    parser.add_argument("--follow", action="append", default=[], metavar="NEW=FROZEN",
+                        help="chain a new register after this frozen one, in place of the one of the closest name; "
+                             "needed where the closest name is on another clock's chain")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -147,9 +150,15 @@ def main():
         raise SystemExit(f"registers without a scan twin: {', '.join(others[:10])}")
 
     # new registers after their neighbours, removed ones left out
+    chosen = {}
+    for pair in args.follow:
+        name, _, after = pair.partition("=")
+        if name not in added or after not in frozen_registers:
+            raise SystemExit(f"--follow {pair}: {name} is no new register or {after} no frozen scan flop")
+        chosen[name] = after
     followers = {}
     for name in added:
-        followers.setdefault(neighbour(name, frozen_registers), []).append(name)
+        followers.setdefault(chosen.get(name) or neighbour(name, frozen_registers), []).append(name)
     for chain, order in chains.items():
         merged = []
         for flop in order:

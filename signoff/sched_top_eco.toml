@@ -2,11 +2,11 @@ include = ["signoff/sched_top.limits.toml", "signoff/sched_top_bumps.toml"]
 design = "designs/sched_top_eco.json"
 patience = 3
 
-# The late change leaves the top's own layout as it is, so its DEF and
-# netlist are those of the frozen top. The GDS holds the patched slices.
+# release 1.1: the top with the reset fix, as an ECO on the routed top of
+# release 1.0.1, on the patched slices
 [files]
-synth = "build/sched_top/synth.v"
-def = "build/sched_top/final.def"
+synth = "build/eco/sched_top/synth.v"
+def = "build/eco/sched_top/final.def"
 gds = "build/eco/sched_top/final.gds"
 
 [[mode]]
@@ -57,6 +57,13 @@ reason = "no register has a field in bit 30 of the write data"
 
 [[crossing]]
 scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset_core.first_stage"]
+modes = ["func"]
+reason = "the management reset as the core clock sees it, through a two-flop synchronizer of clk, so that a core reset ending within a management reset leaves the register port's core side waiting"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "outside resets, each through a two-flop synchronizer of its own clock"
@@ -78,3 +85,21 @@ scheme = "qualified"
 from = ["u_register_file.access_rdata"]
 gated_by = ["u_reg_port.core_ack"]
 reason = "held in the core domain until the request falls, and taken in the management domain only after the synchronized acknowledge"
+
+# the reset fix keeps the outline, the pins and every cell that it does not remove
+[frozen]
+start = "build/sched_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # the gates of the register port's request path that the new cone replaces
+  "_10382_", "_12857_", "_12858_", "hold4006",
+  # the three new flops, sinks of the clk tree
+  "u_mgmt_reset_core.first_stage$_DFF_P_", "u_mgmt_reset_core.rst$_DFF_P_", "u_reg_port.mgmt_wait$_DFFE_PP_",
+]
+reason = "the reset fix adds a synchronizer of mgmt_rst_n on clk and the register port's wait flop, and replaces the gates of the core side's request path"
+
+# at most 3% of the routed top's 13,784 placed cells change
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized"
+max = 413

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
-source flow/common/open_corners.tcl
+# the slice's corners, or the top's where the caller names its script
+source [expr {[info exists ::env(ECO_OPEN_TCL)] ? $::env(ECO_OPEN_TCL) : "flow/common/open_corners.tcl"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source flow/eco/changes.tcl
