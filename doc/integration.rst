@@ -76,7 +76,8 @@ Input           Period or minimum length        Inside the block
                                                 balanced across the four slices
 ``mgmt_clk``    10 ns, asynchronous to ``clk``  register port only
 ``rst_n``       4 cycles of ``clk``             two-flop synchronizer on ``clk``
-``mgmt_rst_n``  4 cycles of ``mgmt_clk``        two-flop synchronizer on ``mgmt_clk``
+``mgmt_rst_n``  4 cycles of ``mgmt_clk``        two-flop synchronizer on ``mgmt_clk``, and
+                                                from release 1.1 a second one on ``clk``
 ==============  ==============================  ============================================
 
 The clock tree's insertion delay at ``clk`` and ``mgmt_clk`` is given in the
@@ -90,13 +91,20 @@ budgets.
 Both resets are sampled by synchronizers, and all registers reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
 clock must therefore run while its reset is low. The minimum lengths above are
-those of Interface, "Resets". At power-up, ``rst_n`` must stay low until
-``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``, because
-only the management reset clears the register port's request flop, which
-the core would otherwise take as an access to an unknown address. After
-that a reset may be applied alone or together with the other, in any order.
+those of Interface, "Resets". In release 1.1, ``mgmt_rst_n`` is also sampled
+on ``clk`` (a two-flop synchronizer of its own), so both resets may be
+applied together at their minimum lengths in any order of their edges. At
+power-up, ``mgmt_rst_n`` must fall at least two cycles of ``clk`` before
+``rst_n`` rises. Only the management reset clears the register port's
+request flop, and no logic can tell that flop's start state from a request
+without a power-on reset, so a core that leaves reset before the management
+reset has been applied can take it as an access to an unknown address. In
+releases 1.0 and 1.0.1 the rule is stricter: ``rst_n`` must stay low until
+``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``. After
+power-up a reset may be applied alone or together with the other, in any
+order.
 
-Where a system cannot keep the power-up order, software must, after both
+Where a system cannot keep the power-up rule, software must, after both
 resets and before any pull or worker write, write 0 to the error injection
 register (0x0002) and write the configuration and the credit of every worker
 that it uses. A stray access can arm an injection into the first

@@ -334,14 +334,50 @@ request is taken only once the core side has returned to idle, which takes
 at most 4 cycles of ``mgmt_clk``. Core traffic continues unaffected.
 
 Power-up. The port's request flop on the management side starts in an
-unknown state, and only the management reset clears it. At power-up,
-``rst_n`` must stay low until ``mgmt_rst_n`` has been low for three rising
-edges of ``mgmt_clk``, with both clocks running. A core reset that ends
-earlier, or both resets applied together at their minimum lengths, can let
-the core take that flop as a request and make one register access with an
-unknown address, write data and write flag (Design review, R4-4). Once the
-management reset has acted, both resets may be applied together or apart,
-in any order.
+unknown state, and only the management reset clears it. From release 1.1,
+``mgmt_rst_n`` must fall at least two cycles of ``clk`` before ``rst_n``
+rises, with both clocks running, and both resets may otherwise be applied
+together at their minimum lengths, in any order of their edges (see "Both
+resets in release 1.1" below). The core must not leave reset while the
+management reset has never been applied: without a power-on reset no logic
+can tell the flop's start state from a request, so the core can take it as
+one register access with an unknown address, write data and write flag
+(Design review, R4-4). In releases 1.0 and 1.0.1, ``rst_n`` must stay low
+until ``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``,
+and both resets applied together at their minimum lengths are not safe.
+Once the management reset has acted, both resets may be applied together or
+apart, in any order, in every release.
+
+Both resets in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 samples ``mgmt_rst_n`` on ``clk`` as well, through a two-stage
+synchronizer of its own. A core reset that ends while this synchronizer sees
+``mgmt_rst_n`` low leaves the core side of the register port waiting. It
+takes no request until ``mgmt_rst_n`` has risen, as ``clk`` sees it, and the
+synchronized request has been seen low. The wait ends 3 cycles of ``clk``
+after ``mgmt_rst_n`` rises (4 with metastability), well before the management
+side can take a new request, so software sees no added latency. A core reset
+that ends while ``mgmt_rst_n`` is high leaves no wait, and a management reset
+does not start one.
+
+With ``rst_n`` and ``mgmt_rst_n`` low together, in any order of their falling
+and rising edges and from any start state, the core therefore takes no
+register access, ``reg_ack`` stays low until ``reg_req`` has risen after the
+management reset, and the state after the sweep equals that of a clean reset.
+
+======================================  ======================================  ======================================
+Case                                    Release 1.0.1                           Release 1.1
+======================================  ======================================  ======================================
+core reset alone                        as above                                the same, cycle for cycle
+management reset alone                  as above                                the same, cycle for cycle
+both low, ``rst_n`` rising first        the core can take the request flop's    no access until the management reset
+                                        start state as one access               has ended and the request is low
+both low, ``mgmt_rst_n`` rising first   safe once the management reset has      the same
+                                        acted before ``rst_n`` rises
+``rst_n`` rising before ``mgmt_rst_n``  one access with unknown values          the same, excluded at power-up
+falls (power-up)
+======================================  ======================================  ======================================
 
 Cases that meet on one resource
 -------------------------------

@@ -549,3 +549,47 @@ slice instances and keeps the outline, the pin positions and the macro
 placement. At most 3% of the slice's instances may change. The patched netlist
 must prove equivalent to the patched RTL, the top is rerouted only where the
 slice's new timing view demands it, and flat timing is rerun.
+
+Reset fix (release 1.1)
+-----------------------
+
+Design review R4-4 found that both resets applied together at their minimum
+lengths let the core leave reset before the management reset has acted. The
+core then takes the start state of the register port's request flop as a
+request, with address, write data and write flag that no reset clears.
+Release 1.1 fixes this in the register port and leaves everything else of
+release 1.0.1 as it was.
+
+The top gains a third reset synchronizer, ``u_mgmt_reset_core``, which
+samples ``mgmt_rst_n`` on ``clk``. The register port's core side gains one
+flop, ``mgmt_wait``, which takes the synchronized management reset in every
+cycle of a core reset and is cleared once that reset has ended and the
+synchronized request is low. While it is set the core side stays idle. The
+flop can only be set during a core reset, so a management reset alone
+changes nothing on the core side, and a core reset that ends outside a
+management reset leaves it clear. Interface, "Both resets in release 1.1"
+gives the behaviour at the ports.
+
+==========================================  =====  ===========================================
+Register                                    Clock  Scan
+==========================================  =====  ===========================================
+``u_mgmt_reset_core.first_stage``           clk    chain 17, after ``u_core_reset.rst``
+``u_mgmt_reset_core.rst``                   clk    chain 17, after the first stage
+``u_reg_port.mgmt_wait``                    clk    chain 17, after ``u_reg_port.core_state[1]``
+==========================================  =====  ===========================================
+
+The three flops are scan flops like every other, and none ends a chain.
+The new crossing is ``mgmt_rst_n`` into ``clk``, a raw reset into a two-flop
+synchronizer, and it has its own entry in the top's sign-off configuration.
+
+The change is a functional ECO on the routed top of release 1.0.1, on the
+patched slices, with the RTL change as a patch applied after the late
+change. Synthesis of the patched top gives the new netlist. Its changed
+cones are copied into the routed database, dead gates are swept, the new
+cells are placed with every other cell locked, and only the changed nets are
+routed again. Setup and hold are then repaired on the extracted layout with
+the frozen cells kept, using margins of 10 and 5 ps, which lie below what
+the routed top of 1.0.1 ended with (17.5 and 10.6 ps in the flow's timing).
+At most 3% of the top's instances may change, the new netlist must prove
+equal to the patched RTL, and the outline, the pins and every cell that the
+change does not remove keep their places.

@@ -34,13 +34,12 @@
 +                                 dequeued takes effect in its own slot and starts
 +                                 the queue afresh
 +===============================  ==================================================
---- a/doc/plan.rst	2026-12-25 19:22:42.304982284 +0000
-+++ b/doc/plan.rst	2026-12-25 20:31:51.367999883 +0000
-@@ -548,3 +548,42 @@
- placement. At most 3% of the slice's instances may change. The patched netlist
+--- a/doc/plan.rst	2026-12-26 11:13:57.704448931 +0000
++++ b/doc/plan.rst	2026-12-26 11:13:57.704631984 +0000
+@@ -550,6 +550,45 @@
  must prove equivalent to the patched RTL, the top is rerouted only where the
  slice's new timing view demands it, and flat timing is rerun.
-+
+ 
 +After the late change
 +~~~~~~~~~~~~~~~~~~~~~
 +
@@ -79,3 +78,7 @@
 +bucket-table bank through SECDED and the bypass into the capped counts, does
 +not pass through the hold, and the change only takes gates out of the cones
 +that it touched.
++
+ Reset fix (release 1.1)
+ -----------------------
+ 
