@@ -78,7 +78,8 @@
       "+test=errors",
       "+test=directed +cases=build/eco/src/tests/cases",
       "+test=random +seed=1",
-      "+test=random +seed=2 +errors"
+      "+test=random +seed=2 +errors",
+      "+test=powerup"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

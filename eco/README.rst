@@ -46,3 +46,30 @@ The late-change test reads its case file from the folder given by
 ``+cases=``, which defaults to ``tests/cases``. The patched design
 descriptions pass ``+cases=build/eco/src/tests/cases`` to the directed run,
 because the bench runs from the repository root.
+
+Reset fix of release 1.1
+------------------------
+
+The reset fix of design review R4-4 is kept in the same way, in patches
+applied after those of the late change (``RESET_PATCHES``).
+
+=====================  =====================================================
+Patch                  Contents
+=====================  =====================================================
+``reset_rtl.patch``    the core side of the register port held after a core
+                       reset that ends while the management reset is
+                       applied, with the new synchronizer
+                       ``u_mgmt_reset_core`` in ``sched_top``
+``reset_tb.patch``     the power-up run ``+test=powerup`` in a file of its
+                       own, included by one line, with one line in the list
+                       of tests and four at the start of ``start_of_run``
+=====================  =====================================================
+
+The power-up run starts from the simulation's own start state with both
+resets low, and then takes 16 pinned request states through the register
+port, each followed by both resets in both orders of release. The pinned
+states are a table in the test file, so the run needs no case file and the
+model is not patched. ``make powerup-fails`` applies every patch except
+``reset_rtl.patch``, which gives the RTL of release 1.0.1, and passes only
+when the power-up run fails on register 0x0002 left set by the core's stray
+write.
