@@ -21,6 +21,7 @@
 #   eco               the late change on the routed slice: GDS, views, size and equivalence (flow/eco_layout.mk)
 #   eco-top           the reset fix of release 1.1 on the routed top, with the patched slices (flow/eco_top.mk)
 #   eco-test          the patched testbench on the patched RTL (flow/eco.mk)
+#   powerup-fails     the power-up run on the RTL of release 1.0.1, which it must fail (flow/eco.mk)
 #   mutant-proofs     bounded proofs on the two surviving top mutants (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.
 

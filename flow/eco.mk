@@ -3,6 +3,7 @@
 #   eco-test         every run of the patched testbench on the patched RTL
 #   eco-test-frozen  the patched testbench's directed run on the frozen RTL, which must fail in its late-change test
 #   eco-check        every patch tried against the current files, without changing them
+#   powerup-fails    the power-up run on the RTL of release 1.0.1, which must fail on a stray register write
 # The copy is redone only when the checksum of a source or a patch changes.
 
 LATE_BUILD = build/eco
@@ -14,7 +15,7 @@ RESET_PATCHES = eco/reset_rtl.patch eco/reset_tb.patch
 LATE_PATCHES = $(LATE_CHANGE_PATCHES) $(RESET_PATCHES)
 LATE_DESIGN = designs/sched_top_eco.json
 
-.PHONY: eco-sources eco-test eco-test-frozen eco-check
+.PHONY: eco-sources eco-test eco-test-frozen eco-check powerup-fails
 
 eco-sources: $(LATE_BUILD)/applied
 
@@ -78,3 +79,24 @@ LATE_EXPECTED = ^BENCH FAIL late change: request of cycle [0-9]* in slice [0-3] 
 eco-test-frozen: $(LATE_BUILD)/frozen/files.f
 	@$(call late_run,$(LATE_BUILD)/frozen,$(LATE_DIRECTED)); \
 	if grep -q '$(LATE_EXPECTED)' $$log; then echo "fails as expected"; else exit 1; fi
+
+# power-up run without the reset fix
+# The folder has a rule of its own, so the pattern rule above does not build it.
+POWERUP_BUILD = $(LATE_BUILD)/powerup_1_0_1
+POWERUP_SRC = $(POWERUP_BUILD)/src
+POWERUP_PATCHES = $(LATE_CHANGE_PATCHES) $(filter-out eco/reset_rtl.patch,$(RESET_PATCHES))
+POWERUP_EXPECTED = ^BENCH FAIL powerup [a-z_]*, core first: 0002 reads [0-9a-f]* after both resets, clean 00000000
+
+$(POWERUP_BUILD)/applied: $(LATE_BUILD)/sources.sum
+	rm -rf $(POWERUP_SRC)
+	mkdir -p $(POWERUP_SRC)
+	cp -r $(LATE_TREES) $(POWERUP_SRC)/
+	for patch in $(POWERUP_PATCHES); do patch -p1 -s -d $(POWERUP_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(POWERUP_BUILD)/files.f: $(POWERUP_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
+	printf '%s\n' +incdir+$(POWERUP_SRC)/tb $(LATE_MODELS) $(patsubst $(LATE_SRC)/%,$(POWERUP_SRC)/%,$(LATE_RTL) $(LATE_BENCH)) > $@
+
+powerup-fails: $(POWERUP_BUILD)/files.f
+	@$(call late_run,$(POWERUP_BUILD),+test=powerup); \
+	if grep -q '$(POWERUP_EXPECTED)' $$log; then echo "fails as expected"; else exit 1; fi

@@ -41,6 +41,7 @@ step "top early sign-off" signoff_step ci_top_early signoff/sched_top.toml -D sl
 step "late-change patches apply to the sources" make eco-check
 step "late-change testbench on the patched RTL" make eco-test
 step "late-change test fails on the frozen RTL" make eco-test-frozen
+step "power-up run fails on the 1.0.1 RTL" make powerup-fails
 step "floorplan check rejects a bad placement" make check-fails
 step "scan check rejects a broken chain" make scan-fails
 step "reset check rejects an unknown output" make reset-unknowns-fails
