@@ -1,6 +1,7 @@
 #!/bin/sh
 # Usage: tools/eqcheck.sh NETLIST FOLDER
-# Proves a layout netlist of the slice equal to the RTL, with scan held off.
+# Proves a layout netlist equal to the RTL, with scan held off. EQ_CLOCKS lists
+# the clocks, clk alone by default.
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs one level below.
 set -e
@@ -35,7 +36,13 @@ fi
   echo "mode: replace"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
-  echo "clock: ['clk']"
+  echo "clock: [$(echo ${EQ_CLOCKS:-clk} | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
+  # With a second clock the crossings between them are left to sign-off's
+  # crossing check, and glitches on clocks and resets are not looked for.
+  if [ "$(echo ${EQ_CLOCKS:-clk} | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+    echo "crossings: best_effort"
+  fi
   echo "constants: {scan_en: 0}"
   echo "ignored_cells: ['TAPCELL*']"
   echo "hints: ['in/stages']"
