@@ -8,6 +8,7 @@
 #   eco-top          the above, the GDS with the patched slices, size, equivalence and scan shift
 #   eco-top-size     size of the change against the routed top of 1.0.1, at most 3% of its instances
 #   eco-top-size-fails  the count run on a change that is too large, which it must reject
+#   eco-top-equivalence-fails  the final netlist against the RTL of release 1.0.1, which the proof must reject
 #   eco-flat-timing  flat timing across both levels, patched top on patched slices
 #   eco-checks       the project's own checks on the patched design
 # The routed top of 1.0.1 is read and never rebuilt from here. Its database
@@ -50,7 +51,7 @@ ECO_TOP_INPUTS = $(ECO_TOP)/lef.ok $(ECO_SLICE)/$(SLICE_MASTER)_slow.lib $(ECO_S
 ECO_TOP_SETTINGS = $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) ECO_TOP_SETUP_MARGIN ECO_TOP_HOLD_MARGIN
 
 .PHONY: eco-top eco-top-synth eco-top-patch eco-top-place eco-top-route eco-top-repair eco-top-final eco-top-gds \
-  eco-top-size eco-top-size-fails eco-top-equivalence eco-top-scan eco-flat-timing eco-checks
+  eco-top-size eco-top-size-fails eco-top-equivalence eco-top-equivalence-fails eco-top-scan eco-flat-timing eco-checks
 
 eco-top: eco-top-gds eco-top-size eco-top-equivalence eco-top-scan
 eco-top-synth: $(ECO_TOP)/synth.v
@@ -158,9 +159,11 @@ eco-top-size-fails: scripts/eco_size.py
 	cat $(ECO_TOP)/bad_inputs/oversized.log
 	grep -q '^eco size: FAIL' $(ECO_TOP)/bad_inputs/oversized.log
 
-# equivalence of the final netlist with the patched RTL, scan held off
+# equivalence of the final netlist with the patched RTL, scan held off, on
+# both clocks
 eco-top-equivalence: $(ECO_TOP)/final.odb
 	$(TOP_ENV) $(ECO_TOP_ENV) VERILOG_FILES="$(ECO_TOP_VERILOG_FILES)" SYNTH_STAGES=$(ECO_TOP)/synth_stages \
+	  EQ_CLOCKS="clk mgmt_clk" \
 	  $(call equivalence,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence)
 
 # the own checks on the patched design, with results of their own
@@ -176,3 +179,10 @@ eco-flat-timing: eco-top-final
 
 eco-checks: eco-top
 	$(MAKE) signoff-checks $(ECO_CHECK_SETTINGS)
+
+# the same proof against the RTL of release 1.0.1, which must find a difference
+eco-top-equivalence-fails: $(ECO_TOP)/final.odb $(POWERUP_BUILD)/applied
+	$(TOP_ENV) $(ECO_TOP_ENV) VERILOG_FILES="$(patsubst $(LATE_SRC)/%,$(POWERUP_SRC)/%,$(ECO_TOP_VERILOG_FILES))" \
+	  SYNTH_STAGES=$(ECO_TOP)/synth_stages EQ_CLOCKS="clk mgmt_clk" \
+	  $(call equivalence,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence_1_0_1); test $$? -eq 1
+	grep 'Verdict: NOT-EQUIVALENT' $(ECO_TOP)/equivalence_1_0_1/eqcheck.log
