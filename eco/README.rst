@@ -53,17 +53,20 @@ Reset fix of release 1.1
 The reset fix of design review R4-4 is kept in the same way, in patches
 applied after those of the late change (``RESET_PATCHES``).
 
-=====================  =====================================================
-Patch                  Contents
-=====================  =====================================================
-``reset_rtl.patch``    the core side of the register port held after a core
-                       reset that ends while the management reset is
-                       applied, with the new synchronizer
-                       ``u_mgmt_reset_core`` in ``sched_top``
-``reset_tb.patch``     the power-up run ``+test=powerup`` in a file of its
-                       own, included by one line, with one line in the list
-                       of tests and four at the start of ``start_of_run``
-=====================  =====================================================
+========================  ==================================================
+Patch                     Contents
+========================  ==================================================
+``reset_rtl.patch``       the core side of the register port held after a
+                          core reset that ends while the management reset
+                          is applied, with the new synchronizer
+                          ``u_mgmt_reset_core`` in ``sched_top``
+``reset_tb.patch``        the power-up run ``+test=powerup`` in a file of
+                          its own, included by one line, with one line in
+                          the list of tests and four at the start of
+                          ``start_of_run``
+``reset_backdoor.patch``  the backdoor compare of the power-up run in the
+                          new file ``tb/sched_powerup_backdoor.sv``
+========================  ==================================================
 
 The power-up run starts from the simulation's own start state with both
 resets low, and then takes 16 pinned request states through the register
@@ -73,3 +76,12 @@ model is not patched. ``make powerup-fails`` applies every patch except
 ``reset_rtl.patch``, which gives the RTL of release 1.0.1, and passes only
 when the power-up run fails on register 0x0002 left set by the core's stray
 write.
+
+The power-up test file raises the event ``powerup_clean`` where its own
+checks of the clean state begin. The backdoor compare is bound into the
+testbench and waits on that event when the run is given ``+backdoor``. It
+reads the design by instance name, so it is not listed in a design
+description or a sign-off configuration, and only the file lists of ``make
+powerup-backdoor`` name it. The target runs ``+test=powerup +backdoor`` on
+the patched RTL, which must pass, and on the copy that ``make
+powerup-fails`` builds, which must fail in the backdoor on register 0x0002.

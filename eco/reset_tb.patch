@@ -30,7 +30,7 @@
      finish_test();
 --- /dev/null
 +++ b/tb/sched_tb_powerup.svh	2026-12-26 11:31:39.766410642 +0000
-@@ -0,0 +1,188 @@
+@@ -0,0 +1,192 @@
 +  // power-up with both resets low together
 +
 +  localparam int POWERUP_PINS = 16;
@@ -51,6 +51,9 @@
 +  string powerup_episode = "";
 +  bit powerup_watch = 1'b0;
 +  bit powerup_mgmt_applied = 1'b0;
++
++  // a backdoor compare of the whole state waits on this
++  event powerup_clean;
 +
 +  // reg_ack stays low from the resets to the first request after the management reset
 +  always @(posedge clk) begin
@@ -116,6 +119,7 @@
 +    end
 +
 +    // clean reset state
++    -> powerup_clean;
 +    powerup_read(16'h0001, 32'h1);
 +    powerup_read(16'h0002, 32'h0);
 +    powerup_read(16'h0003, 32'h0);

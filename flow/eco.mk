@@ -11,7 +11,7 @@ LATE_SRC = $(LATE_BUILD)/src
 LATE_TREES = rtl tb model tests doc
 # the late change of release 1.0, then the reset fix of release 1.1
 LATE_CHANGE_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch eco/doc.patch
-RESET_PATCHES = eco/reset_rtl.patch eco/reset_tb.patch
+RESET_PATCHES = eco/reset_rtl.patch eco/reset_tb.patch eco/reset_backdoor.patch
 LATE_PATCHES = $(LATE_CHANGE_PATCHES) $(RESET_PATCHES)
 LATE_DESIGN = designs/sched_top_eco.json
 
