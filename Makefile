@@ -22,6 +22,7 @@
 #   eco-top           the reset fix of release 1.1 on the routed top, with the patched slices (flow/eco_top.mk)
 #   eco-test          the patched testbench on the patched RTL (flow/eco.mk)
 #   powerup-fails     the power-up run on the RTL of release 1.0.1, which it must fail (flow/eco.mk)
+#   powerup-backdoor  the power-up run with the whole state compared by backdoor, on both RTLs (flow/eco.mk)
 #   mutant-proofs     bounded proofs on the two surviving top mutants (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.
 

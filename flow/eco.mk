@@ -4,6 +4,7 @@
 #   eco-test-frozen  the patched testbench's directed run on the frozen RTL, which must fail in its late-change test
 #   eco-check        every patch tried against the current files, without changing them
 #   powerup-fails    the power-up run on the RTL of release 1.0.1, which must fail on a stray register write
+#   powerup-backdoor the power-up run with the whole state compared by backdoor, on the patched RTL and on 1.0.1
 # The copy is redone only when the checksum of a source or a patch changes.
 
 LATE_BUILD = build/eco
@@ -15,7 +16,7 @@ RESET_PATCHES = eco/reset_rtl.patch eco/reset_tb.patch eco/reset_backdoor.patch
 LATE_PATCHES = $(LATE_CHANGE_PATCHES) $(RESET_PATCHES)
 LATE_DESIGN = designs/sched_top_eco.json
 
-.PHONY: eco-sources eco-test eco-test-frozen eco-check powerup-fails
+.PHONY: eco-sources eco-test eco-test-frozen eco-check powerup-fails powerup-backdoor
 
 eco-sources: $(LATE_BUILD)/applied
 
@@ -100,3 +101,26 @@ $(POWERUP_BUILD)/files.f: $(POWERUP_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
 powerup-fails: $(POWERUP_BUILD)/files.f
 	@$(call late_run,$(POWERUP_BUILD),+test=powerup); \
 	if grep -q '$(POWERUP_EXPECTED)' $$log; then echo "fails as expected"; else exit 1; fi
+
+# power-up run with the whole state compared by backdoor
+# The backdoor reads the RTL by instance name, so only these file lists name
+# it. It must pass on the patched RTL after all 33 episodes and fail on 1.0.1.
+BACKDOOR_BUILD = $(LATE_BUILD)/backdoor
+BACKDOOR_FILE = tb/sched_powerup_backdoor.sv
+BACKDOOR_DONE = ^powerup backdoor: 2331 items compared after each of 33 episodes
+BACKDOOR_EXPECTED = ^BENCH FAIL powerup backdoor [a-z_]*, core first: register 0002 holds [0-9a-f]*, clean 0
+
+$(BACKDOOR_BUILD)/patched/files.f: $(LATE_BUILD)/patched/files.f
+	@mkdir -p $(@D)
+	{ cat $<; echo $(LATE_SRC)/$(BACKDOOR_FILE); } > $@
+
+$(BACKDOOR_BUILD)/1_0_1/files.f: $(POWERUP_BUILD)/files.f
+	@mkdir -p $(@D)
+	{ cat $<; echo $(POWERUP_SRC)/$(BACKDOOR_FILE); } > $@
+
+powerup-backdoor: $(BACKDOOR_BUILD)/patched/files.f $(BACKDOOR_BUILD)/1_0_1/files.f
+	@$(call late_run,$(BACKDOOR_BUILD)/patched,+test=powerup +backdoor); \
+	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log || \
+	  ! grep -q '$(BACKDOOR_DONE)' $$log; then exit 1; fi; \
+	$(call late_run,$(BACKDOOR_BUILD)/1_0_1,+test=powerup +backdoor); \
+	if grep -q '$(BACKDOOR_EXPECTED)' $$log; then echo "fails as expected on 1.0.1"; else exit 1; fi
