@@ -101,4 +101,5 @@ Records:
 - ``response_window.rst``: the grant due in the third cycle of a core reset,
   on the RTL and on copies that stop responses a cycle early or late
 - ``powerup_run.rst``: the power-up run of release 1.1 on the RTL with and
-  without the reset fix (``make powerup-fails``)
+  without the reset fix (``make powerup-fails``), and the whole state
+  compared by backdoor after each episode (``make powerup-backdoor``)

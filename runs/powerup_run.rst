@@ -126,13 +126,74 @@ sign-off's bench check (``--only lock,design,bench``) passed all twelve runs
 in 25.8 s together against the budget of 40 s. It gave 19.6 s for the eleven
 runs before the power-up run was added.
 
+Whole state by backdoor
+-----------------------
+
+``make powerup-backdoor`` runs ``+test=powerup +backdoor`` with a compare
+bound into the testbench from a file of its own. In every episode it reads
+the design by instance name at the point where the run's own checks of the
+clean state begin, after the sweep and the status read, and compares every
+item below with 0, its value after a clean reset. A worker entry of 0 has
+all fields 0 and a consistent parity bit. The credits are the entries' bits
+13:6, so the table compare covers them.
+
+===========================  =====  ================================================
+Item                         Count  Read from
+===========================  =====  ================================================
+worker entry                 2,048  worker-table memory of the dispatcher
+grant counter                  256  counter memory
+register 0x0002                  1  the injection flops of the register file,
+                                    packed as the register reads
+register 0x0003                  1  parity count
+registers 0x0010 to 0x001F      16  occupancy and error counts of each slice
+slice error events               4  register-file flops ahead of the error counts
+slice injection                  4  ``stat_inject`` of each slice
+counter high word                1  high word held for a counter read
+===========================  =====  ================================================
+
+A differing item fails the run with the first item in that order and the
+count. On the RTL of release 1.0.1 the compare fails in the episode whose
+read of 0x0002 fails without it, 169 cycles before that read::
+
+  BENCH FAIL powerup backdoor inject_worker_one, core first: register 0002 holds 8000000c, clean 0, 1 of 2331 items differ (cycle 7678)
+
+On the patched RTL the run passes with the same 201,335 cycles as without
+the compare, and the compare reports
+``powerup backdoor: 2331 items compared after each of 33 episodes``. The
+target passes only when both hold.
+
+==================  =================================  ==========
+RTL                 Result with ``+backdoor``          Run time
+==================  =================================  ==========
+1.0.1, no fix       fail, episode 2 of 33, register    1 to 2 s
+                    0x0002
+1.1, with the fix   pass, 33 episodes                  14 to 19 s
+==================  =================================  ==========
+
+Run times include compilation. The whole target took 15 to 19 s on four
+cores of a machine loaded by other runs. The sign-off's bench check passed
+with the event in the power-up test file, in 28.7 s of simulation against
+the budget of 40 s on the same loaded machine.
+
+With the copy of the testbench whose failures do not end the run, the
+compare on the RTL of release 1.0.1 fails in exactly the 7 episodes of the
+pinned writes to 0x0002, each with register 0002 as the only differing item,
+so the pinned table accesses leave no trace anywhere in the tables. A copy
+of the patched RTL whose sweep writes 3 to worker 2047 and 1 to bit 32 of
+counter 200 failed in the start episode with
+``worker 2047 holds 3, clean 0, 2 of 2331 items differ``. Both copies were
+made by hand and are not part of CI.
+
 Not checked
 -----------
 
-* The worker table, the credits and the grant counters are not compared in
-  full after each episode. A full compare through the register port would
-  take about 450,000 cycles an episode. Over the run, 132 workers and 132
-  counters are sampled besides the pinned ones.
+* Through the register port, the run still reads only a sample of the
+  worker table and the counters. The full compare is made by the backdoor,
+  on the RTL in the simulator only, and not in the sign-off's bench.
+* The backdoor leaves out the register file's flops that have no reset
+  (``stat_inject_bits`` and ``access_rdata``), the register port, the
+  dispatcher's pipeline and summary tables, the sweep, and the slices'
+  memories and flops.
 * The pinned table accesses and the reads cannot show a fault in these
   orders, so only the 7 pinned writes to 0x0002 tell the two RTLs apart.
   The ``reg_ack`` check did not fire on the RTL of release 1.0.1.
