@@ -1,5 +1,5 @@
 --- a/rtl/top/sched_reg_port.sv	2026-12-26 11:05:08.605521622 +0000
-+++ b/rtl/top/sched_reg_port.sv	2026-12-26 11:05:08.801208273 +0000
++++ b/rtl/top/sched_reg_port.sv	2026-12-26 11:45:52.309718664 +0000
 @@ -3,6 +3,7 @@
    input  logic        rst,
    input  logic        mgmt_clk,
@@ -19,11 +19,11 @@
 -  assign accept = (core_state == CORE_IDLE) & request_sync;
 +  // A core reset that ends while the management reset is applied can find
 +  // the request flop still in its start state, since the management reset
-+  // may not yet have acted. Such a core reset leaves the core side waiting:
-+  // it takes no request until the management reset has ended, as the core
-+  // clock sees it, and the request has been seen low. A core reset that ends
-+  // outside a management reset leaves no wait, and a management reset alone
-+  // does not touch it.
++  // may not yet have acted. Such a core reset leaves the core side waiting
++  // until the management reset has ended, as the core clock sees it, and the
++  // request is low. The request synchronizer is itself cleared by the core
++  // reset, so the wait relies on mgmt_rst_n staying low for its minimum
++  // length, by which the request flop has been cleared.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      mgmt_wait <= mgmt_rst_core;
