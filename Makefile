@@ -24,6 +24,7 @@
 #   powerup-fails     the power-up run on the RTL of release 1.0.1, which it must fail (flow/eco.mk)
 #   powerup-backdoor  the power-up run with the whole state compared by backdoor, on both RTLs (flow/eco.mk)
 #   mutant-proofs     bounded proofs on the two surviving top mutants (flow/formal.mk)
+#   reset-proofs      proofs of the register port of release 1.1 under both resets (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.
 
 include tools/tools.mk

@@ -1,7 +1,9 @@
-# Targets of the bounded proofs on the two surviving top mutants
+# Targets of the bounded proofs on the two surviving top mutants, and of the register port's resets
 #   mutant-proofs            the top's slice reset, then each mutated slice against the original
 #                            from reset to the depth in its .sby file, each with its bad input
 #   mutant-proofs-unbounded  the same comparisons without a bound (abc pdr)
+#   reset-proofs             the register port of release 1.1 from any start state under both resets,
+#                            with the two bad inputs (no lead of mgmt_rst_n, the port of release 1.0.1)
 # A proof that times out or stays undecided fails the target.
 
 FORMAL = build/formal
@@ -11,7 +13,7 @@ MUTANTS = 6 106
 MUTATION_6 = s/~rst & (|group_any)/1'b1 \& (|group_any)/
 MUTATION_106 = s/~rst & (|group_any)/~1'b0 \& (|group_any)/
 
-.PHONY: mutant-proofs mutant-proofs-unbounded
+.PHONY: mutant-proofs mutant-proofs-unbounded reset-proofs
 
 mutant-proofs: $(FORMAL)/slice_reset/pass $(foreach mutant,$(MUTANTS),$(FORMAL)/mutant_$(mutant)/bmc.pass)
 mutant-proofs-unbounded: $(foreach mutant,$(MUTANTS),$(FORMAL)/mutant_$(mutant)/pdr.pass)
@@ -45,4 +47,23 @@ $(FORMAL)/mutant_%/bmc.pass: $(FORMAL)/mutant_%/check.il tests/formal/mutant_%.s
 $(FORMAL)/mutant_%/pdr.pass: $(FORMAL)/mutant_%/check.il tests/formal/mutant_%.sby tests/formal/slice_rules.sv
 	sby -f --prefix $(FORMAL)/mutant_$*/run tests/formal/mutant_$*.sby pdr \
 	  > $(FORMAL)/mutant_$*/pdr.log 2>&1 || { grep -v Warning $(FORMAL)/mutant_$*/pdr.log | tail -20; exit 1; }
+	touch $@
+
+# register port resets
+# Every task must meet its expectation: four proofs and the covers pass, and
+# the port without the lead of mgmt_rst_n and the port of release 1.0.1 fail.
+RESET_PROOF = $(FORMAL)/reg_port_reset
+
+reset-proofs: $(RESET_PROOF)/pass
+
+$(RESET_PROOF)/sched_reg_port_frozen.sv: rtl/top/sched_reg_port.sv
+	mkdir -p $(@D)
+	sed 's/^module sched_reg_port (/module sched_reg_port_frozen (/' $< > $@
+	grep -q '^module sched_reg_port_frozen (' $@
+
+$(RESET_PROOF)/pass: eco-sources $(RESET_PROOF)/sched_reg_port_frozen.sv tests/formal/reg_port_reset.sby \
+    tests/formal/reg_port_reset.sv tests/formal/clock_gate.sv
+	sby -f --sequential --prefix $(RESET_PROOF)/run tests/formal/reg_port_reset.sby \
+	  > $(RESET_PROOF)/sby.log 2>&1 || { grep -v Warning $(RESET_PROOF)/sby.log | tail -20; exit 1; }
+	grep -h 'DONE' $(RESET_PROOF)/run_*/logfile.txt
 	touch $@

@@ -42,6 +42,7 @@ step "late-change patches apply to the sources" make eco-check
 step "late-change testbench on the patched RTL" make eco-test
 step "late-change test fails on the frozen RTL" make eco-test-frozen
 step "power-up run fails on the 1.0.1 RTL" make powerup-fails
+step "register port reset proofs, with their bad inputs" make reset-proofs
 step "power-up state by backdoor on the patched and 1.0.1 RTL" make powerup-backdoor
 step "floorplan check rejects a bad placement" make check-fails
 step "scan check rejects a broken chain" make scan-fails

@@ -1,0 +1,163 @@
+// Power-up of the register port from any start state, with clk and mgmt_clk
+// free but for mgmt_clk rising at most once in every RATIO rises of clk. Both
+// resets keep their minimum lengths. LEAD is the number of rises of clk at
+// which mgmt_rst_n must already be low when rst_n rises, unless the
+// management reset has acted before. The synchronizers' first stages take
+// their input as it is at the edge, so metastability is left out. With
+// SINGLE set, the two reset pins are never low together instead, though one
+// may fall right after the other rises, and the wait flop must stay clear.
+module reg_port_reset
+#(
+  parameter int LEAD = 2,
+  parameter bit SINGLE = 1'b0,
+  parameter int RATIO = 4,
+  parameter bit PATCHED = 1'b1
+) (
+  input logic        clk,
+  input logic        mgmt_clk,
+  input logic        rst_n,
+  input logic        mgmt_rst_n,
+  input logic        reg_req,
+  input logic        reg_write,
+  input logic [15:0] reg_addr,
+  input logic [31:0] reg_wdata,
+  input logic        access_start,
+  input logic        access_done,
+  input logic [31:0] access_rdata
+);
+
+  logic        core_rst;
+  logic        mgmt_rst;
+  logic        mgmt_rst_core;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        access_pending;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_wdata;
+
+  sched_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst(core_rst));
+  sched_reset_sync u_mgmt_reset (.clk(mgmt_clk), .rst_n(mgmt_rst_n), .rst(mgmt_rst));
+  sched_reset_sync u_mgmt_reset_core (.clk(clk), .rst_n(mgmt_rst_n), .rst(mgmt_rst_core));
+
+  generate
+    if (PATCHED) begin : g_port
+      sched_reg_port u_reg_port (
+        .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
+        .mgmt_rst_core(mgmt_rst_core), .scan_en(1'b0),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+        .access_pending(access_pending), .access_write(access_write),
+        .access_address(access_address), .access_wdata(access_wdata),
+        .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
+      );
+    end else begin : g_port
+      sched_reg_port_frozen u_reg_port (
+        .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst), .scan_en(1'b0),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+        .access_pending(access_pending), .access_write(access_write),
+        .access_address(access_address), .access_wdata(access_wdata),
+        .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
+      );
+    end
+  endgenerate
+
+  // edges
+  // A register takes the value that its input had one step before the step
+  // in which its clock is seen high, so the monitors below do the same.
+  logic clk_q = 1'b1;
+  logic mgmt_clk_q = 1'b1;
+  logic rst_n_q, mgmt_rst_n_q;
+  logic core_rst_q, mgmt_rst_q, reg_req_q;
+
+  always @($global_clock) begin
+    clk_q <= clk;
+    mgmt_clk_q <= mgmt_clk;
+    rst_n_q <= rst_n;
+    mgmt_rst_n_q <= mgmt_rst_n;
+    core_rst_q <= core_rst;
+    mgmt_rst_q <= mgmt_rst;
+    reg_req_q <= reg_req;
+  end
+
+  wire clk_rise = clk & ~clk_q;
+  wire mgmt_rise = mgmt_clk & ~mgmt_clk_q;
+
+  // clock ratio
+  logic [2:0] clk_since_mgmt = 3'd0;
+
+  always @($global_clock) begin
+    if (mgmt_rise) clk_since_mgmt <= 3'd0;
+    else if (clk_rise && clk_since_mgmt != 3'd7) clk_since_mgmt <= clk_since_mgmt + 3'd1;
+  end
+
+  always @* assume (!(mgmt_rise && clk_since_mgmt < 3'(RATIO)));
+  always @* assume (!(mgmt_rise && clk_rise));
+
+  // reset lengths
+  logic [3:0] core_low = 4'd0;
+  logic [3:0] mgmt_low = 4'd0;
+  logic [3:0] mgmt_low_core = 4'd0;
+  logic       mgmt_acted = 1'b0;
+  logic       core_acted = 1'b0;
+  logic       first = 1'b1;
+
+  always @($global_clock) begin
+    first <= 1'b0;
+    if (rst_n) core_low <= 4'd0;
+    else if (clk_rise && core_low != 4'd15) core_low <= core_low + 4'd1;
+    if (mgmt_rst_n) mgmt_low <= 4'd0;
+    else if (mgmt_rise && mgmt_low != 4'd15) mgmt_low <= mgmt_low + 4'd1;
+    if (mgmt_rst_n) mgmt_low_core <= 4'd0;
+    else if (clk_rise && mgmt_low_core != 4'd15) mgmt_low_core <= mgmt_low_core + 4'd1;
+    if (mgmt_rise && mgmt_rst_q) mgmt_acted <= 1'b1;
+    if (!first && rst_n && !rst_n_q) core_acted <= 1'b1;
+  end
+
+  always @* if (!first && rst_n && !rst_n_q) assume (core_low >= 4'd4);
+  always @* if (!first && mgmt_rst_n && !mgmt_rst_n_q) assume (mgmt_low >= 4'd4);
+  always @* if (!first && rst_n && !rst_n_q && !SINGLE) assume (mgmt_acted || mgmt_low_core >= 4'(LEAD));
+  always @* if (SINGLE) assume (rst_n || mgmt_rst_n);
+  always @* if (SINGLE && core_acted) assert (!wait_probe);
+  always @* if (!first && rst_n != rst_n_q) assume (!clk_rise);
+  always @* if (!first && mgmt_rst_n != mgmt_rst_n_q) assume (!clk_rise && !mgmt_rise);
+
+  // real requests
+  // A request counts once the management side has taken reg_req after its
+  // own reset has acted.
+  logic real_request = 1'b0;
+
+  always @($global_clock) begin
+    if (mgmt_rise && mgmt_acted && !mgmt_rst_q && reg_req_q) real_request <= 1'b1;
+  end
+
+  logic reg_ack_q, accepted_q;
+
+  always @($global_clock) begin
+    reg_ack_q <= reg_ack;
+    accepted_q <= access_pending;
+  end
+
+  always @* begin
+    if (!SINGLE && core_acted && !core_rst && access_pending && !accepted_q) assert (real_request);
+    if (!SINGLE && !first && mgmt_acted && reg_ack && !reg_ack_q) assert (real_request);
+  end
+
+  // The wait flop and the synchronized request are tied to these two by
+  // the script after flattening, since the parser takes no hierarchical names.
+  (* keep *) logic wait_probe;
+  (* keep *) logic request_sync_probe;
+
+  always @* begin
+    if (PATCHED && core_acted && !core_rst && !mgmt_rst_core && request_sync_probe) assert (!wait_probe);
+  end
+
+  // reachability of the cases above
+  always @* begin
+    cover (core_acted && !core_rst && access_pending && !accepted_q && real_request);
+    cover (core_acted && !core_rst && wait_probe && request_sync_probe);
+    cover (core_acted && mgmt_acted && reg_ack && !reg_ack_q);
+  end
+
+endmodule
