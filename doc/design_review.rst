@@ -8,7 +8,8 @@ R3-2 from the review of changes made while the RTL was written, R4-1 from
 the flat timing of both levels after RTL freeze, R4-2 from a simulation
 probe of the bucket table after RTL freeze, and R4-3 and R4-4 from tracing
 the simulator's reset failures and from a power-up probe, both after the
-late change. Each
+late change. R5-1 to R5-10 come from the review of the reset fix of release
+1.1, at the end. Each
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
@@ -268,10 +269,110 @@ in ``+test=directed``.
        credit survives a configuration write. ``reg_ack`` can rise without
        ``reg_req``.
      - serious
-     - Interface, "Resets" and the integration notes require ``rst_n`` to
-       stay low until the management reset has acted, and give the software
-       writes that repair the state where that order cannot be kept. The RTL
-       is frozen, so clearing the request flop with the core reset is left to
-       a later revision.
-     - not covered by the testbench, whose power-up orders keep the rule. A
-       probe of the other order is recorded in ``runs/powerup.rst``.
+     - Release 1.1 (Plan, "Reset fix (release 1.1)"): a synchronizer of
+       ``mgmt_rst_n`` on ``clk`` and a wait flop in the register port. A
+       core reset that ends while ``mgmt_rst_n`` is low leaves the core side
+       waiting until the management reset has ended and the request is low.
+       Interface, "Resets" keeps one rule at power-up, that ``mgmt_rst_n``
+       falls at least two cycles of ``clk`` before ``rst_n`` rises, because
+       without a power-on reset no logic can tell the request flop's start
+       state from a request. Releases 1.0 and 1.0.1 keep their stricter rule
+       and the software writes of the integration notes.
+     - ``+test=powerup`` (release 1.1), which fails on the RTL of release
+       1.0.1 (``make powerup-fails``), with the whole state compared by
+       backdoor (``make powerup-backdoor``); the proofs of ``make
+       reset-proofs``; the review below
+
+Review of the reset fix
+-----------------------
+
+The reset fix of release 1.1 changes the architecture of the register port,
+so it was reviewed once by a separate session that had no part in its design,
+on the RTL patch alone (before the top's ECO existed). The review worked the
+reset orders through the RTL, and backed its claims by three experiments of
+its own: a bench of the patched and the frozen port side by side, a formal
+harness of the three reset synchronizers and the port from any start state,
+and the power-up probe moved onto the patched testbench. The formal harness
+is now ``make reset-proofs``, and the other two are kept as probes in
+``tests/probes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 44
+
+   * - Case
+     - Finding
+     - Severity
+     - Outcome
+   * - R5-1
+     - The patched top's sign-off still read the frozen top's netlist and
+       layout, so the release would have been judged on a top without the
+       fix.
+     - serious
+     - The review saw the RTL patch before the ECO stage was written. The
+       patched top is now the ECO on the routed top of 1.0.1, proved equal
+       to the patched RTL, and ``sched_top_eco`` reads it.
+   * - R5-2
+     - Interface, the integration notes, Plan and this review still gave the
+       rule of release 1.0.1.
+     - minor
+     - Interface, "Resets" and "Both resets in release 1.1", the integration
+       notes and Plan now give both rules, each with its release.
+   * - R5-3
+     - The fix needs ``mgmt_rst_n`` to fall 2 cycles of ``clk`` before
+       ``rst_n`` rises, not 4 cycles of ``mgmt_clk`` of overlap, which the
+       case of R4-4 itself cannot meet. One cycle is proved with ideal
+       synchronizers, and one more is kept for metastability.
+     - minor
+     - The rule is given in cycles of ``clk`` from the rise of ``rst_n``.
+       The port bench found stray accesses from 0.94 ns before the rise of
+       ``rst_n`` on the patched port, and from 19.7 ns on the frozen one.
+   * - R5-4
+     - Where ``mgmt_rst_n`` is seen on ``clk`` but the management side is
+       not reset (``mgmt_clk`` stopped, or a pulse shorter than a period of
+       ``mgmt_clk`` across the end of a core reset with a request pending),
+       the port waits for good where release 1.0.1 made one stray access.
+     - minor
+     - Both cases break rules of Interface, "Resets". A management reset
+       with ``mgmt_clk`` running ends the wait, which Interface and the
+       integration notes now say.
+   * - R5-5
+     - The reason of the sign-off's reset crossing entry no longer described
+       every path of ``mgmt_rst_n``.
+     - minor
+     - The new crossing has its own entry, placed first and limited to
+       ``u_mgmt_reset_core``, so the old entry covers what it covered before
+       and its reason stays true.
+   * - R5-6
+     - No testbench run covered the order that the fix makes safe.
+     - minor
+     - ``+test=powerup`` runs both orders of release from the start state
+       and from 16 pinned request states.
+   * - R5-7
+     - The wait ends correctly only because ``mgmt_rst_n`` stays low for its
+       minimum length, since the core reset itself clears the request
+       synchronizer.
+     - note
+     - The RTL comment says so.
+   * - R5-8
+     - Single resets are unchanged except when the two pins are low within
+       about one cycle of ``clk`` of each other, where a pending request can
+       be dropped instead of made. Interface allows both outcomes.
+     - note
+     - Interface, "Both resets in release 1.1" states the exception. The
+       port bench found no difference at the ports in 9,000 accesses with
+       2,246 core resets and 2,165 management resets alone.
+   * - R5-9
+     - ``mgmt_rst_n`` now reaches the port by two routes, which meet only
+       after the request has been cleared. The proof holds with
+       ``mgmt_clk`` as fast as ``clk``.
+     - note
+     - None needed. ``u_mgmt_reset_core`` is placed by the ECO beside its
+       loads, and its input path meets the maximum delay of the reset ports.
+   * - R5-10
+     - After a scan test the synchronizers hold shifted data, so both
+       resets must be applied as at power-up. The three new flops are fault
+       sites that no pattern yet covers.
+     - note
+     - The integration notes give the rule after scan. The project has no
+       ATPG patterns, only the scan shift check.

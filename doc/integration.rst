@@ -102,7 +102,11 @@ reset has been applied can take it as an access to an unknown address. In
 releases 1.0 and 1.0.1 the rule is stricter: ``rst_n`` must stay low until
 ``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``. After
 power-up a reset may be applied alone or together with the other, in any
-order.
+order. A scan test leaves the reset synchronizers and the request flop with
+shifted data, so after it both resets must be applied as at power-up. A
+register access that is never acknowledged after a broken reset rule (for
+example a management reset while ``mgmt_clk`` is stopped) is ended by a
+management reset with ``mgmt_clk`` running.
 
 Where a system cannot keep the power-up rule, software must, after both
 resets and before any pull or worker write, write 0 to the error injection

@@ -365,6 +365,22 @@ With ``rst_n`` and ``mgmt_rst_n`` low together, in any order of their falling
 and rising edges and from any start state, the core therefore takes no
 register access, ``reg_ack`` stays low until ``reg_req`` has risen after the
 management reset, and the state after the sweep equals that of a clean reset.
+This needs ``mgmt_rst_n`` to fall at least two cycles of ``clk`` before
+``rst_n`` rises and to stay low for its minimum length with ``mgmt_clk``
+running.
+
+A core reset alone and a management reset alone behave as in release 1.0.1,
+cycle for cycle, when the two pins are never low within two cycles of
+``clk`` of each other. Within that window a request that is pending as the
+core leaves reset can be dropped instead of made, which the rule for an
+access cut by a management reset allows.
+
+Where ``mgmt_rst_n`` is seen low on ``clk`` but the management side is not
+reset (a management reset applied while ``mgmt_clk`` is stopped, or a pulse
+shorter than its minimum across the end of a core reset), a pending request
+is never taken and ``reg_ack`` never rises. Both cases break the rules
+above. A management reset of its minimum length with ``mgmt_clk`` running
+ends the wait.
 
 ======================================  ======================================  ======================================
 Case                                    Release 1.0.1                           Release 1.1

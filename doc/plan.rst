@@ -241,7 +241,8 @@ ends. After a core reset the top writes one worker entry and, during the first
 256 cycles, one grant counter in each cycle, which takes 2,048 cycles
 (2.56 us). Ready stays low during the sweep, and a pending register access
 waits for it to end. Minimum lengths and the acceptance window are given in Interface,
-"Resets".
+"Resets". Release 1.1 adds a second synchronizer of ``mgmt_rst_n``, on
+``clk``, for the register port (`Reset fix (release 1.1)`_).
 
 Pull-to-grant pipeline
 ----------------------
