@@ -277,6 +277,34 @@ patched RTL the function checks give 100% of lines and branches at the slice,
 and 28 of 30 and 17 of 20 mutants at the top and 29 of 30 and 17 of 20 at the
 slice with the testbench before the runs above were added.
 
+Reset fix (release 1.1)
+-----------------------
+
+The power-up run (``+test=powerup``, ``runs/powerup_run.rst``) applies both
+resets together and reads the state they leave, in 33 episodes. The first
+starts from the simulation's own start state with both resets low from time
+zero, ``rst_n`` released after 4 cycles of ``clk`` and ``mgmt_rst_n`` after
+4 cycles of ``mgmt_clk``. The other 32 take the 16 request states pinned by
+the power-up probe, each once with the core released first and once with
+the management reset released first. A pinned state is reached through the
+ports: a request with the pinned address, write data and write flag is
+raised, and both resets fall in the management cycle before the edge that
+sets the request flop. After each episode ``reg_ack`` must have stayed low
+until a request, and registers 0x0001 to 0x0003 and 0x0010 to 0x001F, the
+pinned worker and counter and a moving sample of 4 workers and 4 counters
+must read as after a clean reset. The run is in the patched bench, so
+sign-off runs it on the RTL and on the netlists, and in ``make eco-test``.
+
+``make powerup-fails`` runs it on the RTL of release 1.0.1, where the core
+takes a pinned write to the error injection register and the run fails.
+``make powerup-backdoor`` repeats it with every worker entry (credits
+included), every grant counter and the register file's registers compared
+with their clean values by backdoor after each episode, on both RTLs, and
+passes only when the patched RTL passes and release 1.0.1 fails.
+``make reset-proofs`` proves the register port with its three reset
+synchronizers from any start state (Design review, "Review of the reset
+fix").
+
 Known weaknesses
 ----------------
 
@@ -288,12 +316,15 @@ Known weaknesses
   injection register, which answers during the sweep. Crossings of worker
   entries, which wait for the sweep, are cut at every fourth core cycle over
   the two runs, because each cut costs a sweep of 2,048 cycles.
-* At power-up the core reset ends only after the management reset has acted,
-  as Interface, "Resets" now requires. A probe of the other order
-  (``runs/powerup.rst``) showed the core making an access with the unknown
-  address and data of the start state, which can leave an armed injection or
-  a worker's credit behind (Design review, R4-4). That order is excluded,
-  and no testbench run covers it.
+* The power-up run reads only a sample of the worker table and the
+  counters through the register port, since a full read takes about 450,000
+  cycles an episode. The full compare by backdoor runs on the RTL in the
+  project's simulator only, and not in sign-off's bench. The resets fall
+  only in one management cycle, with one management period and phase. The
+  order in which the core leaves reset before the management reset has been
+  applied stays excluded at power-up and is not run (Interface, "Resets").
+  The frozen design of release 1.0.1 is tested only with the power-up order
+  that its rule allows.
 * The high words of the grant counters, their wrap at 2^64 and the capture of
   another counter's high word are read only in the counters run of the extra
   bench, which does not count at a release.
