@@ -68,6 +68,7 @@ cells.
 26  release 1.0, patched        whole sign-off, OPEN  +7.5     +11.3     0         0    13,784  55.4%
 28  release 1.0.1, frozen       whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 30  release 1.0.1, patched      whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
+31  reset fix (ECO), dev build  whole sign-off, FAIL  +10.7    +11.3     0         0    13,794  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -101,5 +102,8 @@ Records:
 - ``response_window.rst``: the grant due in the third cycle of a core reset,
   on the RTL and on copies that stop responses a cycle early or late
 - ``powerup_run.rst``: the power-up run of release 1.1 on the RTL with and
-  without the reset fix (``make powerup-fails``), and the whole state
+  without the reset fix (``make powerup-fails``)
+- ``eco_top.rst``: row 31, the reset fix of release 1.1 as an ECO on the
+  routed top, with its failures and fixes; the verdict's two failures
+  belong to the development build, and the whole state
   compared by backdoor after each episode (``make powerup-backdoor``)
