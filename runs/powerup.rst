@@ -94,3 +94,11 @@ records the finding, which needs an RTL change (clearing ``request`` with
 the core reset as well), left to a later revision. The testbench keeps the
 allowed orders only, so no run of ``make test`` or of sign-off covers the
 excluded one.
+
+Release 1.1 fixes the finding in the register port (Design review, R4-4).
+Its power-up run (``runs/powerup_run.rst``) applies both resets together
+from the start state and from the 16 pinned request states, fails on the RTL
+of release 1.0.1 and passes on that of 1.1. The order in which the core
+leaves reset before the management reset has been applied at all stays
+excluded, now by the rule that ``mgmt_rst_n`` falls at least two cycles of
+``clk`` before ``rst_n`` rises.
