@@ -9,6 +9,7 @@
 #   eco-top-size     size of the change against the routed top of 1.0.1, at most 3% of its instances
 #   eco-top-size-fails  the count run on a change that is too large, which it must reject
 #   eco-top-equivalence-fails  the final netlist against the RTL of release 1.0.1, which the proof must reject
+#   eco-top-picture  the changed cells marked on the routed layout (eco_cells.png), and the routed top (routed.png)
 #   eco-flat-timing  flat timing across both levels, patched top on patched slices
 #   eco-checks       the project's own checks on the patched design
 # The routed top of 1.0.1 is read and never rebuilt from here. Its database
@@ -50,7 +51,7 @@ ECO_TOP_INPUTS = $(ECO_TOP)/lef.ok $(ECO_SLICE)/$(SLICE_MASTER)_slow.lib $(ECO_S
   flow/common/stage_summary.tcl flow/eco/changes.tcl
 ECO_TOP_SETTINGS = $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) ECO_TOP_SETUP_MARGIN ECO_TOP_HOLD_MARGIN
 
-.PHONY: eco-top eco-top-synth eco-top-patch eco-top-place eco-top-route eco-top-repair eco-top-final eco-top-gds \
+.PHONY: eco-top-picture eco-top eco-top-synth eco-top-patch eco-top-place eco-top-route eco-top-repair eco-top-final eco-top-gds \
   eco-top-size eco-top-size-fails eco-top-equivalence eco-top-equivalence-fails eco-top-scan eco-flat-timing eco-checks
 
 eco-top: eco-top-gds eco-top-size eco-top-equivalence eco-top-scan
@@ -61,6 +62,7 @@ eco-top-route: $(ECO_TOP)/4_route.odb
 eco-top-repair: $(ECO_TOP)/5_repair.odb
 eco-top-final: $(ECO_TOP)/final.odb
 eco-top-gds: $(ECO_TOP)/final.gds
+eco-top-picture: $(ECO_TOP)/eco_cells.png $(ECO_TOP)/routed.png
 
 $(ECO_TOP)/lef.ok: $(TOP)/final.odb $(SLICE_LEF) $(ECO_SLICE)/$(SLICE_MASTER).lef
 	@mkdir -p $(@D)
@@ -143,6 +145,17 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds scripts/merge_
 	python3 scripts/merge_top_gds.py --def $(ECO_TOP)/final.def --tech $(KLAYOUT_TECH) --top $(TOP_DESIGN) \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEF_FILES),--lef $(abspath $(lef))) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	  --block $(ECO_SLICE)/final.gds --allow-empty '^fakeram' -o $@ > $(ECO_TOP_LOGS)/7_gds.log 2>&1
+
+# the changed cells marked on the layout around them
+$(ECO_TOP)/eco_cells.png: $(ECO_TOP)/final.gds scripts/eco_picture.py
+	{ cat $(ECO_TOP)/2_patch.cells; echo; awk 'NR > 1 { print $$2 }' $(ECO_TOP_REPORTS)/5_repair.txt; } \
+	  | grep . > $(ECO_TOP)/eco_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_TOP)/final.gds --def $(ECO_TOP)/final.def \
+	  $(foreach lef,$(SC_LEF),--lef $(lef)) --cells $(ECO_TOP)/eco_cells.txt --margin 5 -o $@
+
+$(ECO_TOP)/routed.png: $(ECO_TOP)/final.odb flow/top/picture.tcl
+	MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" PICTURE_DEF=$(ECO_TOP)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(ECO_TOP_LOGS)/routed_picture.log 2>&1
 
 # size of the change against the routed top of 1.0.1, in its own instances
 ECO_TOP_SIZE = python3 scripts/eco_size.py --start $(ECO_TOP_START_NETLIST) --limit $(ECO_TOP_MAX_CHANGE)
