@@ -151,7 +151,10 @@ slice chains 0 to 2 hold 937 flops and invert, and chain 3 holds 934 and does
 not. The late change removes ten flops from the slice's chains 1 and 2, so
 that the patched slice's chains hold 937 (inverting), 936, 928 and 934 flops
 (not inverting). At the top, chains 16 and 17 hold 1,080, chain 18 holds
-1,079 and inverts, and chain 19 holds 86 (run 16). A chip-level chain that joins chain 19 to a
+1,079 and inverts, and chain 19 holds 86 (run 16). The reset fix of release
+1.1 adds two flops to chain 17 (1,082) and one to chain 18 (1,080, no longer
+inverting), as the patched top's scan report gives
+(``build/eco/sched_top/reports/scan_chains.txt``). A chip-level chain that joins chain 19 to a
 ``clk`` chain needs a lockup latch at that junction.
 
 Power
@@ -175,8 +178,9 @@ that rests on the typical-only fakeram views). Each slice draws 51.7 mW
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, as frozen and as patched by
-the late change, under ``build/handoff/frozen/`` and ``build/handoff/eco/``,
+``make handoff`` writes the views of both levels, as frozen and as patched
+(the slice by the late change, the top by the reset fix of release 1.1),
+under ``build/handoff/frozen/`` and ``build/handoff/eco/``,
 one folder for each level, and lists every file with its SHA-256 and the
 commit in ``build/handoff/MANIFEST``.
 
@@ -193,9 +197,8 @@ SPEF                extracted parasitics at the slow, typical and fast
                     corners (one set of extraction rules, so the files
                     differ only in name)
 SDC                 constraints for the functional and the shift mode
-database            the final layout database; for the patched slice, the
-                    database that the ECO wrote, and for the patched top,
-                    the frozen top's
+database            the final layout database; for each patched level, the
+                    database that its ECO wrote
 ==================  ==========================================================
 
 The Liberty and LEF of ``sched_slice`` are those that the top was built and
@@ -238,5 +241,25 @@ slices' layout, and its timing views were written again. The patched top
 is signed off as ``sched_top_eco`` on the frozen top's own DEF and netlist,
 with the patched slice's LEF, Liberty, GDS and sign-off report. It has no
 ``[frozen]`` table, since its own layout takes no change. Flat timing of
-both levels was rerun with the patched slices. The patched set of the hand-off is what the block ships
-with.
+both levels was rerun with the patched slices. That was release 1.0.1.
+
+Reset fix (release 1.1)
+-----------------------
+
+Release 1.1 takes one more functional fix, as an ECO on the routed top of
+release 1.0.1 with the patched slices: both resets may now be applied
+together at their minimum lengths (Interface, "Both resets in release 1.1";
+the power-up rule is under "Clocks and resets" above). No other behaviour
+at the ports changes.
+
+The RTL change is a patch after the late change. ``make eco-top``
+synthesizes the patched top, gives its three new flops places in the top's
+chains, copies the changed cones into the routed database, places only the
+new cells with every other cell locked, routes the changed nets, repairs
+with margins below what the routed top ended with, and writes the views.
+The change added 13 cells and one hold buffer and removed 4: 20 of 24,223
+instances changed, counting 2 reconnected cells, or 0.08% against the limit
+of 3%. The ECO netlist is proved equivalent to the patched RTL, and the
+outline, the pins and every cell that the change keeps are where they were,
+which sign-off's ``[frozen]`` table of ``sched_top_eco`` checks. The
+patched set of the hand-off is what the block ships with.
