@@ -79,7 +79,7 @@
       "+test=directed +cases=build/eco/src/tests/cases",
       "+test=random +seed=1",
       "+test=random +seed=2 +errors",
-      "+test=powerup"
+      "+test=powerup +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

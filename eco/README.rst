@@ -60,6 +60,11 @@ Patch                     Contents
                           core reset that ends while the management reset
                           is applied, with the new synchronizer
                           ``u_mgmt_reset_core`` in ``sched_top``
+``reset_model.patch``     both resets applied together in the reference
+                          model (``both_resets``), and the case file of the
+                          power-up run that the generator writes from it
+``reset_tests.patch``     ``tests/cases/powerup.mem``, as the patched
+                          generator writes it
 ``reset_tb.patch``        the power-up run ``+test=powerup`` in a file of
                           its own, included by one line, with one line in
                           the list of tests and four at the start of
@@ -71,11 +76,22 @@ Patch                     Contents
 The power-up run starts from the simulation's own start state with both
 resets low, and then takes 16 pinned request states through the register
 port, each followed by both resets in both orders of release. The pinned
-states are a table in the test file, so the run needs no case file and the
-model is not patched. ``make powerup-fails`` applies every patch except
-``reset_rtl.patch``, which gives the RTL of release 1.0.1, and passes only
-when the power-up run fails on register 0x0002 left set by the core's stray
-write.
+states and the values expected after both resets come from
+``powerup.mem``. The model's core reset also clears the error injection
+register, the error counts and the parity count, as the RTL does, and the
+request pending on the management side is dropped without an access. The
+file holds the reads of the start state first. Each pinned state follows as
+one record with operation 0x0B (name in ASCII in bits 159:0, address in
+field c, write data in d, write flag in e), then the reads that the run
+makes for it. The run reads the file from the folder given by ``+cases=``,
+like the late-change test, and the patched design description passes the
+same folder to it.
+
+``make powerup-fails`` applies every patch except ``reset_rtl.patch``, which
+gives the RTL of release 1.0.1, and passes only when the power-up run fails
+on register 0x0002 left set by the core's stray write. That copy holds the
+patched model and ``powerup.mem`` as well, and the target passes its own
+``tests/cases`` folder to the run.
 
 The power-up test file raises the event ``powerup_clean`` where its own
 checks of the clean state begin. The backdoor compare is bound into the

@@ -29,24 +29,20 @@
      endcase
      finish_test();
 --- /dev/null
-+++ b/tb/sched_tb_powerup.svh	2026-12-26 11:31:39.766410642 +0000
-@@ -0,0 +1,192 @@
++++ b/tb/sched_tb_powerup.svh	2026-12-26 11:58:36.858917778 +0000
+@@ -0,0 +1,209 @@
 +  // power-up with both resets low together
 +
-+  localparam int POWERUP_PINS = 16;
++  localparam logic [7:0] OP_PIN = 8'h0B;
 +
-+  string powerup_names[POWERUP_PINS] = '{
-+    "inject_worker_one", "inject_worker_two", "inject_worker_early", "inject_worker_sweep", "inject_bucket",
-+    "inject_link", "inject_fields", "config_other", "config_pool", "config_pool_sweep", "credit_pool",
-+    "credit_other", "credit_pool_2020", "credit_pool_2060", "counter_read", "entry_read"};
-+  logic [15:0] powerup_addresses[POWERUP_PINS] = '{
-+    16'h0002, 16'h0002, 16'h0002, 16'h0002, 16'h0002, 16'h0002, 16'h0002, 16'h2005, 16'h2045, 16'h2045, 16'h3050,
-+    16'h3005, 16'h3050, 16'h3050, 16'h1010, 16'h2045};
-+  logic [31:0] powerup_wdata[POWERUP_PINS] = '{
-+    32'h8000_000C, 32'h8001_081C, 32'h8000_000C, 32'h8000_000C, 32'h8000_0005, 32'h8000_0009, 32'h0001_ABC0,
-+    32'h0000_002B, 32'h3ABC_DE4B, 32'h3ABC_DE4B, 32'h0000_00A5, 32'h0000_00A5, 32'h0000_00A5, 32'h0000_00A5,
-+    32'h0000_0000, 32'h0000_0000};
-+  bit powerup_writes[POWERUP_PINS] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0};
++  logic [255:0] powerup_words [CASE_WORDS];
++  string powerup_names[$];
++  logic [15:0] powerup_addresses[$];
++  logic [31:0] powerup_wdata[$];
++  bit powerup_writes[$];
++
++  // first record of the reads after each pin, the start state's at 0
++  int powerup_reads[$];
 +
 +  string powerup_episode = "";
 +  bit powerup_watch = 1'b0;
@@ -63,6 +59,33 @@
 +      else if (reg_ack !== 1'b0) fail($sformatf("powerup %s: reg_ack high before a request", powerup_episode));
 +    end
 +  end
++
++  // A pin record holds the name as ASCII in bits 159:0, the address in c, the
++  // write data in d and the write flag in e.
++  task automatic powerup_load();
++    string folder;
++    string path;
++    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
++    path = {folder, "/powerup.mem"};
++    foreach (powerup_words[i]) powerup_words[i] = '0;
++    $readmemh(path, powerup_words);
++    powerup_reads.push_back(0);
++    foreach (powerup_words[i]) begin
++      logic [255:0] word = powerup_words[i];
++      string name = "";
++      if (word[255:248] == OP_END || word[255:248] == 8'h00) break;
++      if (word[255:248] != OP_PIN) continue;
++      for (int k = 19; k >= 0; k--) begin
++        if (word[8 * k +: 8] != 8'h00) name = $sformatf("%s%c", name, word[8 * k +: 8]);
++      end
++      powerup_names.push_back(name);
++      powerup_addresses.push_back(word[175:160]);
++      powerup_wdata.push_back(word[223:192]);
++      powerup_writes.push_back(word[224]);
++      powerup_reads.push_back(i + 1);
++    end
++    if (powerup_words[0][255:248] != OP_READ || powerup_names.size() == 0) fail({"cannot read ", path});
++  endtask
 +
 +  task automatic powerup_core_fall();
 +    rst_n = 1'b0;
@@ -99,13 +122,13 @@
 +  endtask
 +
 +  // A full compare of the tables through the register port would take about
-+  // 450,000 cycles an episode, so each episode reads the local registers, the
-+  // entry and counter of the pinned address, and four workers and four
-+  // counters that move from episode to episode.
-+  task automatic powerup_after(int episode, bit pinned, logic [15:0] address);
++  // 450,000 cycles an episode, so each episode reads the registers that the
++  // case file lists for its pin, and four workers and four counters that move
++  // from episode to episode.
++  task automatic powerup_after(int episode, int pin);
 +    int id;
 +    int status;
-+    int worker = pinned ? int'(address[10:0]) : 0;
++    int worker = pin < 0 ? 0 : int'(powerup_addresses[pin][10:0]);
 +    logic [31:0] value;
 +    logic [31:0] entry = {2'b00, 24'(episode * 40503), 5'(episode), 1'b1};
 +
@@ -120,15 +143,8 @@
 +
 +    // clean reset state
 +    -> powerup_clean;
-+    powerup_read(16'h0001, 32'h1);
-+    powerup_read(16'h0002, 32'h0);
-+    powerup_read(16'h0003, 32'h0);
-+    for (int s = 0; s < SLICES; s++) begin
-+      for (int k = 0; k < 4; k++) powerup_read(16'h0010 + 16'(4 * s + k), 32'h0);
-+    end
-+    if (pinned) begin
-+      powerup_worker(worker);
-+      if (address >= 16'h1000 && address < 16'h1200) powerup_counter(int'(address[8:1]));
++    for (int i = powerup_reads[pin + 1]; powerup_words[i][255:248] == OP_READ; i++) begin
++      powerup_read(powerup_words[i][143:128], powerup_words[i][191:160], powerup_words[i][223:192]);
 +    end
 +    for (int j = 0; j < 4; j++) begin
 +      powerup_worker((episode * 67 + j * 512) % WORKERS);
@@ -147,6 +163,7 @@
 +  // Both resets are low from time zero. The core leaves reset after its
 +  // minimum of 4 cycles, while the management reset has not yet acted.
 +  task automatic powerup_start();
++    powerup_load();
 +    watchdog_cycles = 400000;
 +    powerup_episode = "start state, core first";
 +    mgmt_checks = 1'b1;
@@ -167,7 +184,7 @@
 +        mgmt_in_reset = 1'b0;
 +      end
 +    join
-+    powerup_after(0, 1'b0, 16'h0);
++    powerup_after(0, -1);
 +  endtask
 +
 +  // The pinned request is raised, and both resets fall in the management
@@ -217,9 +234,9 @@
 +
 +    reg_wait_done(id, status);
 +    if (status != 2) fail($sformatf("powerup %s: pinned request not cut by the management reset", powerup_episode));
-+    powerup_after(episode + 1, 1'b1, powerup_addresses[pin]);
++    powerup_after(episode + 1, pin);
 +  endtask
 +
 +  task automatic powerup();
-+    for (int episode = 0; episode < 2 * POWERUP_PINS; episode++) powerup_pinned(episode);
++    for (int episode = 0; episode < 2 * powerup_names.size(); episode++) powerup_pinned(episode);
 +  endtask

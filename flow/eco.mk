@@ -12,7 +12,7 @@ LATE_SRC = $(LATE_BUILD)/src
 LATE_TREES = rtl tb model tests doc
 # the late change of release 1.0, then the reset fix of release 1.1
 LATE_CHANGE_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch eco/doc.patch
-RESET_PATCHES = eco/reset_rtl.patch eco/reset_tb.patch eco/reset_backdoor.patch
+RESET_PATCHES = eco/reset_rtl.patch eco/reset_model.patch eco/reset_tests.patch eco/reset_tb.patch eco/reset_backdoor.patch
 LATE_PATCHES = $(LATE_CHANGE_PATCHES) $(RESET_PATCHES)
 LATE_DESIGN = designs/sched_top_eco.json
 
@@ -99,7 +99,7 @@ $(POWERUP_BUILD)/files.f: $(POWERUP_BUILD)/applied $(LATE_DESIGN) $(LATE_MODELS)
 	printf '%s\n' +incdir+$(POWERUP_SRC)/tb $(LATE_MODELS) $(patsubst $(LATE_SRC)/%,$(POWERUP_SRC)/%,$(LATE_RTL) $(LATE_BENCH)) > $@
 
 powerup-fails: $(POWERUP_BUILD)/files.f
-	@$(call late_run,$(POWERUP_BUILD),+test=powerup); \
+	@$(call late_run,$(POWERUP_BUILD),+test=powerup +cases=$(POWERUP_SRC)/tests/cases); \
 	if grep -q '$(POWERUP_EXPECTED)' $$log; then echo "fails as expected"; else exit 1; fi
 
 # power-up run with the whole state compared by backdoor
@@ -119,8 +119,8 @@ $(BACKDOOR_BUILD)/1_0_1/files.f: $(POWERUP_BUILD)/files.f
 	{ cat $<; echo $(POWERUP_SRC)/$(BACKDOOR_FILE); } > $@
 
 powerup-backdoor: $(BACKDOOR_BUILD)/patched/files.f $(BACKDOOR_BUILD)/1_0_1/files.f
-	@$(call late_run,$(BACKDOOR_BUILD)/patched,+test=powerup +backdoor); \
+	@$(call late_run,$(BACKDOOR_BUILD)/patched,+test=powerup +cases=$(LATE_SRC)/tests/cases +backdoor); \
 	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log || \
 	  ! grep -q '$(BACKDOOR_DONE)' $$log; then exit 1; fi; \
-	$(call late_run,$(BACKDOOR_BUILD)/1_0_1,+test=powerup +backdoor); \
+	$(call late_run,$(BACKDOOR_BUILD)/1_0_1,+test=powerup +cases=$(POWERUP_SRC)/tests/cases +backdoor); \
 	if grep -q '$(BACKDOOR_EXPECTED)' $$log; then echo "fails as expected on 1.0.1"; else exit 1; fi
