@@ -290,10 +290,13 @@ the management reset released first. A pinned state is reached through the
 ports: a request with the pinned address, write data and write flag is
 raised, and both resets fall in the management cycle before the edge that
 sets the request flop. After each episode ``reg_ack`` must have stayed low
-until a request, and registers 0x0001 to 0x0003 and 0x0010 to 0x001F, the
-pinned worker and counter and a moving sample of 4 workers and 4 counters
-must read as after a clean reset. The run is in the patched bench, so
-sign-off runs it on the RTL and on the netlists, and in ``make eco-test``.
+until a request. Registers 0x0001 to 0x0003 and 0x0010 to 0x001F and the
+pinned worker and counter must read as the reference model gives them after
+both resets, with the pending request dropped. The model's generator writes
+the pinned states and these values to the case file ``powerup.mem``. A
+moving sample of 4 workers and 4 counters must read as the scoreboard gives
+them after a clean reset. The run is in the patched bench, so sign-off runs
+it on the RTL and on the netlists, and in ``make eco-test``.
 
 ``make powerup-fails`` runs it on the RTL of release 1.0.1, where the core
 takes a pinned write to the error injection register and the run fails.

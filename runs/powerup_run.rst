@@ -21,9 +21,15 @@ reset released first, ``rst_n`` stays low for 1 to 36 core cycles after the
 rise of ``mgmt_rst_n``. The probe's offsets of the management reset belong
 to the excluded order and are not used.
 
-After each episode the run checks the following. Expected values come from
-the testbench's scoreboard, which the core reset clears. The testbench's own
-checks of the ports during a reset stay on.
+The pinned states and the values expected after both resets are read from
+the case file ``powerup.mem`` in the folder given by ``+cases=``. The
+reference model writes it, after a core reset and a management reset
+applied together that drop the pending request without an access. The
+moving sample is compared with the testbench's scoreboard, which the core
+reset clears. The testbench's own checks of the ports during a reset stay
+on.
+
+After each episode the run checks the following.
 
 ========================  ========================================================
 Check                     Failure line, after ``BENCH FAIL powerup NAME:``
@@ -40,8 +46,10 @@ table write               ``ADDRESS reads VALUE after a write of VALUE``, for a
                           worker entry written after the checks of the state
 ========================  ========================================================
 
-The clean state is read as follows. Every value read must be 0, except bit 0
-of the status register (0x0001).
+The clean state is read as follows. Every value read must be 0, except the
+status register (0x0001), which reads 1. The case file lists the reads of
+the local registers and the slices for the start state, and those of the
+first three parts below for each pinned state.
 
 ========================  ========================================================
 Part                      Registers read after each episode
@@ -184,12 +192,48 @@ counter 200 failed in the start episode with
 ``worker 2047 holds 3, clean 0, 2 of 2331 items differ``. Both copies were
 made by hand and are not part of CI.
 
+Expected values from the model
+------------------------------
+
+The pinned states were first a table in the power-up test file, and the
+clean values came from the scoreboard. They now come from the reference
+model, as for the late change. The model's core reset clears the error
+injection register, the error counts and the parity count as well, which
+the RTL's core reset does and the model had left out. The patched
+generator writes ``powerup.mem`` (392 lines, the start state and 16 pinned
+states), and ``make eco-sources`` compares it with the patched
+``tests/cases``. No line of the run's output changed::
+
+  powerup: 201335 cycles, 0 grants, 0 empty, 0 transfers discarded by resets, latency up to 0
+  BENCH FAIL powerup inject_worker_one, core first: 0002 reads 8000000c after both resets, clean 00000000 (cycle 7847)
+
+==============================  ==========================================  ========
+Run                             Result                                      Run time
+==============================  ==========================================  ========
+``make eco-test``               12 of 12 runs pass                          --
+``make powerup-fails``          fails as expected, same line                1.2 s
+``make powerup-backdoor``       pass on 1.1, fails as expected on 1.0.1     14.3 s
+sign-off, bench check           16 of 16 items, 30.4 s of simulation        --
+                                against the budget of 40 s
+==============================  ==========================================  ========
+
+In the sign-off's bench the power-up run took 8.2 s of the 30.4 s in
+Verilator, on three cores of a loaded machine, where the earlier record
+gives 5.9 s. A copy of the case file
+whose expected credit of worker 0x45 after ``config_pool`` was changed to 7
+failed the patched run with
+``BENCH FAIL powerup config_pool, core first: 3045 reads 00000000 after both
+resets, clean 00000007``. That copy was made by hand and is not part of CI.
+
 Not checked
 -----------
 
 * Through the register port, the run still reads only a sample of the
   worker table and the counters. The full compare is made by the backdoor,
-  on the RTL in the simulator only, and not in the sign-off's bench.
+  on the RTL in the simulator only, and not in the sign-off's bench. The
+  sample is compared with the scoreboard and not with the model.
+* The model writes one set of expected values for each pinned state, so
+  both orders of release are checked against the same values.
 * The backdoor leaves out the register file's flops that have no reset
   (``stat_inject_bits`` and ``access_rdata``), the register port, the
   dispatcher's pipeline and summary tables, the sweep, and the slices'
