@@ -115,6 +115,14 @@ After the late change (run 17) the slice's mean latency is 188.0 ps, its
 skew 23.7 ps and its port registers lie within 16.1 ps of the mean. The
 top's layout and its figures are unchanged (run 18).
 
+The reset fix of release 1.1 adds three flops to the top's ``clk`` tree and
+changes 20 of its instances (run 35). The top's mean latency is then
+421.7 ps, its skew 25.9 ps and its port registers lie within 6.7 ps of the
+mean. Its own setup slack at SS is +10.7 ps and its hold slack at FF
++11.3 ps (+7.5 and +11.3 ps before), and flat timing across both levels
+gives +40.0 ps of setup at SS and +10.2 ps of hold at FF. The port budgets
+are unchanged.
+
 The top's tree reaches the slices' clock pins early by the insertion delay
 of the slices' timing views. In the flat design the slices' registers still
 arrive before the top's, so that the mean over both levels lies 39 ps (FF)
@@ -150,7 +158,8 @@ the top, because the two drops add.
      -
 
 After the late change the slice's drop is unchanged (0.48% on the worst
-rail) and its power is 51.7 mW (run 17).
+rail) and its power is 51.7 mW (run 17). The reset fix leaves the top's drop at 1.49% on
+the worst rail and its power at 224.2 mW (run 35).
 
 The slice's power includes 30 mW of macros (6 mW for each payload macro and
 3 mW for each other macro). The top's total counts each slice with its own
