@@ -27,6 +27,8 @@ and DRC counts the router's own violations.
 25  release 1.0, patched    whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 27  release 1.0.1, frozen   whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 29  release 1.0.1, patched  whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+32  release 1.1, frozen     whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
+34  release 1.1, patched    whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -69,6 +71,8 @@ cells.
 28  release 1.0.1, frozen       whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 30  release 1.0.1, patched      whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 31  reset fix (ECO), dev build  whole sign-off, FAIL  +10.7    +11.3     0         0    13,794  55.4%
+33  release 1.1, frozen         whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
+35  release 1.1, patched        whole sign-off, PASS  +10.7    +11.3     0         0    13,794  55.4%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -105,5 +109,8 @@ Records:
   without the reset fix (``make powerup-fails``)
 - ``eco_top.rst``: row 31, the reset fix of release 1.1 as an ECO on the
   routed top, with its failures and fixes; the verdict's two failures
-  belong to the development build, and the whole state
+  belong to the development build
+- ``release_1_1.rst``: rows 32 to 35, release 1.1 from a clean checkout of
+  commit 4f17574, with the patched top signed off against the routed top of
+  1.0.1 by its ``[frozen]`` table, and the whole state
   compared by backdoor after each episode (``make powerup-backdoor``)

@@ -57,16 +57,17 @@ sched_top_eco,bench_grant_mps,400
 sched_top_eco,bench_grant_polled_mps,391.4
 sched_top_eco,bench_pull_to_grant_cycles,11
 sched_top_eco,bench_slice_grant_mps,400
-sched_top_eco,cell_area_um2,2274.44
+sched_top_eco,cell_area_um2,2276.08
 sched_top_eco,core_area_um2,130031
 sched_top_eco,die_area_um2,131607
-sched_top_eco,excepted_endpoints,340
+sched_top_eco,eco_cells_changed,18
+sched_top_eco,excepted_endpoints,344
 sched_top_eco,exceptions,14
-sched_top_eco,hold_slack_ns,0.011349
+sched_top_eco,hold_slack_ns,0.011331
 sched_top_eco,max_delays_ns,1.25
 sched_top_eco,period_ns,1.25
-sched_top_eco,power_mw,224.189
-sched_top_eco,setup_slack_ns,0.007465
-sched_top_eco,synth_cells,8048
-sched_top_eco,timed_endpoints,15422
-sched_top_eco,wire_length_um,195155
+sched_top_eco,power_mw,224.193
+sched_top_eco,setup_slack_ns,0.010673
+sched_top_eco,synth_cells,8163
+sched_top_eco,timed_endpoints,15434
+sched_top_eco,wire_length_um,195532
