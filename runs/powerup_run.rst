@@ -245,9 +245,9 @@ Not checked
   the request flop, with one management period (10 ns) and phase (3.3 ns).
 * The order in which the core leaves reset while the management reset has
   never been applied stays excluded and is not run.
-* No gate-level run was made. The random and all-ones starts above are of
-  the RTL.
+* The gate-level runs are sign-off's alone. In run 35 (release 1.1) its
+  gatesim check passed the power-up run on the synthesized and the final
+  netlist of the patched top, from three random starts and from all ones
+  (``BENCH PASS`` in all eight). The backdoor compare runs on the RTL only.
 * The Verilator runs on the RTL of release 1.0.1 were made by hand and are
   not part of CI. ``make powerup-fails`` uses the simulator only.
-* Interface, "Resets" and Design review, R4-4 still give the power-up rule
-  of release 1.0.1.
