@@ -13,7 +13,8 @@ late change. R5-1 to R5-10 come from the review of the reset fix of release
 row gives the failing case, its severity, the fix now in Plan and Interface (or
 the reason for none), and the testbench run or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
-in ``+test=directed``.
+in ``+test=directed``, except R4-4, whose cases are the episodes of
+``+test=powerup``.
 
 .. list-table::
    :header-rows: 1
