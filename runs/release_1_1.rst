@@ -165,7 +165,9 @@ CI (``.ci/run`` on a fresh clone of commit 4f17574 with an empty ``HOME``,
 held to 6 cores beside ``make signoff``) passed 21 of 21 steps in 26 minutes
 12 seconds. The new steps are the power-up run failing on the RTL of release
 1.0.1, the proofs of the register port's resets and the power-up run's
-backdoor compare.
+backdoor compare. On a fresh clone of commit 40a4907, which adds the records of this
+build, it passed 21 of 21 steps in about 18 minutes, alone on the
+machine.
 
 Release 1.0.1
 -------------
