@@ -11,6 +11,10 @@ layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 # equivalence, with scan held off
 # $(call equivalence,NETLIST,FOLDER)
 equivalence = THREADS=$(THREADS) sh tools/eqcheck.sh $(1) $(2)
+# the same proof, which must find a difference
+# $(call equivalence_fails,NETLIST,FOLDER)
+equivalence_fails = THREADS=$(THREADS) sh tools/eqcheck.sh $(1) $(2); test $$? -eq 1 && \
+  grep 'Verdict: NOT-EQUIVALENT' $(2)/eqcheck.log
 
 # clock tree options of the layout tool beyond OpenROAD's
 # The tree builder spends skew on data paths unless a limit bounds it, and the
