@@ -197,5 +197,4 @@ eco-checks: eco-top
 eco-top-equivalence-fails: $(ECO_TOP)/final.odb $(POWERUP_BUILD)/applied
 	$(TOP_ENV) $(ECO_TOP_ENV) VERILOG_FILES="$(patsubst $(LATE_SRC)/%,$(POWERUP_SRC)/%,$(ECO_TOP_VERILOG_FILES))" \
 	  SYNTH_STAGES=$(ECO_TOP)/synth_stages EQ_CLOCKS="clk mgmt_clk" \
-	  $(call equivalence,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence_1_0_1); test $$? -eq 1
-	grep 'Verdict: NOT-EQUIVALENT' $(ECO_TOP)/equivalence_1_0_1/eqcheck.log
+	  $(call equivalence_fails,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence_1_0_1)

@@ -14,12 +14,12 @@ Synthesis of the patched top gave 8,163 cells and 3,328 registers, three
 more than release 1.0.1 (``u_mgmt_reset_core.first_stage``,
 ``u_mgmt_reset_core.rst`` and ``u_reg_port.mgmt_wait``). The scan netlist
 step gave the new flops the chains of the routed top. The netlist change on
-the routed database proved 608 nets of the new netlist equal to nets of the
-layout and brought in the rest::
+the routed database found 16 of 14,663 inputs of registers, blocks and
+output ports with another signal, proved 608 nets of the new netlist equal
+to nets of the layout and brought in 5 gates of the new netlist (the
+router's messages are quoted in ``tools/README.rst``, "Top ECO"). The
+project's count of the stage::
 
-  Of 14663 inputs of registers, blocks and output ports 16 get another signal.
-  5 gates of the new netlist come, 0 signals are mended by a few gates, 0
-  inputs of gates move. The solver proved 608 nets equal and gave up on 0.
   cells added 13, removed 4, resized 0, moved 0
 
 The 13 new cells are the three flops and ten gates of the core side's
@@ -53,11 +53,8 @@ management chain, so each new flop is placed by hand on a chain of
 
 The first repair used the top's own margins of 20 ps (setup) and 15 ps
 (hold). After routing, the flow read 17.5 ps of setup at SS and 2.9 ps of
-hold at FF. The repair buffered one setup end and 45 hold ends::
-
-  [INFO RSZ-0094] Found 1 endpoints with setup violations.
-  [INFO RSZ-0046] Found 45 endpoints with hold violations.
-  [INFO RSZ-0032] Inserted 48 hold buffers.
+hold at FF. The repair found one setup end and 45 hold ends under those
+margins and inserted one rebuffer and 48 hold buffers.
 
 Only one of the 45 hold ends was new (the scan input of ``mgmt_wait``, at
 2.9 ps). The others were the top's own input paths from ``reg_addr``,
@@ -79,25 +76,16 @@ sign-off setup, SS         +7.3 ps          +10.7 ps
 sign-off hold, FF          +14.2 ps         +11.3 ps
 =========================  ===============  ===============
 
-The equivalence check first failed to start, since eqcheck runs in its own
-folder and the patched slice's view was given by a relative path::
-
-  Verdict: UNCHECKABLE-SETUP (exit 4): library-unusable
-  build/eco/sched_slice/sched_slice_slow.lib: No such file or directory
-
-With that path absolute and ``clk`` as the only clock, as for the slice, it
-found no proof::
-
-  diagnosis: no trace: runs made paired registers differ, but no port showed
-  it; 498 registers of the golden stayed unknown
-  Verdict: INCONCLUSIVE (exit 2)
-
-The registers of ``mgmt_clk`` never ticked. With both clocks listed, and so
+The equivalence check first failed to start, since the checker runs in its
+own folder and the patched slice's view was given by a relative path. With
+that path absolute and ``clk`` as the only clock, as for the slice, it ended
+without an answer, because the registers of ``mgmt_clk`` never ticked (498
+registers of the reference stayed unknown). With both clocks listed, and so
 with glitches on clocks and resets not looked for and the crossings left to
 sign-off, the final netlist was proved equal to the patched RTL in about
-three minutes (``Verdict: EQUIVALENT``). Against the RTL of release 1.0.1 the
-same proof finds a difference at ``reg_rdata[10]`` (``Verdict:
-NOT-EQUIVALENT``, ``make eco-top-equivalence-fails``).
+three minutes. Against the RTL of release 1.0.1 the same proof finds a
+difference at ``reg_rdata[10]`` (``make eco-top-equivalence-fails``). The
+checker's verdicts are quoted in ``tools/README.rst``, "Top ECO".
 
 Results
 -------

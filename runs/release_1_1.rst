@@ -24,14 +24,14 @@ Build
 Every stage of both levels and of the late change was built again from the
 sources. The frozen top's DEF is byte for byte that of release 1.0.1's build,
 and the reset fix's ECO stage wrote the DEF of the development build (row
-31) byte for byte. Its own checks in ``make eco-top``::
+31) byte for byte. The equivalence check proved the ECO netlist equal to
+the patched RTL. The project's own counts in ``make eco-top``::
 
   registers: 3328, added 3, removed 0
   cells added 13, removed 4, resized 0, moved 0
   frozen cells 24223, final cells 24233
   added 14, removed 4, resized 0, reconnected 2
   eco size: PASS, 20 cells changed, 0.08% against at most 3%
-  Verdict: EQUIVALENT (exit 0)          (ECO netlist against the patched RTL)
   scan shift passed on 20 chains
 
 Whole runs (``make signoff``, 12:07 to 13:22)
