@@ -176,3 +176,11 @@ Release 1.0.1 stays buildable from its commit, 08390b9. A checkout of that
 commit holds its own flow, patches and sign-off configurations, and needs
 nothing of release 1.1. It was not built again for this record; its build
 from a clean checkout is in ``runs/release_1_0_1.rst``.
+
+Commits after the release commit
+--------------------------------
+
+The commits after 4f17574 change records, documents, the pictures, the
+tools' log excerpts and the target ``eco-top-equivalence-fails``, which is
+not part of ``make signoff``. No file that the build or sign-off reads
+changed.
