@@ -182,5 +182,5 @@ Commits after the release commit
 
 The commits after 4f17574 change records, documents, the pictures, the
 tools' log excerpts and the target ``eco-top-equivalence-fails``, which is
-not part of ``make signoff``. No file that the build or sign-off reads
-changed.
+not part of ``make signoff``, with the macro in ``tools/tools.mk`` that only
+that target calls. No other file that the build or sign-off reads changed.
