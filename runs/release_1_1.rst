@@ -167,7 +167,8 @@ held to 6 cores beside ``make signoff``) passed 21 of 21 steps in 26 minutes
 1.0.1, the proofs of the register port's resets and the power-up run's
 backdoor compare. On a fresh clone of commit 40a4907, which adds the records of this
 build, it passed 21 of 21 steps in about 18 minutes, alone on the
-machine.
+machine, and on a fresh clone of commit 8fd03e7, after the macro for
+``eco-top-equivalence-fails``, in about 19 minutes.
 
 Release 1.0.1
 -------------
