@@ -4,6 +4,7 @@
 #   scan-top         the same through the 20 chains of the top's final netlist with its four slices
 #   reset-unknowns   a four-state RTL run of the testbench, which fails on a control output unknown after reset
 #   targets          slice utilization, channels between slices, SLVT share, IR drop of both levels, clock-path slew
+#   cell-classes     count, area and sign-off power of each class of cell in the final DEF of both levels
 #   signoff-checks   all of the above
 #   signoff          both levels rebuilt to GDS and patched, four whole sign-off runs, then the checks on both designs
 #   release          the release bars (signoff run --release) on the four configurations, after signoff
@@ -32,10 +33,11 @@ MAX_CHANNEL = 12
 MAX_SLVT = 25
 MAX_IR_DROP = 3
 
-SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets
+SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-classes
 
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
-  flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails
+  flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
+  cell-classes-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -132,6 +134,22 @@ targets: $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v $(CHECK_TOP)/final.def scri
 	  --flat-results $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) \
 	  --utilization $(SLICE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
 	  --channel $(MAX_CHANNEL) --slvt $(MAX_SLVT) --ir-drop $(MAX_IR_DROP)
+
+# cells of the final layouts by class, with the power of each from the
+# per-instance table of the level's whole sign-off run
+CLASS_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) \
+  $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef),--lef $(lef))
+CELL_CLASSES = $(CHECKS)/cell_classes_$(SLICE_RUN).txt $(CHECKS)/cell_classes_$(TOP_RUN).txt
+
+cell-classes: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/cell_classes.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/cell_classes.py --def $(CHECK_SLICE)/final.def --synth $(CHECK_SLICE)/synth.v $(CLASS_LEFS) \
+	  --power build/signoff/$(SLICE_RUN)/power/instances.tsv --name $(SLICE_RUN) \
+	  --csv $(CHECKS)/cell_classes_$(SLICE_RUN).csv > $(CHECKS)/cell_classes_$(SLICE_RUN).txt
+	python3 scripts/cell_classes.py --def $(CHECK_TOP)/final.def --synth $(CHECK_TOP)/synth.v $(CLASS_LEFS) \
+	  --lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --power build/signoff/$(TOP_RUN)/power/instances.tsv --name $(TOP_RUN) \
+	  --csv $(CHECKS)/cell_classes_$(TOP_RUN).csv > $(CHECKS)/cell_classes_$(TOP_RUN).txt
+	cat $(CELL_CLASSES)
 
 # sign-off from the sources
 # Every level is built to GDS first, the slice with its views ahead of the
@@ -252,7 +270,7 @@ $(eval $(call top_views,build/eco/$(TOP_DESIGN),build/eco/$(TOP_DESIGN),build/ec
 # bad inputs
 # Each target passes only when its check rejects the input, for the reason
 # that the input was made for.
-signoff-checks-fail: flat-timing-fails scan-fails reset-unknowns-fails targets-fails
+signoff-checks-fail: flat-timing-fails scan-fails reset-unknowns-fails targets-fails cell-classes-fails
 BAD = $(CHECKS)/bad_inputs
 
 # the slice alone against a clock far faster than its own
@@ -289,6 +307,18 @@ targets-fails:
 	  --channel $(MAX_CHANNEL) --slvt $(MAX_SLVT) --ir-drop $(MAX_IR_DROP) > $(CHECKS)/missed_targets.log; test $$? -eq 1
 	cat $(CHECKS)/missed_targets.log
 	test $$(grep -c ': FAIL$$' $(CHECKS)/missed_targets.log) -eq 5
+
+# a DEF with a cell that no LEF holds and a line that does not parse, and
+# the same DEF mended, which must pass
+cell-classes-fails:
+	@mkdir -p $(BAD)
+	python3 scripts/cell_classes.py --def tests/cases/cell_classes/bad.def --synth tests/cases/cell_classes/synth.v \
+	  $(foreach lef,$(SC_LEF),--lef $(lef)) > $(BAD)/cell_classes.log 2>&1; test $$? -eq 1
+	cat $(BAD)/cell_classes.log
+	grep -q 'cannot parse component line' $(BAD)/cell_classes.log
+	grep -q 'which is in no LEF given' $(BAD)/cell_classes.log
+	python3 scripts/cell_classes.py --def tests/cases/cell_classes/good.def --synth tests/cases/cell_classes/synth.v \
+	  $(foreach lef,$(SC_LEF),--lef $(lef)) > $(BAD)/cell_classes_good.log
 
 # The grant flop is cleared as the synchronized core reset rises, not at the
 # next edge, so the grant due in the third cycle of a core reset is lost. The

@@ -49,6 +49,7 @@ step "scan check rejects a broken chain" make scan-fails
 step "reset check rejects an unknown output" make reset-unknowns-fails
 step "resets run rejects a response window a cycle short" make response-window-fails
 step "targets check rejects missed targets" make targets-fails
+step "cell class count rejects a bad DEF" make cell-classes-fails
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
