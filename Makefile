@@ -118,9 +118,10 @@ $(SLICE)/4_place.odb: $(SLICE)/place.sum
 CORNER_SETTINGS = CORNERS FAST_LIB_FILES MACRO_LIB_FILES
 $(SLICE)/cts.sum: $(SLICE)/4_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
-	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/slice/cts.tcl, \
+	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/common/scan_restitch.tcl flow/common/port_hold.tcl flow/slice/cts.tcl, \
 	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS PORT_BUFFER \
-	  SETUP_MARGIN HOLD_MARGIN)
+	  SETUP_MARGIN HOLD_MARGIN PORT_HOLD_CELL PORT_HOLD_MARGIN PORT_HOLD_SETUP PORT_HOLD_MOST PORT_HOLD_SKIP SCAN_RESTITCH \
+	  MACRO_CLOCK_LIFT)
 
 $(SLICE)/5_cts.odb: $(SLICE)/cts.sum
 	STAGE_INPUT=$(SLICE)/4_place.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \

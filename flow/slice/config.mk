@@ -10,7 +10,7 @@ export MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 # the growth is the measured one from the synthesized cells, flops at their
 # scan area, to the final layout with taps, tree and hold buffers
 export CORE_UTILIZATION = 54
-export PLACED_GROWTH = 22
+export PLACED_GROWTH = 13
 export DIE_HEIGHT = 92
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2
@@ -33,7 +33,10 @@ export SUPPLY_PIN_LAYER = M6
 export STRAP_PITCH = 5.4
 
 # scan and placement
+# The chains are stitched by place after global placement, and again by leaf
+# of the clock tree once it stands.
 export SCAN_CHAINS = 4
+export SCAN_RESTITCH = {0 1 2 3}
 export PLACE_DENSITY = 0.60
 
 # clock tree and scan outputs
@@ -41,10 +44,18 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_LIFT = 1
 
 # repair after the tree, in ps
+# Delay cells, barred elsewhere, go behind the input ports that miss hold
+# where setup has room for them.
 export SETUP_MARGIN = 20
-export HOLD_MARGIN = 10
+export HOLD_MARGIN = 8
+export PORT_HOLD_CELL = HB4xp67_ASAP7_75t_R
+export PORT_HOLD_MARGIN = 10
+export PORT_HOLD_SETUP = 100
+export PORT_HOLD_MOST = 3
+export PORT_HOLD_SKIP = clk scan_en
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

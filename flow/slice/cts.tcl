@@ -5,18 +5,7 @@ source flow/common/open_corners.tcl
 # has 19.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# a buffer before each scan output
-# Stitching after placement left some chains ending on a flop that drives its
-# port directly, and every switching port needs a buffer.
 set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-  if {![string match scan_out* [$port getName]]} continue
-  set driver [lindex [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == output"] 0]
-  if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(PORT_BUFFER) \
-      -buffer_name [string map {[ _ ] {}} [$port getName]]_buffer -net_name [string map {[ _ ] {}} [$port getName]]_chain
-  }
-}
 
 # edge strips released
 # The tree builder keeps its buffers out of placement regions, which left the
@@ -46,9 +35,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 
 # each macro beside the nearest ungated leaf buffer
 # A macro clock pin loads as much as 40 register pins, so each macro gets a
-# buffer of its own, of the leaf's size, on the net that feeds that leaf. The
-# walk goes from the clock port through buffers alone, so that no memory lands
-# behind a clock gate.
+# buffer of its own, of the leaf's size. The walk goes from the clock port
+# through buffers alone, so that no memory lands behind a clock gate. The
+# buffer hangs MACRO_CLOCK_LIFT levels above the net that feeds that leaf:
+# the memories' inputs need 50 ps of hold, and an earlier clock meets much of
+# it in the tree, which also gives time to the paths out of the memories.
 proc ungated_leaves {} {
   set found {}
   set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
@@ -90,13 +81,38 @@ foreach pin $macro_clocks {
   }
   set inst [$pin getInst]
   set name [$inst getName]
-  $pin connect [[$best findITerm A] getNet]
+  set net [[$best findITerm A] getNet]
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LIFT)} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  $pin connect $net
   set side [expr {$pin_x < [[$inst getBBox] xCenter] ? -1 : 1}]
   set x [expr {double($pin_x) / $dbu + $side * ($::env(MACRO_HALO) + 0.5)}]
   set y [expr {double($pin_y) / $dbu}]
   insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $name/clk] -location [list $x $y] \
     -buffer_name clkbuf_macro -net_name clknet_macro
   puts [format "macro clock: %s beside %s, %.1f um apart" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+source flow/common/scan_restitch.tcl
+
+# a buffer before each scan output
+# Stitching after placement left some chains ending on a flop that drives its
+# port directly, and every switching port needs a buffer.
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set driver [lindex [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == output"] 0]
+  if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(PORT_BUFFER) \
+      -buffer_name [string map {[ _ ] {}} [$port getName]]_buffer -net_name [string map {[ _ ] {}} [$port getName]]_chain
+  }
 }
 global_connect
 detailed_placement
@@ -108,9 +124,13 @@ set_propagated_clock [all_clocks]
 
 # setup and hold at both corners
 estimate_parasitics -placement
+source flow/common/port_hold.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Ends that meet the margin get no more padding. The repair otherwise pads
+# them against coupling, which sign-off does not count, and that took 500
+# buffers at global routing.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 global_connect
 detailed_placement
 check_placement -verbose

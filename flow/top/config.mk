@@ -16,7 +16,7 @@ TOP_MACRO_LIB_FILES = $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(S
 # floorplan
 TOP_ASPECT = 1.3
 TOP_CORE_MARGIN = 1.08
-SLICE_CHANNEL = 10.8
+SLICE_CHANNEL = 5.4
 SLICE_MARGIN = 5.4
 REQUEST_STRIP = 17.28
 PORT_STRIP = 21.6
@@ -45,6 +45,7 @@ BUMP_PAD = 16
 # scan and placement
 TOP_CORE_CHAINS = 16 17 18
 TOP_MANAGEMENT_CHAINS = 19
+TOP_SCAN_RESTITCH = {$(TOP_CORE_CHAINS)} {$(TOP_MANAGEMENT_CHAINS)}
 TOP_PLACE_DENSITY = 0.60
 
 # slice views by corner, for the stages after placement
@@ -56,10 +57,16 @@ TOP_CORNERS = slow fast
 TOP_CLOCK_WIRE_LAYER = M5
 TOP_CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_MEMORY_CLOCK_OFFSET = -20
 
 # repair after the tree, in ps
 TOP_SETUP_MARGIN = 20
-TOP_HOLD_MARGIN = 15
+TOP_HOLD_MARGIN = 8
+TOP_PORT_HOLD_SKIP = clk mgmt_clk scan_en
+# The pull inputs' hold delay takes the top's tightest setup (design review
+# R4-1). The SLVT delay cell gives 1.7 ps of slow-corner delay for each ps at
+# the fast corner, where the RVT cells and buffers give 1.9 to 2.0.
+TOP_PORT_HOLD_CELL = HB4xp67_ASAP7_75t_SL
 
 # routing
 TOP_ROUTING_ADJUSTMENT = 0.25

@@ -76,10 +76,13 @@ set pins [dict get [::clock_arrival::sinks clk] slow]
 set pins [dict filter $pins script {pin time} {expr {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]}}]
 set mean [::clock_arrival::mean $pins]
 
-# Up to twelve nets of the tree, within 50 um of the nearest, are tried in
-# turn as the buffer's input, and the one that clocks the memory nearest the
-# mean is kept. The nearest leaf alone clocked the worker table 38 ps late on
-# one placement and 158 ps early on another.
+# Up to 24 nets of the tree, within 100 um of the nearest, are tried in turn
+# as the buffer's input, and the one that clocks the memory nearest its aim is
+# kept. The aim is TOP_MEMORY_CLOCK_OFFSET from the registers' mean at the
+# slow corner: an early memory clock meets part of the memories' 50 ps input
+# hold in the tree, and gives that time to the paths out of the memories. The
+# nearest leaf alone clocked the worker table 38 ps late on one placement and
+# 158 ps early on another.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set nets [ungated_nets]
 foreach pin $memory_clocks {
@@ -94,9 +97,9 @@ foreach pin $memory_clocks {
     lappend ranked [list [tcl::mathfunc::min {*}$distance] $net]
   }
   set ranked [lsort -integer -index 0 $ranked]
-  set reach [expr {[lindex $ranked 0 0] + 50 * $dbu}]
+  set reach [expr {[lindex $ranked 0 0] + 100 * $dbu}]
   set near {}
-  foreach candidate [lrange $ranked 0 11] {
+  foreach candidate [lrange $ranked 0 23] {
     if {[lindex $candidate 0] <= $reach} {
       lappend near $candidate
     }
@@ -119,7 +122,7 @@ foreach pin $memory_clocks {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set offset [expr {[slow_arrival [get_pins $name/clk]] - $mean}]
+    set offset [expr {[slow_arrival [get_pins $name/clk]] - $mean - $::env(MEMORY_CLOCK_OFFSET)}]
     if {![llength $best] || abs($offset) < abs([lindex $best 0])} {
       set best [list $offset $net $distance]
     }
@@ -128,7 +131,7 @@ foreach pin $memory_clocks {
   lassign $best offset net distance
   $input disconnect
   $input connect $net
-  puts [format "memory clock: %s fed from %s, %.1f um apart, %+.1f ps from the registers' mean" \
+  puts [format "memory clock: %s fed from %s, %.1f um apart, %+.1f ps from its aim" \
     $name [[net_driver $net] getName] [expr {double($distance) / $dbu}] $offset]
 
   # repeaters where every near net is early
@@ -144,10 +147,11 @@ foreach pin $memory_clocks {
     insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins [get_pins [$buffer getName]/A] \
       -location [list $x $y] -buffer_name clkbuf_memory -net_name clknet_memory
     estimate_parasitics -placement
-    set offset [expr {[slow_arrival [get_pins $name/clk]] - $mean}]
-    puts [format "memory clock: %s with %d repeaters, %+.1f ps from the registers' mean" $name [expr {$count + 1}] $offset]
+    set offset [expr {[slow_arrival [get_pins $name/clk]] - $mean - $::env(MEMORY_CLOCK_OFFSET)}]
+    puts [format "memory clock: %s with %d repeaters, %+.1f ps from its aim" $name [expr {$count + 1}] $offset]
   }
 }
+source flow/common/scan_restitch.tcl
 global_connect
 detailed_placement
 
@@ -157,6 +161,7 @@ set_propagated_clock [all_clocks]
 
 # setup at both corners in the functional mode
 estimate_parasitics -placement
+source flow/common/port_hold.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 
@@ -169,7 +174,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gat
 # since the functional mode holds it constant.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Ends that meet the margin get no more padding, as in the slice.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect

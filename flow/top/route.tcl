@@ -15,7 +15,8 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# no padding of ends that meet the margin, as after the tree
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
