@@ -125,10 +125,12 @@ $(TOP)/bumps.toml: $(TOP)/4_place.odb scripts/bumps.py
 # stages after placement, at the slow and fast corners
 TOP_CORNER_ENV = CORNERS="$(TOP_CORNERS)" MEMORY_LIB_FILES="$(TOP_MEMORY_LIB_FILES)" SLICE_SLOW_LIB=$(SLICE_LIB) \
   SLICE_FAST_LIB=$(SLICE_FAST_LIB) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
-  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SCAN_RESTITCH="$(TOP_SCAN_RESTITCH)" \
+  PORT_HOLD_SKIP="$(TOP_PORT_HOLD_SKIP)" PORT_HOLD_CELL=$(TOP_PORT_HOLD_CELL)
 TOP_CORNER_INPUTS = $(TOP_SDC_FILE) $(TOP_MACRO_LEF_FILES) $(TOP_MEMORY_LIB_FILES) $(SLICE_LIB) $(SLICE_FAST_LIB) \
   flow/top/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl flow/common/stage_summary.tcl
-TOP_CORNER_SETTINGS = TOP_CORNERS FAST_LIB_FILES TOP_CLOCK_WIRE_LAYER TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+TOP_CORNER_SETTINGS = TOP_CORNERS FAST_LIB_FILES TOP_CLOCK_WIRE_LAYER TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SCAN_RESTITCH \
+  TOP_PORT_HOLD_SKIP TOP_PORT_HOLD_CELL PORT_HOLD_MARGIN PORT_HOLD_SETUP PORT_HOLD_MOST
 
 # clock tree
 # The tree builder spends skew on data paths unless a limit bounds it, and the
@@ -136,12 +138,15 @@ TOP_CORNER_SETTINGS = TOP_CORNERS FAST_LIB_FILES TOP_CLOCK_WIRE_LAYER TOP_SETUP_
 TOP_CTS_TOOL_ARGS = -max_skew 30 -max_slew 40
 
 $(TOP)/cts.sum: $(TOP)/4_place.odb FORCE
-	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top/cts.tcl flow/top/clock_summary.tcl, \
-	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_CTS_TOOL_ARGS)
+	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top/cts.tcl flow/top/clock_summary.tcl flow/common/scan_restitch.tcl \
+	  flow/common/port_hold.tcl, \
+	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_CTS_TOOL_ARGS \
+	  TOP_MEMORY_CLOCK_OFFSET)
 
 $(TOP)/5_cts.odb: $(TOP)/cts.sum
 	STAGE_INPUT=$(TOP)/4_place.odb STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) \
 	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+	  MEMORY_CLOCK_OFFSET=$(TOP_MEMORY_CLOCK_OFFSET) \
 	  $(TOP_LAYOUT) -log $(TOP_LOGS)/5_cts.log flow/top/cts.tcl > /dev/null
 
 # global and detailed routing
