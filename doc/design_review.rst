@@ -288,10 +288,10 @@ Review of the reset fix
 -----------------------
 
 The reset fix of release 1.1 changes the architecture of the register port,
-so it was reviewed once by a separate session that had no part in its design,
-on the RTL patch alone (before the top's ECO existed). The review worked the
-reset orders through the RTL, and backed its claims by three experiments of
-its own: a bench of the patched and the frozen port side by side, a formal
+so it had an independent review: a review of the RTL patch alone, by a
+reviewer with no part in the fix's design, made before the top's ECO existed.
+The review worked the reset orders through the RTL, and backed its claims by
+three experiments of its own: a bench of the patched and the frozen port side by side, a formal
 harness of the three reset synchronizers and the port from any start state,
 and the power-up probe moved onto the patched testbench. The formal harness
 is now ``make reset-proofs``, and the other two are kept as probes in
