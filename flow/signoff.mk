@@ -141,12 +141,16 @@ CLASS_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) \
   $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef),--lef $(lef))
 CELL_CLASSES = $(CHECKS)/cell_classes_$(SLICE_RUN).txt $(CHECKS)/cell_classes_$(TOP_RUN).txt
 
+# A patched layout keeps the frozen netlist's names outside the changed
+# cones, so both synthesized netlists are read.
 cell-classes: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/cell_classes.py
 	@mkdir -p $(CHECKS)
-	python3 scripts/cell_classes.py --def $(CHECK_SLICE)/final.def --synth $(CHECK_SLICE)/synth.v $(CLASS_LEFS) \
+	python3 scripts/cell_classes.py --def $(CHECK_SLICE)/final.def --synth $(SLICE_DIR)/synth.v \
+	  --synth $(CHECK_SLICE)/synth.v $(CLASS_LEFS) \
 	  --power build/signoff/$(SLICE_RUN)/power/instances.tsv --name $(SLICE_RUN) \
 	  --csv $(CHECKS)/cell_classes_$(SLICE_RUN).csv > $(CHECKS)/cell_classes_$(SLICE_RUN).txt
-	python3 scripts/cell_classes.py --def $(CHECK_TOP)/final.def --synth $(CHECK_TOP)/synth.v $(CLASS_LEFS) \
+	python3 scripts/cell_classes.py --def $(CHECK_TOP)/final.def --synth $(TOP)/synth.v --synth $(CHECK_TOP)/synth.v \
+	  $(CLASS_LEFS) \
 	  --lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --power build/signoff/$(TOP_RUN)/power/instances.tsv --name $(TOP_RUN) \
 	  --csv $(CHECKS)/cell_classes_$(TOP_RUN).csv > $(CHECKS)/cell_classes_$(TOP_RUN).txt
 	cat $(CELL_CLASSES)

@@ -24,6 +24,7 @@ CLASS_ORDER = (
     "clock tree",
     "setup and design repair",
     "hold repair",
+    "ECO cells",
     "taps",
     "fill",
 )
@@ -56,6 +57,8 @@ ADDED_RULES = [
     (r"input\d+", "setup and design repair", "input", None),
     (r"output\d+", "setup and design repair", "output", None),
     (r"scan_out.*_buffer\d*", "setup and design repair", "scan_out buffer", None),
+    (r"eco_tie_\d+", "ECO cells", None, ("TIEHI", "TIELO")),
+    (r"(\S+__)?eco\d+", "ECO cells", None, None),
 ]
 ADDED_RULES = [(re.compile(pattern), *rest) for pattern, *rest in ADDED_RULES]
 
@@ -489,7 +492,8 @@ def power_cells(total, cell_power):
 def main():
     parser = argparse.ArgumentParser(description="Count, area and power of each class of cell in a final DEF.")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
-    parser.add_argument("--synth", required=True, help="synthesized Verilog netlist")
+    parser.add_argument("--synth", action="append", required=True,
+                        help="synthesized Verilog netlist (repeat for an ECO: the frozen and the patched one)")
     parser.add_argument("--lef", action="append", required=True, help="LEF with masters (repeat)")
     parser.add_argument("--power", help="per-instance power table (tab separated)")
     parser.add_argument("--name", help="label of the level in the output")
@@ -500,7 +504,10 @@ def main():
     try:
         macros = read_lef(arguments.lef, problems)
         design, components, ports, nets = read_def(arguments.def_path, problems)
-        synthesized = read_synthesis(arguments.synth, design, problems)
+        synthesized = {}
+        arguments.synth = list(dict.fromkeys(arguments.synth))
+        for path in arguments.synth:
+            synthesized.update(read_synthesis(path, design, problems))
         power = read_power(arguments.power, problems) if arguments.power else None
     except OSError as error:
         problems.add(str(error))
@@ -587,10 +594,10 @@ def main():
         hold_rows.append([group, len(names), area(names)] + power_cells(total_power(names), cell_power))
 
     with_power = power is not None
-    print(f"{label}: read {arguments.def_path} and synthesized netlist {arguments.synth}")
+    print(f"{label}: read {arguments.def_path} and synthesized netlist {' and '.join(arguments.synth)}")
     print()
     print("\n".join(format_rows(rows, with_power)))
-    print(f"removed by the flow (in the synthesized netlist, not in the DEF): {removed}")
+    print(f"in a synthesized netlist but not in the DEF: {removed}")
     print()
     print("hold repair by endpoint")
     print("\n".join(format_rows(hold_rows, with_power)))

@@ -65,10 +65,8 @@ except = [
   # the queue compare and the gating of the enqueue behind them
   "_19397_", "_19400_", "_19404_", "_19408_", "_19412_", "_19413_", "_19414_", "_19418_", "_19422_",
   "_19426_", "_19430_", "_19431_", "_19432_", "_19433_", "_34286_",
-  # the next state and the scan inputs of the removed registers
-  "_32482_", "_32483_", "hold4180", "hold4454", "hold5230",
-  # the clock tree leaf that fed only the removed registers
-  "clkbuf_leaf_32_clk",
+  # the next state and the scan input of the removed registers
+  "_21238_", "_32482_", "_32483_", "hold3129",
 ]
 reason = "the late change removes the enqueue hold, and with it its registers, the logic that fed them and the logic that they fed"
 
@@ -124,8 +122,8 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.875]
 
-# at most 3% of the frozen slice's 23,578 placed cells change
+# at most 3% of the frozen slice's 21,177 placed cells change
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
-max = 707
+max = 635

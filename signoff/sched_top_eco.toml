@@ -92,14 +92,14 @@ start = "build/sched_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # the gates of the register port's request path that the new cone replaces
-  "_10382_", "_12857_", "_12858_", "hold4006",
+  "_09805_", "_12937_", "_12938_",
   # the three new flops, sinks of the clk tree
   "u_mgmt_reset_core.first_stage$_DFF_P_", "u_mgmt_reset_core.rst$_DFF_P_", "u_reg_port.mgmt_wait$_DFFE_PP_",
 ]
 reason = "the reset fix adds a synchronizer of mgmt_rst_n on clk and the register port's wait flop, and replaces the gates of the core side's request path"
 
-# at most 3% of the routed top's 13,784 placed cells change
+# at most 3% of the routed top's 10,649 placed cells change
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
-max = 413
+max = 319
