@@ -3,7 +3,7 @@ Integration notes
 
 The RPC request scheduler is delivered as one hardened block, ``sched_top``,
 which contains four instances of the hardened partition ``sched_slice``. The
-block is 318.17 x 413.64 um, taller than wide, and sits with its west edge
+block is 305.75 x 397.44 um, taller than wide, and sits with its west edge
 toward the ingress pipes and its east edge toward the egress credit path and
 the traffic manager. It runs at 800 MHz at the slow corner (SS, 0.63 V,
 100 C). The meaning of each port is given in Interface, "Top ports".
@@ -146,14 +146,15 @@ Chains     ``scan_in``, ``scan_out``     Clock         Registers
 
 The chains pass through inverting scan flops (SDFHx1), so a pattern can come
 out inverted. Chain lengths and inversions are given by the layout's scan
-report (``build/sched_top/reports/scan_chains.txt``). In the frozen design
-slice chains 0 to 2 hold 937 flops and invert, and chain 3 holds 934 and does
-not. The late change removes ten flops from the slice's chains 1 and 2, so
-that the patched slice's chains hold 937 (inverting), 936, 928 and 934 flops
-(not inverting). At the top, chains 16 and 17 hold 1,080, chain 18 holds
-1,079 and inverts, and chain 19 holds 86 (run 16). The reset fix of release
-1.1 adds two flops to chain 17 (1,082) and one to chain 18 (1,080, no longer
-inverting), as the patched top's scan report gives
+report (``build/sched_top/reports/scan_chains.txt``). The chains are stitched
+by leaf of the clock tree, so their lengths follow the tree. In the frozen
+design of release 1.2 slice chain 0 holds 941 flops and inverts, and chains
+1 to 3 hold 938, 950 and 916 and do not. The late change removes ten flops
+from the slice's chains 1 and 2, so that the patched slice's chains hold 941
+(inverting), 934, 944 and 916 flops (not inverting). At the top, chain 16
+holds 1,083 and inverts, chains 17 and 18 hold 1,086 and 1,070, and chain 19
+holds 86 (row 41). The reset fix adds its three flops to chain 16 (1,086, no
+longer inverting), as the patched top's scan report gives
 (``build/eco/sched_top/reports/scan_chains.txt``). A chip-level chain that joins chain 19 to a
 ``clk`` chain needs a lockup latch at that junction.
 
@@ -206,7 +207,7 @@ signed off with. The views carry the clock insertion delay from the clock
 pin to the registers as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, and the top's tree meets the slices' clock pins early by that amount.
 The slices are placed unmirrored in the top's west column, ``u_slice0`` at
-the north and ``u_slice3`` at the south, with 10.8 um channels between them. Their pins face the top's logic on the
+the north and ``u_slice3`` at the south, with 5.4 um channels between them. Their pins face the top's logic on the
 east edge and the request ports on the west edge, and their supply pins on
 M6 are joined by the top's M7 straps.
 

@@ -291,9 +291,10 @@ on the typical-only macro models and are estimates. Placed timing must be
 within 5% of the period (no worse than about -62 ps) before routing starts.
 
 At the fast corner the macro inputs need 50 ps of hold, more than a flop's
-clock-to-output there. About two hold buffers go on each of the roughly 500
-macro inputs in a slice, and the slice's cell estimate includes these 1,000
-buffers. This count is an estimate on the same models.
+clock-to-output there. The memories are therefore clocked no later than the
+registers that feed them (`Clocks`_), so that the tree meets most of that
+hold, and the paths out of the memories gain the same time. This rests on
+the same typical-only models.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -325,6 +326,35 @@ The request ports have no flop in the top. The pins go through buffers in the
 top's west strip straight to the slice's input buffer and ready flop. The top
 keeps 40 ps of each request path for these buffers and wires, so the slice's
 west ports see 640 ps of input delay and 600 ps of output delay.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at the fast corner after the clock tree and again on the
+global routes, each time to a margin of 8 ps over the constraints, which
+already hold 10 ps of uncertainty and the 5% derate. The margin covers what
+hold lost from global routes to extracted wires on the development builds
+(up to 3.6 ps) and the difference between the flow's final timing and
+sign-off (-1.0 to +0.7 ps), with 3.4 ps in hand (``runs/hold_recovery.rst``).
+Ends that meet the margin get no further padding. The repair would otherwise
+pad them against coupling, which sign-off does not count.
+
+Three structures keep the repair small:
+
+* Shift paths share their clock edge. The chains are stitched a second time
+  once the tree stands, leaf net by leaf net (`Scan`_), so that most shift
+  paths meet hold on the flop's own clock-to-output.
+* The input ports are held at the mean clock arrival (``-min 0``), and the
+  flops at the pins need up to 45 ps more at the fast corner, the pull
+  inputs about 60 ps (design review R4-1). Delay cells (HB4xp67) go on each
+  port net that misses hold by the estimate plus 10 ps, one at a time and
+  only while setup keeps 100 ps in hand for the next. One cell on a net
+  serves every flop behind the port. The slice uses the RVT cell. The top
+  uses the SLVT cell, which gives 1.7 ps of slow-corner delay for each ps at
+  the fast corner, against 1.9 to 2.0 for RVT cells and buffers, since the
+  pull inputs' setup is the top's tightest path. Delay cells are barred
+  everywhere else.
+* The memories are clocked early (`Clocks`_).
 
 Slice and top
 ~~~~~~~~~~~~~
@@ -358,20 +388,22 @@ The plan first estimated about 2,600 scan flops and 2,500 um2 of cells, for
 an outline of about 152 x 92 um. The RTL has 3,745 flops, because the capped
 counts and the locator take 1,536 and 1,024 of them. The floorplan therefore
 derives the width from the synthesized netlist, with each flop counted at the
-area of its scan twin (2,874.8 um2 in all at RTL freeze). The first layout
-(run 6 in the runs table) grew that area by 21.5% to the final layout, with
-taps, the clock tree and about 2,900 hold buffers in, and reached 57.2%. The
-outline at RTL freeze takes a growth of 22%:
+area of its scan twin (2,874.8 um2 in all at RTL freeze), and a growth from
+that area to the final layout with taps, the clock tree and repair cells in.
+With hold repaired at its causes (`Hold repair`_) the final layout grew the
+area by 13.2% (row 41 of the runs table), where releases up to 1.1 grew it
+by 21.5% with about 2,600 hold cells and stood 177.66 um wide. The outline
+takes a growth of 13%:
 
-* core area (5,011.4 + 2,874.8 x 1.22) / 0.54 = 15,775 um2,
+* core area (5,011.4 + 2,874.8 x 1.13) / 0.54 = 15,296 um2,
 * core height 89.91 um (92 um less the margins, in whole rows), so the core
-  is 175.5 um wide,
-* die 177.66 x 92.07 um.
+  is 170.15 um wide,
+* die 172.31 x 92.07 um.
 
-The final layout (run 12) reaches 53.6%. Utilization counts standard cells,
+The final layout (row 41) reaches 53.8%. Utilization counts standard cells,
 taps and macros over the core, on the final layout with scan flops, taps,
-the tree and repair buffers in. The placed design before the tree holds
-about 51.5%, which the floorplan check in CI allows within 3 points.
+the tree and repair cells in. The placed design before the tree holds
+about 53%, which the floorplan check in CI allows within 3 points.
 
 The slice is as flat as its 84 um payload macros allow, because the four
 slices stand in one column and the top must stay near 1.3:1. From west to east
@@ -386,9 +418,10 @@ it holds:
   with the bypass and locator logic between them,
 * a strip with the ``deq_``, ``resp_``, ``sum_`` and ``stat_`` flops.
 
-Across the 175.5 um of core the macros take 68 um. The rest holds four cell
+Across the 170.15 um of core the macros take 68 um. The rest holds four cell
 strips, each at least 15 um wide because shorter rows beside a macro get no
-taps. The central region takes the largest share, about 30 um after halos. The
+taps. The central region takes the largest share, about 49 um between the
+macros. The
 slivers above and below the macro columns are kept free of cells.
 
 The fakeram pins are on M4 along one edge, and the macros block M1 to M4 only,
@@ -402,12 +435,15 @@ Top
 ~~~
 
 The slice column sets the top's outline. Four slices of 92.07 um, three plain
-channels of 10.8 um (two rows of 5.4 um, within the specification's 12 um) and
-two margins of 5.4 um make a core of 411.48 um, and a die of 413.64 um. At
-1.3:1 the die is 413.64 / 1.3 = 318.17 um wide. Across the core lie a 17.28 um
-strip of request port buffers on the west edge, the 177.66 um slice column,
-about 79 um of dispatcher logic, the 20.33 um worker table and a 21.6 um strip
-of pull and grant port flops on the east edge.
+channels of 5.4 um (one strap pitch, within the specification's 12 um) and
+two margins of 5.4 um make a core of 395.28 um, and a die of 397.44 um. At
+1.3:1 the die is 397.44 / 1.3 = 305.75 um wide. Across the core lie a 17.28 um
+strip of request port buffers on the west edge, the 172.31 um slice column,
+about 72 um of dispatcher logic, the 20.33 um worker table and a 21.6 um strip
+of pull and grant port flops on the east edge. The channels carry no cells
+and little wiring, since every slice pin faces the west strip or the east
+column, so they are as narrow as one pitch of the top's M7 straps.
+Releases up to 1.1 had channels of 10.8 um and a die of 318.17 x 413.64 um.
 
 The slices stand north to south in the west column, ``u_slice0`` at the north.
 The east column holds, from west to east, the dispatcher logic centred on the
@@ -418,7 +454,7 @@ worker table. The register port, its synchronizers and the reset synchronizers
 sit at the south edge.
 
 The top's macros take 3,387 um2 and 702 um2, 4,089 um2 in all. With the four
-slices and its own cells the top fills about 55% of its 130,000 um2 core,
+slices and its own cells the top fills about 58% of its 120,000 um2 core,
 which is not a target. The east column is lightly filled
 because the outline follows the slice column. The top routes signals on M1 to
 M7.
@@ -434,12 +470,23 @@ clocks run at 10 ns.
 The ``clk`` tree is rooted at the south edge. It is balanced across the four
 slices' clock pins against the top's registers, using the insertion delay
 that each slice's timing view gives, so that the registers of both levels see
-one mean arrival. The slice's insertion delay at sign-off is 188.1 ps at the
-slow corner (run 12 of the runs table). Port
+one mean arrival. The slice's insertion delay at sign-off is 203.8 ps at the
+slow corner (row 41 of the runs table). Port
 registers sit within 62.5 ps of the mean arrival at each level. Sign-off of the
 top counts only the top's registers, so flat timing of both levels, with
 extracted parasitics, checks the sum. The ``mgmt_clk`` tree stays at the south
 edge with the register port.
+
+The memories come off the tree while it is built and are hung on it
+afterwards, each on a buffer of its own beside its clock pin. In the slice
+that buffer hangs one level above the leaf nearest to the memory, which
+clocks the memories 10 ps before to 6 ps after the registers' mean at the
+slow corner (sign-off, row 41). At the top each memory's buffer is fed from
+whichever of the 24 nearest tree nets brings it closest to 20 ps before the
+registers' mean at the slow corner. An early memory clock meets most of the
+memories' 50 ps input hold in the tree and gives that time to the paths
+that start at the memories. The paths into the memories give that time up,
+and have it to spare.
 
 Clock gates are integrated clock-gating cells (ICGx2) behind a wrapper, with
 their test enable on ``scan_en``. In the slice they gate the rows of capped
@@ -450,12 +497,18 @@ Scan
 ----
 
 Scan is full. Flops are swapped for SDFHx1 scan flops after the floorplan, and
-the chains are stitched by location after a first global placement. SDFHx1 has
-only an inverted output, so the chains invert. The stock ASAP7 configuration
+the chains are stitched by location after a first global placement. Once
+the clock tree stands they are stitched again: the flops of each group of
+chains in one clock domain are grouped by the leaf net at their clock pins,
+each chain takes a band of leaf groups, and within a group the chain walks
+to the nearest flop. Most shift paths then share their clock edge and meet
+hold on the flop's own clock-to-output, so hold cells on shift paths fell
+from about 1,100 to about 90 in the slice. SDFHx1 has only an inverted
+output, so the chains invert. The stock ASAP7 configuration
 bars the SDF and ICG cells, and the flow settings allow them.
 
 Each chain holds one clock domain, so no lockup latch is needed. No chain ends
-on a synchronizer's first stage. A slice has four chains of 934 to 937 flops. The top connects slice i's chain k to ``scan_in[4i+k]`` and
+on a synchronizer's first stage. A slice has four chains of 916 to 950 flops. The top connects slice i's chain k to ``scan_in[4i+k]`` and
 ``scan_out[4i+k]``, and adds chains 16 to 18 for the top's ``clk`` registers and
 chain 19 for its ``mgmt_clk`` registers (Interface, "Scan"). ``scan_en`` is
 buffered as a tree. Chain lengths and inversions come from the layout's scan

@@ -29,12 +29,25 @@ and DRC counts the router's own violations.
 29  release 1.0.1, patched  whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
 32  release 1.1, frozen     whole sign-off, PASS  +79.1    +9.2              0         0    23,578  53.6%
 34  release 1.1, patched    whole sign-off, PASS  +80.0    +9.5              0         0    23,553  53.6%
+36  hold causes, probes     clock tree            +49.5    +5.4              --        --   21,188  --
+37  margin 3, chains by     timing sign-off       +116.4   +2.4              0         --   20,986  54.6%
+    leaf, port delay cells
+38  margin 5, outline at    final                 +90.9    +1.7              0         --   21,300  54.0%
+    13% growth
+41  development build,      whole sign-off, FAIL  +66.2    +4.6              0         0    21,177  53.8%
+    margin 8                (record alone)
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
 in both placements. The hold TNS of the placements is -969.3 ps and
 -1,110.4 ps with ideal clocks. Rows 5 and 6 give the sign-off's slacks. The
 flow's own figures for row 6 are +90.7 ps and +8.5 ps.
+
+Row 36 ran the tree stage on the placement of release 1.1, which was 177.66
+um wide, and gives run f of its record: the flow's estimates after the tree.
+Rows 37 and 38 give the flow's final figures, and row 37 also sign-off's
+slacks from ``--only slack,electrical,clocks``. Row 41 failed only the
+record check, whose figures are those of release 1.1.
 
 Records:
 
@@ -73,11 +86,22 @@ cells.
 31  reset fix (ECO), dev build  whole sign-off, FAIL  +10.7    +11.3     0         0    13,794  55.4%
 33  release 1.1, frozen         whole sign-off, PASS  +7.5     +11.3     0         0    13,784  55.4%
 35  release 1.1, patched        whole sign-off, PASS  +10.7    +11.3     0         0    13,794  55.4%
+38  channels of 5.4 um, chains  final                 +20.3    -1.7      0         0    10,928  58.2%
+    by leaf, margin 3
+39  memories aim 20 ps early,   final                 +30.4    +3.0      0         0    10,732  58.2%
+    port cells under 10 ps
+40  RVT delay cells on pull     final                 +7.9     +1.0      0         0    10,824  58.2%
+    inputs, margin 5
+41  development build, SLVT     whole sign-off, FAIL  +18.9    +0.5      0         0    10,649  58.2%
+    delay cells, margin 8       (levels, record)
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
 stage on estimated wires, and rows 8, 9 and 11 give the sign-off's slacks.
-The flow's own figures for row 11 are +72.0 ps and +9.5 ps.
+The flow's own figures for row 11 are +72.0 ps and +9.5 ps. Rows 38 to 40
+give the flow's final figures and row 41 sign-off's. Row 41 failed the
+levels check, because the slice's run of row 41 failed its record check, and
+its own record check, whose figures are those of release 1.1.
 
 Records:
 
@@ -110,6 +134,10 @@ Records:
 - ``eco_top.rst``: row 31, the reset fix of release 1.1 as an ECO on the
   routed top, with its failures and fixes; the verdict's two failures
   belong to the development build
+- ``baseline_1_1.rst``: the cells of release 1.1 by class, with sign-off's
+  power of each, the baseline of release 1.2
+- ``hold_recovery.rst``: rows 36 to 41, hold repair at its causes, the
+  margins from the measured correlation and the outlines derived again
 - ``release_1_1.rst``: rows 32 to 35, release 1.1 from a clean checkout of
   commit 4f17574, with the patched top signed off against the routed top of
   1.0.1 by its ``[frozen]`` table, and the whole state
