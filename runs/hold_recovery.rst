@@ -100,6 +100,16 @@ same margin serves both levels (10 and 15 ps before). Setup keeps its
 20 ps margin: sign-off read the top 10 ps worse than the flow's final figure
 in release 1.1 (run 33), and setup is the top's tight side.
 
+One kind of end falls outside that correlation. The top's sign-off times the
+request inputs into the slices' pins against the slices' views and the mean
+of the top's own registers, which lie 13 ps before the slices' registers at
+the fast corner. Its worst hold end, ``req1_data[103]`` to
+``u_slice1/req_data[103]``, reads +0.45 ps there, 5.4 ps below the flow's
+final figure, and the inputs read +16.0 ps in flat timing, whose reference
+is the mean over both levels (design review R4-1). The top's own sign-off
+therefore passes hold by 0.45 ps, which is listed as a weakness of this
+release.
+
 The top (rows 38 to 41)
 -----------------------
 
@@ -132,10 +142,14 @@ Figure                      Slice          Top
 ==========================  =============  =============
 hold cells, release 1.1     2,629          3,249
 hold cells                  274            206
-  port input                181            --
-  scan input                89             --
+  port input                181            119
+  scan input                89             86
+  other                     4              1
 flow's final setup (SS)     +58.5 ps       +22.4 ps
 flow's final hold (FF)      +5.6 ps        +5.9 ps
+sign-off setup (SS)         +66.2 ps       +18.9 ps
+sign-off hold (FF)          +4.6 ps        +0.5 ps
+sign-off power_mw           51.64          223.99
 ==========================  =============  =============
 
 Flat timing of both levels read +27.4 ps setup at SS and +5.6 ps hold at FF,
