@@ -5,6 +5,7 @@
 #   reset-unknowns   a four-state RTL run of the testbench, which fails on a control output unknown after reset
 #   targets          slice utilization, channels between slices, SLVT share, IR drop of both levels, clock-path slew
 #   cell-classes     count, area and sign-off power of each class of cell in the final DEF of both levels
+#   final-equivalence  the final netlists of the frozen slice and top proved equal to their RTL
 #   signoff-checks   all of the above
 #   signoff          both levels rebuilt to GDS and patched, four whole sign-off runs, then the checks on both designs
 #   release          the release bars (signoff run --release) on the four configurations, after signoff
@@ -37,7 +38,7 @@ SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-cla
 
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
-  cell-classes-fails
+  cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -154,6 +155,18 @@ cell-classes: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/cell_class
 	  --lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --power build/signoff/$(TOP_RUN)/power/instances.tsv --name $(TOP_RUN) \
 	  --csv $(CHECKS)/cell_classes_$(TOP_RUN).csv > $(CHECKS)/cell_classes_$(TOP_RUN).txt
 	cat $(CELL_CLASSES)
+
+# the frozen levels' final netlists proved equal to their RTL, scan held
+# off, the top on both clocks
+final-equivalence: slice-final-equivalence top-final-equivalence
+
+slice-final-equivalence: $(SLICE_DIR)/final.odb
+	SYNTH_STAGES=$(SLICE_DIR)/synth_stages $(call equivalence,$(SLICE_DIR)/final.v,$(SLICE_DIR)/final_equivalence)
+
+top-final-equivalence: $(TOP)/final.odb
+	$(TOP_ENV) MACRO_LIB_FILES="$(abspath $(TOP_MACRO_LIB_FILES))" VERILOG_FILES="$(TOP_VERILOG_FILES)" \
+	  SYNTH_STAGES=$(TOP)/synth_stages EQ_CLOCKS="clk mgmt_clk" \
+	  $(call equivalence,$(TOP)/final.v,$(TOP)/final_equivalence)
 
 # sign-off from the sources
 # Every level is built to GDS first, the slice with its views ahead of the
