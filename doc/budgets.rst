@@ -2,9 +2,9 @@ Budgets
 =======
 
 Each partition is closed against the budgets below, and each level's
-sign-off holds it to them. The measured figures come from runs 15 (slice)
-and 16 (top) of the runs table (``runs/README.rst``), the clean sign-off of
-commit fcf9253. Power and IR drop rest on the typical-only fakeram views and
+sign-off holds it to them. The measured figures come from runs 42 (slice)
+and 43 (top) of the runs table (``runs/README.rst``), the build of release
+1.2. Power and IR drop rest on the typical-only fakeram views and
 the estimated macro power of the specification, so they are estimates.
 
 Port budgets
@@ -22,14 +22,18 @@ path of the flat design against that mean, in both modes at the slow and
 fast corners, and gives each a verdict.
 
 The top's own sign-off reads the slices as their timing views, so its mean
-covers the top's registers alone. The tree clocks those later than the
-block's mean, by 39 ps at the fast corner (255.3 against 216.6 ps) and 62 ps
-at the slow corner (421.6 against 359.8 ps) in run 16. The pull inputs end
-at the top's registers, so the views alone overstate their hold slack (the
-pull worker registers are clocked 43 ps after the block's mean at FF). The
-top's constraints therefore hold the pull inputs from 60 ps ahead of the
-top's own mean, and the flat run checks the result against the block's
-reference.
+covers the top's registers alone. In release 1.1 the tree clocked those
+later than the block's mean, by 39 ps at the fast corner (255.3 against
+216.6 ps) and 62 ps at the slow corner (421.6 against 359.8 ps, run 16), and
+the pull worker registers 43 ps after the block's mean at FF. The views
+alone then overstate the pull inputs' hold slack, so the top's constraints
+hold the pull inputs from 60 ps ahead of the top's own mean, and the flat
+run checks the result against the block's reference. In release 1.2 the
+slices' registers arrive at 355.9 to 367.5 ps at the slow corner and the
+top's own at 368.8 ps on average (212.5 to 226.5 and 211.7 ps at the fast
+corner, the flow's final figures), so the two means lie within 8 ps of each
+other, and the 60 ps is more than the offset needs. It is kept as in 1.1
+for this release.
 
 .. list-table:: ``sched_slice``
    :header-rows: 1
@@ -99,36 +103,35 @@ Clock latency and skew
      - ``sched_top``
      - Limit
    * - mean latency of ``clk`` at the level's registers
-     - 188.1 ps
-     - 421.6 ps
+     - 203.8 ps
+     - 372.7 ps
      -
    * - skew between the level's registers
-     - 23.7 ps
-     - 25.9 ps
+     - 37.1 ps
+     - 22.5 ps
      -
    * - port registers from the mean arrival
-     - 16.0 ps
-     - 6.8 ps
+     - 23.0 ps
+     - 15.5 ps
      - 62.5 ps
 
-After the late change (run 17) the slice's mean latency is 188.0 ps, its
-skew 23.7 ps and its port registers lie within 16.1 ps of the mean. The
-top's layout and its figures are unchanged (run 18).
+After the late change (run 44) the slice's mean latency is 203.7 ps, its
+skew 37.1 ps and its port registers lie within 23.0 ps of the mean.
 
-The reset fix of release 1.1 adds three flops to the top's ``clk`` tree and
-changes 20 of its instances (run 35). The top's mean latency is then
-421.7 ps, its skew 25.9 ps and its port registers lie within 6.7 ps of the
-mean. Its own setup slack at SS is +10.7 ps and its hold slack at FF
-+11.3 ps (+7.5 and +11.3 ps before), and flat timing across both levels
-gives +40.0 ps of setup at SS and +10.2 ps of hold at FF. The port budgets
-are unchanged.
+The reset fix adds three flops to the top's ``clk`` tree and changes 17 of
+its instances (run 45). The top's mean latency stays 372.7 ps, its skew
+22.5 ps, and its port registers lie within 15.5 ps of the mean. Its own setup
+slack at SS is +19.5 ps and its hold slack at FF +2.1 ps (+18.9 and +0.5 ps
+before), and flat timing across both levels gives +27.4 ps of setup at SS
+and +7.4 ps of hold at FF. The port budgets are unchanged.
 
 The top's tree reaches the slices' clock pins early by the insertion delay
-of the slices' timing views. In the flat design the slices' registers still
-arrive before the top's, so that the mean over both levels lies 39 ps (FF)
-to 62 ps (SS) ahead of the top's own mean (run 16). Paths across the
-boundary are repaired at the top against the views, and flat timing of both
-levels (``make flat-timing``) checks them with every port path.
+of the slices' timing views. In release 1.1 the slices' registers still
+arrived before the top's, so that the mean over both levels lay 39 ps (FF)
+to 62 ps (SS) ahead of the top's own mean (run 16). In release 1.2 the two
+lie within 8 ps of each other. Paths across the boundary are repaired at
+the top against the views, and flat timing of both levels (``make
+flat-timing``) checks them with every port path.
 
 IR drop and power
 -----------------
@@ -146,20 +149,22 @@ the top, because the two drops add.
      - Sum
    * - IR drop, VDD
      - 0.46% (limit 1%)
-     - 1.26% (limit 2%)
-     - 1.72% (limit 3%)
+     - 1.46% (limit 2%)
+     - 1.92% (limit 3%)
    * - IR drop, VSS
      - 0.48% (limit 1%)
-     - 1.49% (limit 2%)
-     - 1.96% (limit 3%)
+     - 1.37% (limit 2%)
+     - 1.85% (limit 3%)
    * - power, workload run
-     - 51.7 mW for each slice
-     - 224.2 mW in all
+     - 51.6 mW for each slice
+     - 224.0 mW in all
      -
 
 After the late change the slice's drop is unchanged (0.48% on the worst
-rail) and its power is 51.7 mW (run 17). The reset fix leaves the top's drop at 1.49% on
-the worst rail and its power at 224.2 mW (run 35).
+rail) and its power is 51.6 mW (run 44). The reset fix leaves the top's drop
+at 1.46% on the worst rail and its power at 223.9 mW (run 45). Against
+release 1.1 the top's VDD drop rose from 1.26% to 1.46% and its VSS drop
+fell from 1.49% to 1.37%, on the smaller die with the same bump pitch.
 
 The slice's power includes 30 mW of macros (6 mW for each payload macro and
 3 mW for each other macro). The top's total counts each slice with its own

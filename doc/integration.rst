@@ -81,12 +81,13 @@ Input           Period or minimum length        Inside the block
 ==============  ==============================  ============================================
 
 The clock tree's insertion delay at ``clk`` and ``mgmt_clk`` is given in the
-Liberty view of ``sched_top`` at each corner. At sign-off (run 16 of the runs
-table) the mean ``clk`` latency is 421.6 ps at the top's own registers and
-359.8 ps over the registers of both levels, at the slow corner (255.3 and
-216.6 ps at the fast corner). The chip tree should balance the block's clock
-pin against the mean over both levels, which is the reference of the port
-budgets.
+Liberty view of ``sched_top`` at each corner. At sign-off (run 43 of the runs
+table) the mean ``clk`` latency is 372.7 ps at the top's own registers at
+the slow corner and 215.3 ps at the fast corner. The slices' registers
+arrive at 355.9 to 367.5 ps and 212.5 to 226.5 ps (the flow's final timing),
+so the mean over both levels lies within 8 ps of the top's. The chip tree
+should balance the block's clock pin against the mean over both levels,
+which is the reference of the port budgets.
 
 Both resets are sampled by synchronizers, and all registers reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
@@ -153,7 +154,7 @@ design of release 1.2 slice chain 0 holds 941 flops and inverts, and chains
 from the slice's chains 1 and 2, so that the patched slice's chains hold 941
 (inverting), 934, 944 and 916 flops (not inverting). At the top, chain 16
 holds 1,083 and inverts, chains 17 and 18 hold 1,086 and 1,070, and chain 19
-holds 86 (row 41). The reset fix adds its three flops to chain 16 (1,086, no
+holds 86 (run 43). The reset fix adds its three flops to chain 16 (1,086, no
 longer inverting), as the patched top's scan report gives
 (``build/eco/sched_top/reports/scan_chains.txt``). A chip-level chain that joins chain 19 to a
 ``clk`` chain needs a lockup latch at that junction.
@@ -172,9 +173,9 @@ spent inside the block, 1% in each slice and 2% at the top, counted from the
 bumps. Any drop ahead of the bumps is outside this budget.
 
 The 34 macros are estimated at 130 mW at 800 MHz. The block's total power,
-from the workload run on the final netlist, is 224.2 mW (run 16, an estimate
-that rests on the typical-only fakeram views). Each slice draws 51.7 mW
-(51.7 mW after the late change).
+from the workload run on the final netlist, is 224.0 mW (run 43, an estimate
+that rests on the typical-only fakeram views), and 223.9 mW patched (run
+45). Each slice draws 51.6 mW (51.6 mW after the late change).
 
 Hand-off views
 --------------
@@ -232,9 +233,9 @@ The RTL change is a patch (``eco/rtl.patch``) that removes the hold and adds
 no logic. ``make eco`` synthesizes the patched RTL, keeps the frozen scan
 flops and chain order, changes the netlist of the routed database, places
 only the new cells with every other cell locked, routes incrementally,
-repairs with the frozen margins and writes the views. The change removed 31
-cells and added 6 (a tie cell, four hold buffers and a slew buffer): 53 of
-26,585 instances changed, counting 16 reconnected cells, or 0.20% against
+repairs with the frozen margins and writes the views. In release 1.2 the
+change removed 29 cells and added 5 (a tie cell and four hold buffers): 50
+of 24,016 instances changed, counting 16 reconnected cells, or 0.21% against
 the limit of 3%. The ECO netlist is proved equivalent to the patched RTL,
 and the LEF is the frozen one, byte for byte. The top's layout is unchanged:
 it meets timing on the patched slice views, so only its GDS, which holds the
@@ -247,8 +248,8 @@ both levels was rerun with the patched slices. That was release 1.0.1.
 Reset fix (release 1.1)
 -----------------------
 
-Release 1.1 takes one more functional fix, as an ECO on the routed top of
-release 1.0.1 with the patched slices: both resets may now be applied
+Release 1.1 takes one more functional fix, as an ECO on the routed frozen
+top with the patched slices: both resets may now be applied
 together at their minimum lengths (Interface, "Both resets in release 1.1";
 the power-up rule is under "Clocks and resets" above). No other behaviour
 at the ports changes.
@@ -258,7 +259,7 @@ synthesizes the patched top, gives its three new flops places in the top's
 chains, copies the changed cones into the routed database, places only the
 new cells with every other cell locked, routes the changed nets, repairs
 with margins below what the routed top ended with, and writes the views.
-The change added 13 cells and one hold buffer and removed 4: 20 of 24,223
+In release 1.2 the change added 12 cells and removed 3: 17 of 20,319
 instances changed, counting 2 reconnected cells, or 0.08% against the limit
 of 3%. The ECO netlist is proved equivalent to the patched RTL, and the
 outline, the pins and every cell that the change keeps are where they were,

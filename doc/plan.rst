@@ -560,15 +560,15 @@ Targets
 Target                     Specification's limit    Plan               Checked by                        Result
 =========================  =======================  =================  ================================  ===============
 core clock at SS           800 MHz                  1.25 ns            sign-off timing: slack            met, see README
-slice utilization          54%                      54%                sign-off layout: placement        53.6%
-channels between slices    12 um or less            10.8 um            targets check                     10.8 um
-SLVT cells                 at most 25% per level    LVT base           targets check                     0.7%, 7.7%
-static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               1.96% summed
+slice utilization          54%                      54%                sign-off layout: placement        53.8%
+channels between slices    12 um or less            5.4 um             targets check                     5.4 um
+SLVT cells                 at most 25% per level    LVT base           targets check                     3.1%, 8.3%
+static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               1.92% summed
 pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    11
 enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             400.0 M/s
 grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               400.0 M/s
-late change                at most 3% of a          held-enqueue       project script on the ECO         53 of 26,585
-                           slice's instances        logic only         (``make eco``), sign-off goals    (0.20%); 37 cells
+late change                at most 3% of a          held-enqueue       project script on the ECO         50 of 24,016
+                           slice's instances        logic only         (``make eco``), sign-off goals    (0.21%); 34 cells
                                                                                                          at sign-off
 =========================  =======================  =================  ================================  ===============
 
@@ -583,9 +583,10 @@ four buckets the per-queue flops (capped counts, bank locators and the
 nonempty bitmap) and the summary logic above them are half as wide, and the
 top's summary tables hold four slices of 16 keys per service. The planned
 sizes are therefore the synthesized counts at RTL freeze (run 12 and run 14
-of the runs table): 18,900 cells for the slice, which grow to about 23,600
-instances with scan, the clock tree, repair buffers and taps, and 8,000 for the
-top's own logic, which grow to about 13,600. Neither level is padded to
+of the runs table): 18,900 cells for the slice, which grow to about 21,200
+instances with scan, the clock tree, repair cells and taps in release 1.2
+(23,600 before), and 8,000 for the top's own logic, which grow to about
+10,600 (13,600 before). Neither level is padded to
 reach the estimate, and no function was removed to stay below it.
 
 The locked cell limits are 42,000 for the slice and 22,000 for the top's cells
@@ -627,23 +628,24 @@ gives the behaviour at the ports.
 ==========================================  =====  ===========================================
 Register                                    Clock  Scan
 ==========================================  =====  ===========================================
-``u_mgmt_reset_core.first_stage``           clk    chain 17, after ``u_core_reset.rst``
-``u_mgmt_reset_core.rst``                   clk    chain 17, after the first stage
-``u_reg_port.mgmt_wait``                    clk    chain 17, after ``u_reg_port.core_state[1]``
+``u_mgmt_reset_core.first_stage``           clk    chain 16, after ``u_core_reset.rst``
+``u_mgmt_reset_core.rst``                   clk    chain 16, after the first stage
+``u_reg_port.mgmt_wait``                    clk    chain 16, after ``u_reg_port.core_state[1]``
 ==========================================  =====  ===========================================
 
 The three flops are scan flops like every other, and none ends a chain.
 The new crossing is ``mgmt_rst_n`` into ``clk``, a raw reset into a two-flop
 synchronizer, and it has its own entry in the top's sign-off configuration.
 
-The change is a functional ECO on the routed top of release 1.0.1, on the
+The change is a functional ECO on the routed frozen top, on the
 patched slices, with the RTL change as a patch applied after the late
 change. Synthesis of the patched top gives the new netlist. Its changed
 cones are copied into the routed database, dead gates are swept, the new
 cells are placed with every other cell locked, and only the changed nets are
 routed again. Setup and hold are then repaired on the extracted layout with
 the frozen cells kept, using margins of 10 and 5 ps, which lie below what
-the routed top of 1.0.1 ended with (17.5 and 10.6 ps in the flow's timing).
+the routed frozen top ends with (22.4 and 5.9 ps in the flow's timing in
+release 1.2; 17.5 and 10.6 ps in release 1.1).
 At most 3% of the top's instances may change, the new netlist must prove
 equal to the patched RTL, and the outline, the pins and every cell that the
 change does not remove keep their places.

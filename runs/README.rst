@@ -36,6 +36,8 @@ and DRC counts the router's own violations.
     13% growth
 41  development build,      whole sign-off, FAIL  +66.2    +4.6              0         0    21,177  53.8%
     margin 8                (record alone)
+42  release 1.2, frozen     whole sign-off, PASS  +66.2    +4.6              0         0    21,177  53.8%
+44  release 1.2, patched    whole sign-off, PASS  +64.0    +7.7              0         0    21,153  53.8%
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -94,6 +96,8 @@ cells.
     inputs, margin 5
 41  development build, SLVT     whole sign-off, FAIL  +18.9    +0.5      0         0    10,649  58.2%
     delay cells, margin 8       (levels, record)
+43  release 1.2, frozen         whole sign-off, PASS  +18.9    +0.5      0         0    10,649  58.2%
+45  release 1.2, patched        whole sign-off, PASS  +19.5    +2.1      0         0    10,658  58.2%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -138,6 +142,9 @@ Records:
   power of each, the baseline of release 1.2
 - ``hold_recovery.rst``: rows 36 to 41, hold repair at its causes, the
   margins from the measured correlation and the outlines derived again
+- ``release_1_2.rst``: rows 42 to 45, release 1.2 from a clean checkout of
+  commit a22ad51, with the late change and the reset fix on the new frozen
+  layouts
 - ``release_1_1.rst``: rows 32 to 35, release 1.1 from a clean checkout of
   commit 4f17574, with the patched top signed off against the routed top of
   1.0.1 by its ``[frozen]`` table, and the whole state

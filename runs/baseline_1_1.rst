@@ -60,17 +60,17 @@ other              50     4.0     0.004
 Top
 ---
 
-=========================  ======  ========  ========  =====
-Class                      Cells   um2       mW        Share
-=========================  ======  ========  ========  =====
-logic                      4,718   576.8     0.423     14.9%
-flops (all scan flops)     3,325   1,213.1   1.033     36.3%
-clock tree                 152     29.4      1.090     38.3%
-setup and design repair    2,340   203.0     0.256     9.0%
-hold repair                3,249   252.2     0.045     1.6%
-taps                       10,433  304.2     0         0
-fill                       160,965 47,223.5  0         0
-=========================  ======  ========  ========  =====
+=========================  =======  ========  ========  =====
+Class                      Cells    um2       mW        Share
+=========================  =======  ========  ========  =====
+logic                      4,718    576.8     0.423     14.9%
+flops (all scan flops)     3,325    1,213.1   1.033     36.3%
+clock tree                 152      29.4      1.090     38.3%
+setup and design repair    2,340    203.0     0.256     9.0%
+hold repair                3,249    252.2     0.045     1.6%
+taps                       10,433   304.2     0         0
+fill                       160,965  47,223.5  0         0
+=========================  =======  ========  ========  =====
 
 =================  =====  ======  ========
 Endpoint           Cells  um2     mW
