@@ -16,6 +16,12 @@ equivalence = THREADS=$(THREADS) sh tools/eqcheck.sh $(1) $(2)
 equivalence_fails = THREADS=$(THREADS) sh tools/eqcheck.sh $(1) $(2); test $$? -eq 1 && \
   grep 'Verdict: NOT-EQUIVALENT' $(2)/eqcheck.log
 
+# hold repair of the build, after the tree and on the global routes
+# laypnr pads ends that meet the margin narrowly against coupling, which
+# sign-off does not count (500 buffers at global routing on the slice). Only
+# the ends under the margin are repaired.
+export HOLD_ARGS = -hold_missed_only
+
 # clock tree options of the layout tool beyond OpenROAD's
 # The tree builder spends skew on data paths unless a limit bounds it, and the
 # leaves aim at the slew given here.
