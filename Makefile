@@ -120,8 +120,8 @@ $(SLICE)/cts.sum: $(SLICE)/4_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
 	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/common/scan_restitch.tcl flow/common/port_hold.tcl flow/slice/cts.tcl, \
 	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS PORT_BUFFER \
-	  SETUP_MARGIN HOLD_MARGIN PORT_HOLD_CELL PORT_HOLD_MARGIN PORT_HOLD_SETUP PORT_HOLD_MOST PORT_HOLD_SKIP SCAN_RESTITCH \
-	  MACRO_CLOCK_LIFT)
+	  SETUP_MARGIN HOLD_MARGIN HOLD_ARGS PORT_HOLD_CELL PORT_HOLD_MARGIN PORT_HOLD_SETUP PORT_HOLD_MOST PORT_HOLD_SKIP \
+	  SCAN_RESTITCH MACRO_CLOCK_LIFT)
 
 $(SLICE)/5_cts.odb: $(SLICE)/cts.sum
 	STAGE_INPUT=$(SLICE)/4_place.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
@@ -131,7 +131,7 @@ $(SLICE)/5_cts.odb: $(SLICE)/cts.sum
 $(SLICE)/route.sum: $(SLICE)/5_cts.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
 	  flow/common/stage_summary.tcl flow/slice/route.tcl, \
-	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT)
+	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_ARGS ROUTING_ADJUSTMENT)
 
 $(SLICE)/6_route.odb: $(SLICE)/route.sum
 	STAGE_INPUT=$(SLICE)/5_cts.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \

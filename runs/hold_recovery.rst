@@ -66,14 +66,12 @@ Global routing padded what the tree had not
 -------------------------------------------
 
 The first full run with a 3 ps margin (row 37) added 500 hold buffers at
-global routing, where the repair reported::
-
-  [INFO RSZ-9495] 610 endpoints meet hold too narrowly for coupling and variation.
-
-Sign-off does not count coupling, so both hold repairs now keep nothing in
-hand beyond the margin (``-hold_missed_only``). The delay cells at the ports
-were also sized down to plain buffers by the setup repair at global
-routing, and are now left untouched.
+global routing: the repair padded 610 ends that met the margin narrowly,
+against coupling (its message stands in ``tools/README.rst``, "Hold repair
+in release 1.2"). Sign-off does not count coupling, so both hold repairs now
+keep nothing in hand beyond the margin (``HOLD_ARGS``). The delay cells at
+the ports were also sized down to plain buffers by the setup repair at
+global routing, and are now left untouched.
 
 Margins
 -------

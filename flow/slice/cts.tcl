@@ -130,7 +130,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gat
 # Ends that meet the margin get no more padding. The repair otherwise pads
 # them against coupling, which sign-off does not count, and that took 500
 # buffers at global routing.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
 global_connect
 detailed_placement
 check_placement -verbose

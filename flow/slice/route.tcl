@@ -14,7 +14,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 # no padding of ends that meet the margin, as after the tree
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt

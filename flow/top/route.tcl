@@ -16,7 +16,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gat
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 # no padding of ends that meet the margin, as after the tree
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
