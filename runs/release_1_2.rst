@@ -160,5 +160,8 @@ CI
 
 ``.ci/run`` on fresh clones with an empty HOME and no other environment
 than ``PATH``, held to 6 cores beside this build, passed 22 of 22 steps at
-commit a22ad51 (29 minutes) and at commit 118f4e1 (30 minutes), after which
-only documents and records changed.
+commit a22ad51 (29 minutes) and at commit 118f4e1 (30 minutes). After the
+hold repair's option moved into the make include (commit 16668d6), which
+rebuilt the development build's changed stages to the same DEFs and
+netlists byte for byte, ``.ci/run`` passed 22 of 22 steps again on the whole
+machine in 18 minutes.
