@@ -30,6 +30,7 @@
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/common/corners.mk
+include flow/common/spares.mk
 include flow/slice/config.mk
 include tools/top.mk
 include flow/signoff.mk
@@ -106,8 +107,8 @@ $(SLICE)/3_scan.odb: $(SLICE)/scan.sum
 # placement
 $(SLICE)/place.sum: $(SLICE)/3_scan.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/common/open.tcl flow/common/save.tcl flow/common/layers.tcl \
-	  flow/common/scan_stitch.tcl flow/common/summary.tcl flow/slice/place.tcl flow/slice/regions.tcl, \
-	  $(LAYOUT_SETTINGS) SCAN_CHAINS PLACE_DENSITY MACRO_HALO)
+	  flow/common/scan_stitch.tcl flow/common/summary.tcl flow/common/spares.tcl flow/slice/place.tcl \
+	  flow/slice/regions.tcl, $(LAYOUT_SETTINGS) $(SPARE_SETTINGS) SCAN_CHAINS PLACE_DENSITY MACRO_HALO)
 
 $(SLICE)/4_place.odb: $(SLICE)/place.sum
 	STAGE_INPUT=$(SLICE)/3_scan.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \

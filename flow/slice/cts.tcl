@@ -117,6 +117,13 @@ foreach port [$block getBTerms] {
 global_connect
 detailed_placement
 
+# spare flops kept from repair, now that the tree holds them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

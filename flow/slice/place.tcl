@@ -11,6 +11,7 @@ estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
+source flow/common/spares.tcl
 check_placement -verbose
 
 # reports at the slow corner

@@ -155,6 +155,13 @@ source flow/common/scan_restitch.tcl
 global_connect
 detailed_placement
 
+# spare flops kept from repair, now that the tree holds them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets against the built tree
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

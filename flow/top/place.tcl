@@ -60,6 +60,7 @@ buffer_ports
 repair_design
 global_connect
 detailed_placement
+source flow/common/spares.tcl
 check_placement -verbose
 
 # reports at the slow corner

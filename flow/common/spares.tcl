@@ -1,0 +1,245 @@
+# Spare cells for metal-only changes. Each island holds one cell of every
+# kind in SPARE_KINDS and a tie-low cell whose net holds the inputs of the
+# unused spares. The islands stand on a staggered grid whose points lie
+# SPARE_REACH apart by Manhattan distance, so that any place in the core is
+# that close to one of them. Points without a register within SPARE_KEEP are
+# left out. The islands are created once the timing-driven placement has set
+# the registers' places, and stay fixed from then on. Each spare flop joins
+# the scan chain behind the nearest flop of its clock net.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+set keep [expr {round($::env(SPARE_KEEP) * $dbu)}]
+set halo [expr {round($::env(SPARE_HALO) * $dbu)}]
+set core [$block getCoreArea]
+
+# macros and partitions, with room around them
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc spare_inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
+}
+
+proc spare_free {x y} {
+  global obstacles
+  foreach box $obstacles {
+    if {[spare_inside $x $y $box]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_nearest {x y points} {
+  set best {}
+  foreach point $points {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# registers as placed
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend registers [list [$box xCenter] [$box yCenter]]
+  }
+}
+set registers [lsort -integer -index 0 [lsort -integer -index 1 $registers]]
+
+# free grid points with a register in keeping distance
+set points {}
+set row 0
+for {set y [expr {[$core yMin] + $reach / 2}]} {$y < [$core yMax]} {incr y $reach} {
+  set offset [expr {($row % 2) * $reach}]
+  for {set x [expr {[$core xMin] + $reach / 2 + $offset}]} {$x < [$core xMax]} {incr x [expr {2 * $reach}]} {
+    if {![spare_free $x $y]} continue
+    set distance [spare_nearest $x $y $registers]
+    if {$distance ne "" && $distance <= $keep} {
+      lappend points [list $x $y]
+    }
+  }
+  incr row
+}
+set grid [llength $points]
+
+# Where a macro took the grid point, islands go to the registers that cover
+# most of those still out of reach, one at a time.
+set uncovered {}
+foreach register $registers {
+  lassign $register x y
+  set distance [spare_nearest $x $y $points]
+  if {$distance eq "" || $distance > $reach} {
+    lappend uncovered $register
+  }
+}
+while {[llength $uncovered]} {
+  set best {}
+  set best_count 0
+  foreach candidate $uncovered {
+    lassign $candidate cx cy
+    set count 0
+    foreach register $uncovered {
+      lassign $register x y
+      if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $candidate
+      set best_count $count
+    }
+  }
+  lappend points $best
+  lassign $best cx cy
+  set uncovered [lmap register $uncovered {
+    lassign $register x y
+    if {abs($x - $cx) + abs($y - $cy) <= $reach} continue
+    set register
+  }]
+}
+
+# kinds, with the master of each
+set kinds {}
+foreach entry $::env(SPARE_KINDS) {
+  lassign [split $entry =] kind master
+  if {[$db findMaster $master] eq "NULL"} {
+    error "no master $master for spare kind $kind"
+  }
+  lappend kinds $kind $master
+}
+
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+
+# islands
+set spares {}
+set nets {}
+set island 0
+foreach point $points {
+  lassign $point cx cy
+  set prefix [format "spare_i%03d" $island]
+  set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  [$tie findITerm L] connect $tie_net
+  lappend nets $tie_net
+  set members [list $tie]
+  foreach {kind master} $kinds {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+    lappend members $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      switch [[$iterm getMTerm] getName] {
+        CLK { $iterm connect $clock_net }
+        SE { $iterm connect $enable_net }
+        SI { }
+        default { $iterm connect $tie_net }
+      }
+    }
+  }
+
+  # island cells join a placement region that holds the point
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} {
+        foreach inst $members {
+          $region addInst $inst
+        }
+      }
+    }
+  }
+
+  # two rows around the point, legalized below
+  set width 0
+  foreach inst $members {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set x [expr {$cx - $width / 4}]
+  set y $cy
+  foreach inst $members {
+    if {$y == $cy && $x - ($cx - $width / 4) > $width / 2} {
+      set x [expr {$cx - $width / 4}]
+      set y [expr {$cy + [[$inst getMaster] getHeight]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+  }
+  set spares [concat $spares $members]
+  incr island
+}
+
+# each spare flop behind its nearest chained neighbour
+proc spare_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set chained {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL" && [spare_successor $output] ne "NULL"} {
+      lappend chained $inst
+    }
+  }
+}
+foreach inst $spares {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach flop $chained {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no chained flop on [$clock_net getName] for [$inst getName]"
+  }
+  set link [[$best findITerm QN] getNet]
+  set successor [spare_successor $link]
+  $successor disconnect
+  [$inst findITerm SI] connect $link
+  set output [odb::dbNet_create $block "[$inst getName]_scan"]
+  [$inst findITerm QN] connect $output
+  $successor connect $output
+  lappend chained $inst
+}
+
+global_connect
+detailed_placement
+
+# fixed from here, and out of reach of repair
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net $nets {
+  $net setDoNotTouch 1
+}
+puts "spares: $island islands, $grid of them on grid points, [llength $spares] cells"
