@@ -107,8 +107,8 @@ $(TOP)/3_scan.odb: $(TOP)/scan.sum
 
 # placement
 $(TOP)/place.sum: $(TOP)/3_scan.odb FORCE
-	$(call top_stamp,$< $(TOP_SDC_FILE) $(TOP_COMMON) flow/common/summary.tcl flow/top/place.tcl \
-	  flow/top/scan_stitch.tcl,$(TOP_LIBRARIES) $(TOP_PLACE_SETTINGS))
+	$(call top_stamp,$< $(TOP_SDC_FILE) $(TOP_COMMON) flow/common/summary.tcl flow/common/spares.tcl flow/top/place.tcl \
+	  flow/top/scan_stitch.tcl,$(TOP_LIBRARIES) $(TOP_PLACE_SETTINGS) $(SPARE_SETTINGS))
 
 $(TOP)/4_place.odb: $(TOP)/place.sum
 	STAGE_INPUT=$(TOP)/3_scan.odb STAGE_OUTPUT=$(basename $@) \
