@@ -8,3 +8,6 @@ export ECO_NETLIST_TCL = tools/eco_netlist.tcl
 # scan paths took 700 buffers for four ends a fraction of a ps short. Only
 # the ends under the margin are repaired.
 export ECO_HOLD_ARGS = -hold_missed_only
+
+# layers of a metal-only change, by laypnr's own net setting
+export ECO_LAYERS_TCL = tools/eco_layers.tcl

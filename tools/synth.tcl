@@ -3,7 +3,13 @@ set_thread_count $::env(SYNTH_THREADS)
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
-set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+# a metal-only change maps onto the spare pool's cells alone
+if {[info exists ::env(SYNTH_USE_ONLY)]} {
+  set_dont_use *
+  unset_dont_use $::env(SYNTH_USE_ONLY)
+} else {
+  set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers as written
