@@ -24,6 +24,7 @@ CLASS_ORDER = (
     "clock tree",
     "setup and design repair",
     "hold repair",
+    "spare cells",
     "ECO cells",
     "taps",
     "fill",
@@ -36,6 +37,25 @@ HOLD_ORDER = (
     "functional D pin",
     "other",
 )
+
+# spare kinds and their masters
+SPARE_NAME = re.compile(r"spare_i(\d{3})_(\w+)")
+SPARE_KINDS = {
+    "tie": "TIELOx1_ASAP7_75t_L",
+    "inv_a": "INVx1_ASAP7_75t_R",
+    "inv_b": "INVx1_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2": "NOR2x1_ASAP7_75t_R",
+    "aoi21": "AOI21x1_ASAP7_75t_R",
+    "oai21": "OAI21x1_ASAP7_75t_R",
+    "xor2": "XOR2x1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "buf_s": "BUFx2_ASAP7_75t_R",
+    "buf_l": "BUFx4_ASAP7_75t_R",
+    "hold": "HB4xp67_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_L",
+    "flop": "SDFHx1_ASAP7_75t_L",
+}
 
 # cells the flow adds, by name
 ADDED_RULES = [
@@ -329,6 +349,13 @@ def read_power(path, problems):
 
 
 def classify(name, master, synthesized, macros):
+    if name.startswith("spare_"):
+        spare = SPARE_NAME.fullmatch(name)
+        if not spare or spare.group(2) not in SPARE_KINDS:
+            return None, "named like a spare but of no known kind"
+        if master != SPARE_KINDS[spare.group(2)]:
+            return None, f"a {spare.group(2)} spare must be {SPARE_KINDS[spare.group(2)]}"
+        return "spare cells", spare.group(2)
     if name in synthesized:
         if macros[master]["block"]:
             return ("memories" if master.startswith("fakeram") else "partitions"), None
@@ -471,6 +498,37 @@ def split_hold(holds, connectivity, classes, problems):
     return split, mixed
 
 
+def spare_states(spares, kinds, connectivity, problems):
+    ties = {SPARE_NAME.fullmatch(name).group(1): name for name in spares if kinds[name] == "tie"}
+    tie_nets = {}
+    for island, tie in ties.items():
+        driven = connectivity.nets_of(tie, "OUTPUT")
+        if len(driven) != 1:
+            problems.add(f"island tie {tie} drives {len(driven)} nets, not one")
+            continue
+        tie_nets[island] = driven[0]
+
+    # the flop's scan and clock pins are wired in the base layout, so only its D tells
+    states = {}
+    for name in spares:
+        if kinds[name] == "tie":
+            continue
+        island = SPARE_NAME.fullmatch(name).group(1)
+        if island not in ties:
+            problems.add(f"spare {name}: island {island} has no tie cell spare_i{island}_tie")
+            continue
+        tie_net = tie_nets.get(island)
+        pins = connectivity.pin_nets[name]
+        if kinds[name] == "flop":
+            used = pins.get("D") != tie_net
+        else:
+            used = any(connectivity.direction(name, pin) == "OUTPUT"
+                       or (connectivity.direction(name, pin) == "INPUT" and net != tie_net)
+                       for pin, net in pins.items())
+        states[name] = "used" if used else "unused"
+    return states
+
+
 def format_rows(rows, with_power):
     heading = ["class", "count", "area um2"] + (["power mW", "share"] if with_power else [])
     lines = [heading] + [[row[0], str(row[1]), f"{row[2]:.3f}"] + (row[3:] if with_power else []) for row in rows]
@@ -558,6 +616,11 @@ def main():
     split, mixed = split_hold(holds, connectivity, classes, problems)
     problems.stop_if_any()
 
+    # spare use
+    spares = sorted(name for name, group in classes.items() if group == "spare cells")
+    states = spare_states(spares, subclasses, connectivity, problems)
+    problems.stop_if_any()
+
     def area(names):
         return sum(macros[masters[name]]["size"][0] * macros[masters[name]]["size"][1] for name in names)
 
@@ -593,6 +656,15 @@ def main():
         names = [name for name in holds if split[name] == group]
         hold_rows.append([group, len(names), area(names)] + power_cells(total_power(names), cell_power))
 
+    ties = [name for name in spares if subclasses[name] == "tie"]
+    spare_rows = [["island tie", len(ties), area(ties)] + power_cells(total_power(ties), cell_power)]
+    for kind in [kind for kind in SPARE_KINDS if kind != "tie"]:
+        for state in ("unused", "used"):
+            names = [name for name in spares if subclasses[name] == kind and states[name] == state]
+            spare_rows.append([f"{kind} {state}", len(names), area(names)]
+                              + power_cells(total_power(names), cell_power))
+    used = sum(1 for state in states.values() if state == "used")
+
     with_power = power is not None
     print(f"{label}: read {arguments.def_path} and synthesized netlist {' and '.join(arguments.synth)}")
     print()
@@ -602,12 +674,16 @@ def main():
     print("hold repair by endpoint")
     print("\n".join(format_rows(hold_rows, with_power)))
     print(f"hold cells with mixed sinks: {mixed}")
+    print()
+    print("spare cells by kind")
+    print("\n".join(format_rows(spare_rows, with_power)))
+    print(f"spare cells used: {used} of {len(states)}")
 
     if arguments.csv:
         with open(arguments.csv, "w", newline="") as output:
             writer = csv.writer(output)
             writer.writerow(["level", "table", "class", "count", "area_um2"] + (["power_mw", "share"] if with_power else []))
-            for table, table_rows in (("classes", rows), ("hold", hold_rows)):
+            for table, table_rows in (("classes", rows), ("hold", hold_rows), ("spares", spare_rows)):
                 for row in table_rows:
                     writer.writerow([label, table, row[0].strip(), row[1], f"{row[2]:.3f}"] + (row[3:] if with_power else []))
             writer.writerow([label, "classes", "removed by the flow", removed, ""] + (["", ""] if with_power else []))
