@@ -18,15 +18,14 @@ ECO_VERILOG_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(EC
 # at most this share of the slice's instances may change, in percent
 ECO_MAX_CHANGE = 3
 
-.PHONY: eco eco-synth eco-patch eco-place eco-route eco-repair eco-final eco-gds eco-views eco-size \
+.PHONY: eco eco-synth eco-changes eco-patch eco-route eco-final eco-gds eco-views eco-size \
   eco-size-fails eco-equivalence eco-scan eco-timing eco-signoff clean-eco
 
 eco: eco-gds eco-views eco-size eco-equivalence eco-scan
 eco-synth: $(ECO)/synth.v
+eco-changes: $(ECO)/changes.txt
 eco-patch: $(ECO)/2_patch.odb
-eco-place: $(ECO)/3_place.odb
-eco-route: $(ECO)/4_route.odb
-eco-repair: $(ECO)/5_repair.odb
+eco-route: $(ECO)/3_route.odb
 eco-final: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 eco-views: $(ECO)/sched_slice.lef $(foreach corner,slow typical fast,$(ECO)/sched_slice_$(corner).lib)
@@ -34,72 +33,69 @@ eco-views: $(ECO)/sched_slice.lef $(foreach corner,slow typical fast,$(ECO)/sche
 $(ECO)/%: LOGS = $(ECO_LOGS)
 $(ECO)/%: REPORTS = $(ECO_REPORTS)
 
-# synthesis of the patched RTL, as for the slice
+# synthesis of the patched RTL onto the spare pool's cells
 $(ECO)/synth.sum: $(ECO_SOURCES_TARGET) FORCE
-	$(call stamp,$(ECO_DESIGN) $(ECO_VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACROS SYNTH_DONT_USE_CELLS)
+	$(call stamp,$(ECO_DESIGN) $(ECO_VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACROS SPARE_USE_ONLY)
 
 $(ECO)/synth.v: $(ECO)/synth.sum
 	rm -rf $(ECO)/synth_stages
 	mkdir -p $(ECO)/synth_stages
 	VERILOG_FILES="$(ECO_VERILOG_FILES)" SYNTH_STAGES=$(ECO)/synth_stages SYNTH_REPORTS=$(ECO_REPORTS) \
-	  SYNTH_NETLIST=$@ $(call synthesize,$(ECO_LOGS)/1_synth.log)
+	  SYNTH_USE_ONLY="$(SPARE_USE_ONLY)" SYNTH_NETLIST=$@ $(call synthesize,$(ECO_LOGS)/1_synth.log)
 
-# the new netlist with the frozen scan flops and chains, new registers
-# chained beside their neighbours
+# the new netlist with the base's scan flops and chains
 $(ECO)/scan.sum: $(ECO)/synth.v FORCE
 	$(call stamp,$< $(ECO_START_NETLIST) scripts/eco_scan_netlist.py,)
 
 $(ECO)/scan.v: $(ECO)/scan.sum
 	python3 scripts/eco_scan_netlist.py --frozen $(ECO_START_NETLIST) --netlist $(ECO)/synth.v \
-	  --chains $(ECO_REPORTS)/scan_chains.txt -o $@ > $(ECO_LOGS)/1_scan.log
+	  --chains $(ECO_REPORTS)/scan_chains_netlist.txt -o $@ > $(ECO_LOGS)/1_scan.log
 	cat $(ECO_LOGS)/1_scan.log
 
-# netlist change on the frozen layout, fill removed
-ECO_COMMON = flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl flow/common/stage_summary.tcl \
-  flow/eco/changes.tcl
+# the netlist change on a scratch copy of the base, and the rewiring that it
+# asks of the base
+ECO_COMMON = flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl
+ECO_SPARE_SETTINGS = SPARE_FLOP SPARE_TIE_HIGH SPARE_REACH ECO_TOP_LAYER
 
-$(ECO)/patch.sum: $(ECO)/scan.v FORCE
-	$(call stamp,$< $(ECO_START) $(SDC_FILE) $(ECO_COMMON) flow/eco/patch.tcl $(ECO_NETLIST_TCL), \
-	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
+$(ECO)/change.sum: $(ECO)/scan.v FORCE
+	$(call stamp,$< $(ECO_START) $(SDC_FILE) $(ECO_COMMON) flow/eco/netlist_change.tcl $(ECO_NETLIST_TCL) \
+	  scripts/eco_spare_changes.py $(SLICE)/reports/scan_chains.txt,$(LAYOUT_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS SPARE_USE_ONLY)
+
+$(ECO)/changes.txt: $(ECO)/change.sum
+	STAGE_INPUT=$(ECO_START) ECO_NETLIST=$(ECO)/scan.v ECO_PATCHED=$(ECO)/1_patched.v SPARE_USE_ONLY="$(SPARE_USE_ONLY)" \
+	  $(call layout,flow/eco/netlist_change.tcl,$(ECO_LOGS)/1_change.log)
+	python3 scripts/eco_spare_changes.py --base $(ECO_START_NETLIST) --patched $(ECO)/1_patched.v -o $@ \
+	  > $(ECO_LOGS)/1_changes.log
+	cp $(SLICE)/reports/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	cat $(ECO_LOGS)/1_changes.log
+
+# new cells onto spares, removed ones retired in place
+$(ECO)/patch.sum: $(ECO)/changes.txt FORCE
+	$(call stamp,$< $(ECO_START) $(SDC_FILE) $(ECO_COMMON) flow/eco/spare_patch.tcl flow/eco/upper_metal.tcl flow/eco/gate_logic.tcl, \
+	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) $(ECO_SPARE_SETTINGS))
 
 $(ECO)/2_patch.odb: $(ECO)/patch.sum
-	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$(basename $@) ECO_NETLIST=$(ECO)/scan.v ECO_CHANGES=$(basename $@) \
-	  REPORTS=$(ECO_REPORTS) $(call layout,flow/eco/patch.tcl,$(ECO_LOGS)/2_patch.log)
+	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$(basename $@) ECO_CHANGES=$(ECO)/changes.txt REPORTS=$(ECO_REPORTS) \
+	  $(call layout,flow/eco/spare_patch.tcl,$(ECO_LOGS)/2_patch.log)
 
-# new cells placed with the others locked, their nets routed globally
-$(ECO)/place.sum: $(ECO)/2_patch.odb FORCE
-	$(call stamp,$< $(ECO)/2_patch.cells $(ECO)/2_patch.nets $(SDC_FILE) $(ECO_COMMON) flow/eco/place.tcl, \
-	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
+# the changed nets wired on the lower layers, every other wire kept
+$(ECO)/route.sum: $(ECO)/2_patch.odb FORCE
+	$(call stamp,$< $(ECO)/2_patch.nets $(SDC_FILE) $(ECO_COMMON) flow/eco/spare_route.tcl flow/eco/upper_metal.tcl $(ECO_LAYERS_TCL), \
+	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) $(ECO_SPARE_SETTINGS))
 
-$(ECO)/3_place.odb: $(ECO)/place.sum
-	STAGE_INPUT=$(ECO)/2_patch.odb STAGE_OUTPUT=$(basename $@) ECO_CHANGES=$(ECO)/2_patch REPORTS=$(ECO_REPORTS) \
-	  $(call layout,flow/eco/place.tcl,$(ECO_LOGS)/3_place.log)
+$(ECO)/3_route.odb: $(ECO)/route.sum
+	STAGE_INPUT=$(ECO)/2_patch.odb STAGE_OUTPUT=$(basename $@) ECO_NETS=$(ECO)/2_patch.nets REPORTS=$(ECO_REPORTS) \
+	  $(call layout,flow/eco/spare_route.tcl,$(ECO_LOGS)/3_route.log)
 
-# detailed routing around the wires that stay
-$(ECO)/route.sum: $(ECO)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(ECO_COMMON) flow/eco/route.tcl,$(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
-
-$(ECO)/4_route.odb: $(ECO)/route.sum
-	STAGE_INPUT=$(ECO)/3_place.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(ECO_REPORTS) \
-	  $(call layout,flow/eco/route.tcl,$(ECO_LOGS)/4_route.log)
-
-# setup and hold on the extracted layout, with the margins of the slice
-$(ECO)/repair.sum: $(ECO)/4_route.odb FORCE
-	$(call stamp,$< $(ECO)/2_patch.cells $(SDC_FILE) $(ECO_COMMON) flow/eco/repair.tcl, \
-	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) RCX_RULES SETUP_MARGIN HOLD_MARGIN ECO_HOLD_ARGS)
-
-$(ECO)/5_repair.odb: $(ECO)/repair.sum
-	STAGE_INPUT=$(ECO)/4_route.odb STAGE_OUTPUT=$(basename $@) ECO_CHANGES=$(ECO)/2_patch REPORTS=$(ECO_REPORTS) \
-	  $(call layout,flow/eco/repair.tcl,$(ECO_LOGS)/5_repair.log)
-
-# fill, final database, netlist and parasitics, by the slice's own step
-$(ECO)/final.sum: $(ECO)/5_repair.odb FORCE
+# the final database, netlist and parasitics by the slice's own step, the
+# base's fill kept
+$(ECO)/final.sum: $(ECO)/3_route.odb FORCE
 	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
 	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/slice/finish.tcl, \
 	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS RCX_RULES)
 
 $(ECO)/final.odb: $(ECO)/final.sum
-	STAGE_INPUT=$(ECO)/5_repair.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(ECO_REPORTS) \
+	STAGE_INPUT=$(ECO)/3_route.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(ECO_REPORTS) KEEP_FILL=1 \
 	  $(call layout,flow/slice/finish.tcl,$(ECO_LOGS)/6_final.log)
 
 $(ECO)/final.gds: $(ECO)/final.odb scripts/merge_gds.py

@@ -48,18 +48,17 @@ ECO_TOP_ENV = $(TOP_CORNER_ENV) SLICE_SLOW_LIB=$(ECO_SLICE)/$(SLICE_MASTER)_slow
   REPORTS=$(ECO_TOP_REPORTS)
 ECO_TOP_INPUTS = $(ECO_TOP)/lef.ok $(ECO_SLICE)/$(SLICE_MASTER)_slow.lib $(ECO_SLICE)/$(SLICE_MASTER)_fast.lib \
   $(TOP_SDC_FILE) flow/top/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
-  flow/common/stage_summary.tcl flow/eco/changes.tcl
+  flow/common/stage_summary.tcl
 ECO_TOP_SETTINGS = $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) ECO_TOP_SETUP_MARGIN ECO_TOP_HOLD_MARGIN
 
-.PHONY: eco-top-picture eco-top eco-top-synth eco-top-patch eco-top-place eco-top-route eco-top-repair eco-top-final eco-top-gds \
+.PHONY: eco-top-picture eco-top eco-top-synth eco-top-changes eco-top-patch eco-top-route eco-top-final eco-top-gds \
   eco-top-size eco-top-size-fails eco-top-equivalence eco-top-equivalence-fails eco-top-scan eco-flat-timing eco-checks
 
 eco-top: eco-top-gds eco-top-size eco-top-equivalence eco-top-scan
 eco-top-synth: $(ECO_TOP)/synth.v
+eco-top-changes: $(ECO_TOP)/changes.txt
 eco-top-patch: $(ECO_TOP)/2_patch.odb
-eco-top-place: $(ECO_TOP)/3_place.odb
-eco-top-route: $(ECO_TOP)/4_route.odb
-eco-top-repair: $(ECO_TOP)/5_repair.odb
+eco-top-route: $(ECO_TOP)/3_route.odb
 eco-top-final: $(ECO_TOP)/final.odb
 eco-top-gds: $(ECO_TOP)/final.gds
 eco-top-picture: $(ECO_TOP)/eco_cells.png $(ECO_TOP)/routed.png
@@ -76,68 +75,67 @@ define eco_top_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# synthesis of the patched top, with the patched slice's slow view
+# synthesis of the patched top onto the spare pool's cells, with the patched
+# slice's slow view
 $(ECO_TOP)/synth.sum: eco-sources $(ECO_SLICE)/$(SLICE_MASTER)_slow.lib FORCE
 	$(call eco_top_stamp,$(ECO_TOP_VERILOG_FILES) $(TOP_SDC_FILE) $(ECO_SLICE)/$(SLICE_MASTER)_slow.lib tools/synth.tcl, \
-	  SLOW_LIB_FILES TOP_MACROS SYNTH_DONT_USE_CELLS)
+	  SLOW_LIB_FILES TOP_MACROS SPARE_USE_ONLY)
 
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
 	rm -rf $(ECO_TOP)/synth_stages
 	mkdir -p $(ECO_TOP)/synth_stages
 	$(call top_synthesize,$(ECO_TOP_VERILOG_FILES),$(ECO_TOP)/synth_stages,$(ECO_TOP_REPORTS),$@, \
-	  $(ECO_TOP_LOGS)/1_synth.log,$(ECO_TOP_ENV))
+	  $(ECO_TOP_LOGS)/1_synth.log,$(ECO_TOP_ENV) SYNTH_USE_ONLY="$(SPARE_USE_ONLY)")
 
-# the new netlist with the frozen scan flops and chains, new registers
-# chained beside their neighbours
+# the new netlist with the base's scan flops and chains
 $(ECO_TOP)/scan.sum: $(ECO_TOP)/synth.v FORCE
 	$(call eco_top_stamp,$< $(ECO_TOP_START_NETLIST) scripts/eco_scan_netlist.py,ECO_TOP_FOLLOW)
 
 $(ECO_TOP)/scan.v: $(ECO_TOP)/scan.sum
 	python3 scripts/eco_scan_netlist.py --frozen $(ECO_TOP_START_NETLIST) --netlist $(ECO_TOP)/synth.v \
-	  $(ECO_TOP_FOLLOW) --chains $(ECO_TOP_REPORTS)/scan_chains.txt -o $@ > $(ECO_TOP_LOGS)/1_scan.log
+	  $(ECO_TOP_FOLLOW) --chains $(ECO_TOP_REPORTS)/scan_chains_netlist.txt -o $@ > $(ECO_TOP_LOGS)/1_scan.log
 	cat $(ECO_TOP_LOGS)/1_scan.log
 
-# netlist change on the routed top of 1.0.1, fill removed
-$(ECO_TOP)/patch.sum: $(ECO_TOP)/scan.v FORCE
-	$(call eco_top_stamp,$< $(ECO_TOP_START) $(ECO_TOP_INPUTS) flow/eco/patch.tcl $(ECO_NETLIST_TCL),$(ECO_TOP_SETTINGS))
+# the netlist change on a scratch copy of the routed top, and the rewiring
+# that it asks of it; the chains stay as built
+$(ECO_TOP)/change.sum: $(ECO_TOP)/scan.v $(ECO_TOP)/lef.ok FORCE
+	$(call eco_top_stamp,$< $(ECO_TOP_START) $(ECO_TOP_INPUTS) flow/eco/netlist_change.tcl $(ECO_NETLIST_TCL) \
+	  scripts/eco_spare_changes.py $(TOP_REPORTS)/scan_chains.txt,$(ECO_TOP_SETTINGS) FILL_CELLS SPARE_USE_ONLY)
+
+$(ECO_TOP)/changes.txt: $(ECO_TOP)/change.sum
+	STAGE_INPUT=$(ECO_TOP_START) ECO_NETLIST=$(ECO_TOP)/scan.v ECO_PATCHED=$(ECO_TOP)/1_patched.v SPARE_USE_ONLY="$(SPARE_USE_ONLY)" \
+	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/netlist_change.tcl,$(ECO_TOP_LOGS)/1_change.log)
+	python3 scripts/eco_spare_changes.py --base $(ECO_TOP_START_NETLIST) --patched $(ECO_TOP)/1_patched.v -o $@ \
+	  > $(ECO_TOP_LOGS)/1_changes.log
+	cp $(TOP_REPORTS)/scan_chains.txt $(ECO_TOP_REPORTS)/scan_chains.txt
+	cat $(ECO_TOP_LOGS)/1_changes.log
+
+# new cells onto spares, removed ones retired in place
+$(ECO_TOP)/patch.sum: $(ECO_TOP)/changes.txt FORCE
+	$(call eco_top_stamp,$< $(ECO_TOP_START) $(ECO_TOP_INPUTS) flow/eco/spare_patch.tcl flow/eco/upper_metal.tcl flow/eco/gate_logic.tcl,$(ECO_TOP_SETTINGS) \
+	  $(ECO_SPARE_SETTINGS))
 
 $(ECO_TOP)/2_patch.odb: $(ECO_TOP)/patch.sum
-	STAGE_INPUT=$(ECO_TOP_START) STAGE_OUTPUT=$(basename $@) ECO_NETLIST=$(ECO_TOP)/scan.v ECO_CHANGES=$(basename $@) \
-	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/patch.tcl,$(ECO_TOP_LOGS)/2_patch.log)
+	STAGE_INPUT=$(ECO_TOP_START) STAGE_OUTPUT=$(basename $@) ECO_CHANGES=$(ECO_TOP)/changes.txt \
+	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/spare_patch.tcl,$(ECO_TOP_LOGS)/2_patch.log)
 
-# new cells placed with the others locked, their nets routed globally
-$(ECO_TOP)/place.sum: $(ECO_TOP)/2_patch.odb FORCE
-	$(call eco_top_stamp,$< $(ECO_TOP)/2_patch.cells $(ECO_TOP)/2_patch.nets $(ECO_TOP_INPUTS) flow/eco/place.tcl, \
-	  $(ECO_TOP_SETTINGS))
+# the changed nets wired on the lower layers, every other wire kept
+$(ECO_TOP)/route.sum: $(ECO_TOP)/2_patch.odb FORCE
+	$(call eco_top_stamp,$< $(ECO_TOP)/2_patch.nets $(ECO_TOP_INPUTS) flow/eco/spare_route.tcl flow/eco/upper_metal.tcl $(ECO_LAYERS_TCL), \
+	  $(ECO_TOP_SETTINGS) $(ECO_SPARE_SETTINGS))
 
-$(ECO_TOP)/3_place.odb: $(ECO_TOP)/place.sum
-	STAGE_INPUT=$(ECO_TOP)/2_patch.odb STAGE_OUTPUT=$(basename $@) ECO_CHANGES=$(ECO_TOP)/2_patch \
-	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/place.tcl,$(ECO_TOP_LOGS)/3_place.log)
+$(ECO_TOP)/3_route.odb: $(ECO_TOP)/route.sum
+	STAGE_INPUT=$(ECO_TOP)/2_patch.odb STAGE_OUTPUT=$(basename $@) ECO_NETS=$(ECO_TOP)/2_patch.nets \
+	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/spare_route.tcl,$(ECO_TOP_LOGS)/3_route.log)
 
-# detailed routing around the wires that stay
-$(ECO_TOP)/route.sum: $(ECO_TOP)/3_place.odb FORCE
-	$(call eco_top_stamp,$< $(ECO_TOP_INPUTS) flow/eco/route.tcl,$(ECO_TOP_SETTINGS))
-
-$(ECO_TOP)/4_route.odb: $(ECO_TOP)/route.sum
-	STAGE_INPUT=$(ECO_TOP)/3_place.odb STAGE_OUTPUT=$(basename $@) \
-	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/route.tcl,$(ECO_TOP_LOGS)/4_route.log)
-
-# setup and hold on the extracted layout, with the top's margins
-$(ECO_TOP)/repair.sum: $(ECO_TOP)/4_route.odb FORCE
-	$(call eco_top_stamp,$< $(ECO_TOP)/2_patch.cells $(ECO_TOP_INPUTS) flow/eco/repair.tcl, \
-	  $(ECO_TOP_SETTINGS) RCX_RULES ECO_HOLD_ARGS)
-
-$(ECO_TOP)/5_repair.odb: $(ECO_TOP)/repair.sum
-	STAGE_INPUT=$(ECO_TOP)/4_route.odb STAGE_OUTPUT=$(basename $@) ECO_CHANGES=$(ECO_TOP)/2_patch \
-	  $(call top_layout,$(ECO_TOP_ENV),flow/eco/repair.tcl,$(ECO_TOP_LOGS)/5_repair.log)
-
-# fill, final database, netlist and parasitics, by the top's own step
-$(ECO_TOP)/final.sum: $(ECO_TOP)/5_repair.odb FORCE
+# the final database, netlist and parasitics by the top's own step, the
+# base's fill kept
+$(ECO_TOP)/final.sum: $(ECO_TOP)/3_route.odb FORCE
 	$(call eco_top_stamp,$< $(ECO_TOP_INPUTS) flow/top/finish.tcl flow/top/clock_summary.tcl \
 	  signoff/sched_top_bumps.toml,$(ECO_TOP_SETTINGS) FILL_CELLS RCX_RULES)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.sum
-	STAGE_INPUT=$(ECO_TOP)/5_repair.odb STAGE_OUTPUT=$(basename $@) BUMPS=signoff/sched_top_bumps.toml \
+	STAGE_INPUT=$(ECO_TOP)/3_route.odb STAGE_OUTPUT=$(basename $@) BUMPS=signoff/sched_top_bumps.toml KEEP_FILL=1 \
 	  $(call top_layout,$(ECO_TOP_ENV),flow/top/finish.tcl,$(ECO_TOP_LOGS)/6_final.log)
 
 # GDS, the cells' and the patched slices' layouts under the final DEF
@@ -148,8 +146,8 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds scripts/merge_
 
 # the changed cells marked on the layout around them
 $(ECO_TOP)/eco_cells.png: $(ECO_TOP)/final.gds scripts/eco_picture.py
-	{ cat $(ECO_TOP)/2_patch.cells; echo; awk 'NR > 1 { print $$2 }' $(ECO_TOP_REPORTS)/5_repair.txt; } \
-	  | grep . > $(ECO_TOP)/eco_cells.txt
+	awk '/^retired/ { retired = 1; next } /^free/ { retired = 0 } retired && NF == 2 { print $$1 } \
+	  !retired && $$3 ~ /^spare_/ { print $$3 }' $(ECO_TOP_REPORTS)/spare_map.txt | tr -d '\\' > $(ECO_TOP)/eco_cells.txt
 	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_TOP)/final.gds --def $(ECO_TOP)/final.def \
 	  $(foreach lef,$(SC_LEF),--lef $(lef)) --cells $(ECO_TOP)/eco_cells.txt --margin 5 -o $@
 

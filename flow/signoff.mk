@@ -6,12 +6,15 @@
 #   targets          slice utilization, channels between slices, SLVT share, IR drop of both levels, clock-path slew
 #   cell-classes     count, area and sign-off power of each class of cell in the final DEF of both levels
 #   final-equivalence  the final netlists of the frozen slice and top proved equal to their RTL
+#   spare-reach      every register within 25 um of a spare of each kind, on both levels' base layouts
 #   signoff-checks   all of the above
 #   signoff          both levels rebuilt to GDS and patched, four whole sign-off runs, then the checks on both designs
 #   release          the release bars (signoff run --release) on the four configurations, after signoff
 #   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen and patched
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
+#   spare-reach-fails  the reach measured on a slice that keeps one island of its pool, which it must reject
+#   mask-diff-fails  the changed-mask list of a slice with one cell moved, which must name base layers
 # The checks read what the flow has built and build nothing themselves.
 
 SLICE_DIR = build/$(SLICE_MASTER)
@@ -34,11 +37,12 @@ MAX_CHANNEL = 12
 MAX_SLVT = 25
 MAX_IR_DROP = 3
 
-SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-classes
+SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-classes spare-reach
 
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
-  cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence
+  cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence spare-reach \
+  spare-reach-fails mask-diff-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -156,6 +160,16 @@ cell-classes: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/cell_class
 	  --csv $(CHECKS)/cell_classes_$(TOP_RUN).csv > $(CHECKS)/cell_classes_$(TOP_RUN).txt
 	cat $(CELL_CLASSES)
 
+# reach of the spare pool from every register, on the layout the checks read
+SPARE_REACH_LIMIT = 25
+SPARE_REACH_CHECK = python3 scripts/spare_reach.py --limit $(SPARE_REACH_LIMIT) $(CLASS_LEFS)
+
+spare-reach: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/spare_reach.py
+	@mkdir -p $(CHECKS)
+	$(SPARE_REACH_CHECK) --def $(CHECK_SLICE)/final.def --report $(CHECKS)/spare_reach_$(SLICE_RUN).txt
+	$(SPARE_REACH_CHECK) --lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --def $(CHECK_TOP)/final.def \
+	  --report $(CHECKS)/spare_reach_$(TOP_RUN).txt
+
 # the frozen levels' final netlists proved equal to their RTL, scan held
 # off, the top on both clocks
 final-equivalence: slice-final-equivalence top-final-equivalence
@@ -234,6 +248,20 @@ HANDOFF_TOP_VIEWS_eco = build/eco/$(TOP_DESIGN)
 
 handoff: $(HANDOFF)/MANIFEST
 
+# each change's masks, spare map and picture of its base
+# The masks are those whose layer differs between the change's GDS and its
+# base's, by XOR.
+$(HANDOFF)/eco/%.changes: $(HANDOFF)/eco/%.done $(HANDOFF)/frozen/%.done scripts/mask_diff.py scripts/spare_picture.py
+	python3 scripts/mask_diff.py --base $(HANDOFF)/frozen/$*/$*.gds --eco $(HANDOFF)/eco/$*/$*.gds \
+	  --report $(HANDOFF)/eco/$*/$*_changed_masks.txt
+	cp build/eco/$*/reports/spare_map.txt $(HANDOFF)/eco/$*/$*_spare_map.txt
+	awk '!retired && $$3 ~ /^spare_/ { print $$3 } /^retired/ { retired = 1 }' build/eco/$*/reports/spare_map.txt \
+	  > $(HANDOFF)/eco/$*/$*_used_spares.txt
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(HANDOFF)/frozen/$*/$*.gds --def build/$*/final.def \
+	  $(foreach lef,$(SC_LEF),--lef $(lef)) --used $(HANDOFF)/eco/$*/$*_used_spares.txt \
+	  -o $(HANDOFF)/eco/$*/$*_base_spares.png
+	touch $@
+
 # $(call handoff_level,SET,LEVEL,LAYOUT FOLDER,VIEW FOLDER,SDC FILES)
 define handoff_level
 $(HANDOFF)/$(1)/$(2).done: $(4)/final.gds $(3)/final.v $(3)/final.odb $(4)/$(2).lef \
@@ -253,9 +281,10 @@ $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(SLICE_MASTER)
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(TOP_DESIGN),$(HANDOFF_TOP_$(set)), \
   $(HANDOFF_TOP_VIEWS_$(set)),$(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE))))
 
-$(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MASTER).done $(HANDOFF)/$(set)/$(TOP_DESIGN).done)
+$(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MASTER).done $(HANDOFF)/$(set)/$(TOP_DESIGN).done) \
+  $(HANDOFF)/eco/$(SLICE_MASTER).changes $(HANDOFF)/eco/$(TOP_DESIGN).changes
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
-	  cd $(HANDOFF) && find frozen eco -type f ! -name '*.done' | sort | xargs sha256sum; } > $@.new
+	  cd $(HANDOFF) && find frozen eco -type f ! -name '*.done' ! -name '*.changes' | sort | xargs sha256sum; } > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -336,6 +365,40 @@ cell-classes-fails:
 	grep -q 'which is in no LEF given' $(BAD)/cell_classes.log
 	python3 scripts/cell_classes.py --def tests/cases/cell_classes/good.def --synth tests/cases/cell_classes/synth.v \
 	  $(foreach lef,$(SC_LEF),--lef $(lef)) > $(BAD)/cell_classes_good.log
+
+# the placed slice's pool cut to its first island, so that registers across
+# the die lie far from every kind
+spare-reach-fails: $(SLICE_DIR)/4_place.odb scripts/spare_reach.py
+	@mkdir -p $(BAD)
+	awk 'FNR == 1 { pass++ } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- spare_i0*[1-9][0-9]*_/ { if (pass == 1) dropped++; next } pass == 1 { next } \
+	  /^COMPONENTS/ { $$2 -= dropped } 1' $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed.def > $(BAD)/one_island.def
+	$(SPARE_REACH_CHECK) --def $(SLICE_DIR)/placed.def > $(BAD)/spare_reach_placed.log
+	$(SPARE_REACH_CHECK) --def $(BAD)/one_island.def > $(BAD)/spare_reach.log; test $$? -eq 1
+	cat $(BAD)/spare_reach.log
+	grep -q '^spare reach: FAIL' $(BAD)/spare_reach.log
+
+# The placed slice, streamed, against a copy with one cell moved by a site:
+# the mask list must name base layers, and fail as a metal-only change.
+MASK_BAD = $(BAD)/moved_cell
+MASK_STREAM = python3 scripts/merge_gds.py --tech $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
+  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+  --allow-empty '^fakeram'
+
+mask-diff-fails: $(SLICE_DIR)/4_place.odb scripts/mask_diff.py scripts/merge_gds.py
+	@mkdir -p $(MASK_BAD)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && / INVx1_ASAP7_75t_R .*PLACED \( [0-9]+/ && match($$0, /PLACED \( [0-9]+/) { \
+	    x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 54)); moved = 1 } 1' \
+	  $(SLICE_DIR)/placed.def > $(MASK_BAD)/moved.def
+	! cmp -s $(SLICE_DIR)/placed.def $(MASK_BAD)/moved.def
+	cp $(SLICE_DIR)/placed.def $(MASK_BAD)/placed.def
+	$(MASK_STREAM) --def $(MASK_BAD)/placed.def -o $(MASK_BAD)/placed.gds > $(MASK_BAD)/placed_gds.log 2>&1
+	$(MASK_STREAM) --def $(MASK_BAD)/moved.def -o $(MASK_BAD)/moved.gds > $(MASK_BAD)/moved_gds.log 2>&1
+	python3 scripts/mask_diff.py --base $(MASK_BAD)/placed.gds --eco $(MASK_BAD)/moved.gds --metal-only \
+	  > $(MASK_BAD)/mask_diff.log; test $$? -eq 1
+	cat $(MASK_BAD)/mask_diff.log
+	! grep -q '^base layers changed: none' $(MASK_BAD)/mask_diff.log
 
 # The grant flop is cleared as the synchronized core reset rises, not at the
 # next edge, so the grant due in the third cycle of a core reset is lost. The

@@ -50,6 +50,8 @@ step "reset check rejects an unknown output" make reset-unknowns-fails
 step "resets run rejects a response window a cycle short" make response-window-fails
 step "targets check rejects missed targets" make targets-fails
 step "cell class count rejects a bad DEF" make cell-classes-fails
+step "spare reach rejects a pool of one island" make spare-reach-fails
+step "changed-mask list names the base layers of a moved cell" make mask-diff-fails
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -55,20 +55,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# the change keeps the outline, the pins and every cell that it does not remove
+# a metal-only change on M2 to M4: the outline, the pins, the clock tree and
+# every cell in its place, fill included, with the slice's upper routing
+# layers as they were
 [frozen]
 start = "build/sched_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  # the ten registers of the hold
-  "u_hold.*",
-  # the queue compare and the gating of the enqueue behind them
-  "_19397_", "_19400_", "_19404_", "_19408_", "_19412_", "_19413_", "_19414_", "_19418_", "_19422_",
-  "_19426_", "_19430_", "_19431_", "_19432_", "_19433_", "_34286_",
-  # the next state and the scan input of the removed registers
-  "_21238_", "_32482_", "_32483_", "hold3129",
-]
-reason = "the late change removes the enqueue hold, and with it its registers, the logic that fed them and the logic that they fed"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M5", "M6"]
 
 # port budgets: the top's request budget at the west edge, and 30% of the
 # period kept inside the slice on every slice-top path at the east edge

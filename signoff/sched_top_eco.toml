@@ -55,10 +55,13 @@ what = "unread_input"
 names = ["reg_wdata[30]"]
 reason = "no register has a field in bit 30 of the write data"
 
+# The synchronizer's two flops are spare flops of the pool, under their
+# spare names (the spare map of the change names them), and no other used
+# spare flop takes mgmt_rst_n.
 [[crossing]]
 scheme = "reset"
 from = ["mgmt_rst_n"]
-to = ["u_mgmt_reset_core.first_stage"]
+to = ["spare_i*_flop"]
 modes = ["func"]
 reason = "the management reset as the core clock sees it, through a two-flop synchronizer of clk, so that a core reset ending within a management reset leaves the register port's core side waiting"
 
@@ -87,18 +90,14 @@ gated_by = ["u_reg_port.core_ack"]
 reason = "held in the core domain until the request falls, and taken in the management domain only after the synchronized acknowledge"
 
 # the reset fix keeps the outline, the pins and every cell that it does not remove
+# a metal-only change on M2 to M4 of the routed top: the outline, the pins,
+# the clock tree and every cell in its place, fill included, with the upper
+# routing layers and the power mesh as they were
 [frozen]
 start = "build/sched_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # the gates of the register port's request path that the new cone replaces
-  "_09805_", "_12937_", "_12938_",
-  # the three new flops, sinks of the clk tree
-  "u_mgmt_reset_core.first_stage$_DFF_P_", "u_mgmt_reset_core.rst$_DFF_P_", "u_reg_port.mgmt_wait$_DFFE_PP_",
-]
-reason = "the reset fix adds a synchronizer of mgmt_rst_n on clk and the register port's wait flop, and replaces the gates of the core side's request path"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9"]
 
-# at most 3% of the routed top's 10,649 placed cells change
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"

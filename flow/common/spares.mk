@@ -13,3 +13,15 @@ export SPARE_KINDS = inv_a=INVx1_ASAP7_75t_R inv_b=INVx1_ASAP7_75t_R nand2=NAND2
   aoi22=AOI22x1_ASAP7_75t_R buf_s=BUFx2_ASAP7_75t_R buf_l=BUFx4_ASAP7_75t_R hold=HB4xp67_ASAP7_75t_R \
   tiehi=TIEHIx1_ASAP7_75t_L flop=SDFHx1_ASAP7_75t_L
 SPARE_SETTINGS = SPARE_REACH SPARE_KEEP SPARE_HALO SPARE_CLOCK SPARE_TIE SPARE_KINDS
+
+# cells that a metal-only change may be mapped to: the pool's kinds but the
+# hold cell, with plain flops for the spare scan flops and the clock gate that
+# the RTL instantiates
+SPARE_MASTERS = $(foreach kind,$(SPARE_KINDS),$(lastword $(subst =, ,$(kind))))
+SPARE_USE_ONLY = $(sort $(filter-out SDFH% HB%,$(SPARE_MASTERS)) $(SPARE_TIE) DFFHQNx1_ASAP7_75t_L ICG*)
+export SPARE_FLOP = $(lastword $(subst =, ,$(filter flop=%,$(SPARE_KINDS))))
+
+# metal-only changes are wired on M2 to M4, so that M5 and above and their
+# vias stay as the base has them
+export ECO_TOP_LAYER = M4
+export SPARE_TIE_HIGH = $(lastword $(subst =, ,$(filter tiehi=%,$(SPARE_KINDS))))

@@ -135,7 +135,7 @@ foreach point $points {
   lassign $point cx cy
   set prefix [format "spare_i%03d" $island]
   set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   lappend nets $tie_net
   set members [list $tie]

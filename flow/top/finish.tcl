@@ -3,7 +3,10 @@ source flow/top/open_corners.tcl
 set_propagated_clock [all_clocks]
 
 # fill every row, taps kept
-filler_placement $::env(FILL_CELLS)
+# A metal-only change keeps the base's fill.
+if {![info exists ::env(KEEP_FILL)]} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 
