@@ -146,7 +146,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds scripts/merge_
 
 # the changed cells marked on the layout around them
 $(ECO_TOP)/eco_cells.png: $(ECO_TOP)/final.gds scripts/eco_picture.py
-	awk '/^retired/ { retired = 1; next } /^free/ { retired = 0 } retired && NF == 2 { print $$1 } \
+	awk '/^retired/ { retired = 1; next } /^(free|inputs)/ { retired = 0 } retired && NF == 2 { print $$1 } \
 	  !retired && $$3 ~ /^spare_/ { print $$3 }' $(ECO_TOP_REPORTS)/spare_map.txt | tr -d '\\' > $(ECO_TOP)/eco_cells.txt
 	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_TOP)/final.gds --def $(ECO_TOP)/final.def \
 	  $(foreach lef,$(SC_LEF),--lef $(lef)) --cells $(ECO_TOP)/eco_cells.txt --margin 5 -o $@
@@ -172,10 +172,15 @@ eco-top-size-fails: scripts/eco_size.py
 
 # equivalence of the final netlist with the patched RTL, scan held off, on
 # both clocks
-eco-top-equivalence: $(ECO_TOP)/final.odb
+# The spare flops that hold new registers take the registers' names in a
+# copy of the netlist, so that the proof can pair them.
+$(ECO_TOP)/final_named.v: $(ECO_TOP)/final.odb scripts/spare_register_names.py
+	python3 scripts/spare_register_names.py --netlist $(ECO_TOP)/final.v --map $(ECO_TOP_REPORTS)/spare_map.txt -o $@
+
+eco-top-equivalence: $(ECO_TOP)/final_named.v
 	$(TOP_ENV) $(ECO_TOP_ENV) VERILOG_FILES="$(ECO_TOP_VERILOG_FILES)" SYNTH_STAGES=$(ECO_TOP)/synth_stages \
 	  EQ_CLOCKS="clk mgmt_clk" \
-	  $(call equivalence,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence)
+	  $(call equivalence,$(ECO_TOP)/final_named.v,$(ECO_TOP)/equivalence)
 
 # the own checks on the patched design, with results of their own
 ECO_CHECK_SETTINGS = CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_TOP) CHECK_DESIGN=designs/$(TOP_DESIGN)_eco.json \
@@ -192,7 +197,7 @@ eco-checks: eco-top
 	$(MAKE) signoff-checks $(ECO_CHECK_SETTINGS)
 
 # the same proof against the RTL of release 1.0.1, which must find a difference
-eco-top-equivalence-fails: $(ECO_TOP)/final.odb $(POWERUP_BUILD)/applied
+eco-top-equivalence-fails: $(ECO_TOP)/final_named.v $(POWERUP_BUILD)/applied
 	$(TOP_ENV) $(ECO_TOP_ENV) VERILOG_FILES="$(patsubst $(LATE_SRC)/%,$(POWERUP_SRC)/%,$(ECO_TOP_VERILOG_FILES))" \
 	  SYNTH_STAGES=$(ECO_TOP)/synth_stages EQ_CLOCKS="clk mgmt_clk" \
-	  $(call equivalence_fails,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence_1_0_1)
+	  $(call equivalence_fails,$(ECO_TOP)/final_named.v,$(ECO_TOP)/equivalence_1_0_1)

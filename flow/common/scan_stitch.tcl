@@ -112,7 +112,7 @@ foreach entry [lsort -integer -index 1 $pins] {
     $chain $chain $chain [llength $order] $inverted [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
-set file [open $::env(REPORTS)/scan_chains.txt w]
+set file [open $::env(REPORTS)/scan_chains_placed.txt w]
 puts $file [join $report \n]
 close $file
 puts [join $report \n]

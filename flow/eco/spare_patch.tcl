@@ -348,11 +348,14 @@ while 1 {
 
 # the constants where they meet live logic
 set constant_pins 0
+set constant_list {}
 dict for {name pins} $constants {
   if {[dict exists $retiring $name]} continue
   set inst [$block findInst $name]
   dict for {pin value} $pins {
-    rewire [$inst findITerm $pin] [constant_net $value $inst]
+    set net [constant_net $value $inst]
+    rewire [$inst findITerm $pin] $net
+    lappend constant_list [format "  %-40s %d from %s" $name/$pin $value [$net getName]]
     incr constant_pins
   }
 }
@@ -406,7 +409,7 @@ set lines {}
 foreach entry $mapped {
   lassign $entry name master spare x y
   if {$spare in {island_tie tie_high}} {
-    lappend lines [format "%-40s %-24s %-24s %s" $name $master [expr {$spare eq "island_tie" ? "island tie nets" : "tie-high spares"}] "-"]
+    lappend lines [format "%-40s %-24s %-24s %s" $name $master "(constant, below)" "-"]
     continue
   }
   lappend lines [format "%-40s %-24s %-24s %.2f" $name $master $spare [expr {double([span [$block findInst $spare]]) / $dbu}]]
@@ -414,6 +417,8 @@ foreach entry $mapped {
 set file [open $::env(REPORTS)/spare_map.txt w]
 puts $file [format "%-40s %-24s %-24s %s" "ECO cell" "kind" "spare" "connection um"]
 puts $file [join $lines \n]
+puts $file "\nconstants where they meet live logic, from the tie cells above: $constant_pins"
+puts $file [join $constant_list \n]
 puts $file "\nretired in place, inputs tied and outputs open: [llength $retired]"
 foreach name [lsort $retired] {
   puts $file "  $name [[[$block findInst $name] getMaster] getName]"

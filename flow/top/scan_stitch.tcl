@@ -187,7 +187,7 @@ dict for {clock chains} $domains {
   }
 }
 
-set file [open $::env(REPORTS)/scan_chains.txt w]
+set file [open $::env(REPORTS)/scan_chains_placed.txt w]
 puts $file [join $report \n]
 close $file
 puts [join $report \n]
