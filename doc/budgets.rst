@@ -2,9 +2,9 @@ Budgets
 =======
 
 Each partition is closed against the budgets below, and each level's
-sign-off holds it to them. The measured figures come from runs 42 (slice)
-and 43 (top) of the runs table (``runs/README.rst``), the build of release
-1.2. Power and IR drop rest on the typical-only fakeram views and
+sign-off holds it to them. The measured figures come from runs 48 (slice)
+and 49 (top) of the runs table (``runs/README.rst``), the build of release
+1.3. Power and IR drop rest on the typical-only fakeram views and
 the estimated macro power of the specification, so they are estimates.
 
 Port budgets
@@ -103,33 +103,40 @@ Clock latency and skew
      - ``sched_top``
      - Limit
    * - mean latency of ``clk`` at the level's registers
-     - 203.8 ps
-     - 372.7 ps
+     - 195.7 ps
+     - 382.1 ps
      -
    * - skew between the level's registers
-     - 37.1 ps
-     - 22.5 ps
+     - 44.6 ps
+     - 18.4 ps
      -
    * - port registers from the mean arrival
-     - 23.0 ps
-     - 15.5 ps
+     - 23.5 ps
+     - 5.8 ps
      - 62.5 ps
 
-After the late change (run 44) the slice's mean latency is 203.7 ps, its
-skew 37.1 ps and its port registers lie within 23.0 ps of the mean.
+The registers include the spare flops, 22 in the slice and 21 at the top,
+which the tree clocks like every other. After the late change (run 50) the
+slice's mean latency is 195.7 ps, its skew 44.9 ps and its port registers
+lie within 23.8 ps of the mean.
 
-The reset fix adds three flops to the top's ``clk`` tree and changes 17 of
-its instances (run 45). The top's mean latency stays 372.7 ps, its skew
-22.5 ps, and its port registers lie within 15.5 ps of the mean. Its own setup
-slack at SS is +19.5 ps and its hold slack at FF +2.1 ps (+18.9 and +0.5 ps
-before), and flat timing across both levels gives +27.4 ps of setup at SS
-and +7.4 ps of hold at FF. The port budgets are unchanged.
+The reset fix uses three spare flops, which the tree already clocks, and
+changes no cell of the top (run 51). The top's mean latency stays 382.1 ps,
+its skew 18.4 ps, and its port registers lie within 5.8 ps of the mean. Its
+own setup slack at SS is +26.6 ps and its hold slack at FF +8.1 ps (+22.5
+and +8.1 ps before), and flat timing across both levels gives +36.4 ps of
+setup at SS and +8.0 ps of hold at FF. The port budgets are unchanged.
+Release 1.2 gave 372.7 ps of mean latency at the top and 203.8 ps in the
+slice.
 
 The top's tree reaches the slices' clock pins early by the insertion delay
 of the slices' timing views. In release 1.1 the slices' registers still
 arrived before the top's, so that the mean over both levels lay 39 ps (FF)
-to 62 ps (SS) ahead of the top's own mean (run 16). In release 1.2 the two
-lie within 8 ps of each other. Paths across the boundary are repaired at
+to 62 ps (SS) ahead of the top's own mean (run 16). In release 1.2 the
+slices' registers lay 1 to 13 ps ahead of the top's own mean at SS, and in
+release 1.3 they lie 19 to 31 ps ahead, since the slice's own insertion
+delay fell from 186 to 168 ps and the tree meets its pins within its skew
+bound. Paths across the boundary are repaired at
 the top against the views, and flat timing of both levels (``make
 flat-timing``) checks them with every port path.
 
@@ -156,17 +163,56 @@ the top, because the two drops add.
      - 1.37% (limit 2%)
      - 1.85% (limit 3%)
    * - power, workload run
-     - 51.6 mW for each slice
-     - 224.0 mW in all
+     - 51.7 mW for each slice
+     - 224.2 mW in all
      -
 
 After the late change the slice's drop is unchanged (0.48% on the worst
-rail) and its power is 51.6 mW (run 44). The reset fix leaves the top's drop
-at 1.46% on the worst rail and its power at 223.9 mW (run 45). Against
-release 1.1 the top's VDD drop rose from 1.26% to 1.46% and its VSS drop
-fell from 1.49% to 1.37%, on the smaller die with the same bump pitch.
+rail) and its power is 51.7 mW (run 50). The reset fix leaves the top's drop
+at 1.46% on the worst rail and its power at 224.2 mW (run 51). The drops are
+those of release 1.2 to within 0.01 points.
 
 The slice's power includes 30 mW of macros (6 mW for each payload macro and
 3 mW for each other macro). The top's total counts each slice with its own
 run's power, and the top's memories at 6 mW (worker table) and 4 mW (grant
 counters).
+
+Spare pool
+----------
+
+The pool of each level (Plan, "Spare cells") is counted from its cells in
+the final layout and in sign-off's table of instances
+(``power/instances.tsv``), at the typical corner of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``sched_slice``
+     - ``sched_top``
+     - Limit
+   * - islands, cells
+     - 22, 308
+     - 21, 294
+     -
+   * - area, share of the standard-cell area
+     - 34.0 um2, 1.07%
+     - 32.5 um2, 1.57%
+     - 2%
+   * - leakage
+     - 0.08 uW
+     - 0.08 uW
+     -
+   * - power, workload run
+     - 0.022 mW
+     - 0.021 mW
+     -
+   * - worst distance from a register to a spare of its kind
+     - 22.8 um
+     - 22.6 um
+     - 25 um
+
+Nearly all of the pool's power is the spare flops' clock pins. The top's
+``power_mw`` counts each slice's pool with its slice, 0.109 mW in all.
+

@@ -81,11 +81,11 @@ Input           Period or minimum length        Inside the block
 ==============  ==============================  ============================================
 
 The clock tree's insertion delay at ``clk`` and ``mgmt_clk`` is given in the
-Liberty view of ``sched_top`` at each corner. At sign-off (run 43 of the runs
-table) the mean ``clk`` latency is 372.7 ps at the top's own registers at
-the slow corner and 215.3 ps at the fast corner. The slices' registers
-arrive at 355.9 to 367.5 ps and 212.5 to 226.5 ps (the flow's final timing),
-so the mean over both levels lies within 8 ps of the top's. The chip tree
+Liberty view of ``sched_top`` at each corner. At sign-off (run 49 of the runs
+table) the mean ``clk`` latency is 382.1 ps at the top's own registers at
+the slow corner and 222.4 ps at the fast corner (the flow's final timing).
+The slices' registers arrive at 343.3 to 355.2 ps and 208.7 to 224.4 ps, so
+the mean over both levels lies up to 31 ps ahead of the top's. The chip tree
 should balance the block's clock pin against the mean over both levels,
 which is the reference of the port budgets.
 
@@ -148,15 +148,14 @@ Chains     ``scan_in``, ``scan_out``     Clock         Registers
 The chains pass through inverting scan flops (SDFHx1), so a pattern can come
 out inverted. Chain lengths and inversions are given by the layout's scan
 report (``build/sched_top/reports/scan_chains.txt``). The chains are stitched
-by leaf of the clock tree, so their lengths follow the tree. In the frozen
-design of release 1.2 slice chain 0 holds 941 flops and inverts, and chains
-1 to 3 hold 938, 950 and 916 and do not. The late change removes ten flops
-from the slice's chains 1 and 2, so that the patched slice's chains hold 941
-(inverting), 934, 944 and 916 flops (not inverting). At the top, chain 16
-holds 1,083 and inverts, chains 17 and 18 hold 1,086 and 1,070, and chain 19
-holds 86 (run 43). The reset fix adds its three flops to chain 16 (1,086, no
-longer inverting), as the patched top's scan report gives
-(``build/eco/sched_top/reports/scan_chains.txt``). A chip-level chain that joins chain 19 to a
+by leaf of the clock tree, so their lengths follow the tree, and they hold
+the spare flops. In the frozen design of release 1.3 slice chains 0 to 3
+hold 942, 945, 968 and 912 flops, and chain 1 inverts. At the top, chains 16
+to 18 hold 1,087, 1,096 and 1,077 flops, chains 16 and 18 invert, and chain
+19 holds 86 (run 49). The late change and the reset fix keep every chain as
+built, with the removed flops and the used spare flops in them, so the
+patched design's chains are the frozen design's.
+A chip-level chain that joins chain 19 to a
 ``clk`` chain needs a lockup latch at that junction.
 
 Power
@@ -173,9 +172,9 @@ spent inside the block, 1% in each slice and 2% at the top, counted from the
 bumps. Any drop ahead of the bumps is outside this budget.
 
 The 34 macros are estimated at 130 mW at 800 MHz. The block's total power,
-from the workload run on the final netlist, is 224.0 mW (run 43, an estimate
-that rests on the typical-only fakeram views), and 223.9 mW patched (run
-45). Each slice draws 51.6 mW (51.6 mW after the late change).
+from the workload run on the final netlist, is 224.2 mW (run 49, an estimate
+that rests on the typical-only fakeram views), and 224.2 mW patched (run
+51). Each slice draws 51.7 mW, before and after the late change.
 
 Hand-off views
 --------------
@@ -201,7 +200,23 @@ SPEF                extracted parasitics at the slow, typical and fast
 SDC                 constraints for the functional and the shift mode
 database            the final layout database; for each patched level, the
                     database that its ECO wrote
+changed masks       for each patched level, every GDS layer that differs
+                    from its base by XOR, with the area of difference
+                    (``NAME_changed_masks.txt``)
+spare map           for each patched level, each used spare with the ECO
+                    cell it takes and its connection length, the pins held
+                    constant, the cells retired in place and the free spares
+                    by kind (``NAME_spare_map.txt``, ``NAME_used_spares.txt``)
+base picture        for each patched level, the base layout with its spares
+                    marked and the used ones highlighted
+                    (``NAME_base_spares.png``)
 ==================  ==========================================================
+
+The changed-mask list is a view for the mask order, not a sign-off check.
+Layers below M1 (well, fin, gate, gate cut, active, local interconnect, V0
+and the implant and Vt layers) are base layers, M1 to M9 and the pad are
+metal, and V1 to V9 are cuts. Pin, label and text datatypes hold no mask and
+are listed apart.
 
 The Liberty and LEF of ``sched_slice`` are those that the top was built and
 signed off with. The views carry the clock insertion delay from the clock
@@ -211,6 +226,20 @@ The slices are placed unmirrored in the top's west column, ``u_slice0`` at
 the north and ``u_slice3`` at the south, with 5.4 um channels between them. Their pins face the top's logic on the
 east edge and the request ports on the west edge, and their supply pins on
 M6 are joined by the top's M7 straps.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry a pool of spare cells in their base layers (Plan, "Spare
+cells"): 22 islands in the slice and 21 at the top, each with one cell of
+every kind and a tie-low cell, named ``spare_iNNN_KIND``. A later fix that
+uses them changes metal and vias alone, as the late change and the reset fix
+of release 1.3 do. Unused spares have their inputs on their island's tie net
+and no output net, and the spare flops are clocked by ``clk`` and sit in the
+scan chains, so that the chains are longer than the design's registers: 3,767
+flops in the slice's 4 chains and 3,346 in the top's own 4. A spare that a
+change uses keeps its name, so the reset fix's three registers appear in the
+patched top's netlist as spare flops, which the spare map names.
 
 The fakeram macros have no layout in the PDK, so the GDS holds them as empty
 cells, and DRC and LVS take them at their LEF pins. Their timing and power
@@ -230,20 +259,18 @@ is visible to pulls transferred 4 cycles after it in place of 6 (Interface,
 "After the late change"). No other behaviour at the ports changes.
 
 The RTL change is a patch (``eco/rtl.patch``) that removes the hold and adds
-no logic. ``make eco`` synthesizes the patched RTL, keeps the frozen scan
-flops and chain order, changes the netlist of the routed database, places
-only the new cells with every other cell locked, routes incrementally,
-repairs with the frozen margins and writes the views. In release 1.2 the
-change removed 29 cells and added 5 (a tie cell and four hold buffers): 50
-of 24,016 instances changed, counting 16 reconnected cells, or 0.21% against
-the limit of 3%. The ECO netlist is proved equivalent to the patched RTL,
-and the LEF is the frozen one, byte for byte. The top's layout is unchanged:
-it meets timing on the patched slice views, so only its GDS, which holds the
-slices' layout, and its timing views were written again. The patched top
-is signed off as ``sched_top_eco`` on the frozen top's own DEF and netlist,
-with the patched slice's LEF, Liberty, GDS and sign-off report. It has no
-``[frozen]`` table, since its own layout takes no change. Flat timing of
-both levels was rerun with the patched slices. That was release 1.0.1.
+no logic. From release 1.3 ``make eco`` makes it on the routed slice by
+rewiring alone (Plan, "Metal-only changes"): the patched RTL is synthesized
+onto the spare pool's kinds, the netlist change is taken on a scratch copy
+of the base, and the base is rewired to match. The change uses no spare. It
+retires 26 cells in place, among them the hold's ten flops, which stay in
+their chains, and holds two pins at 0 from an island's tie net; 7 of 24,348
+instances are reconnected and none is added, removed, moved or resized. The
+ECO netlist is proved equivalent to the patched RTL, the LEF is the frozen
+one byte for byte, and the changed masks are M2 to M4 and V1 to V3. The
+top's layout is unchanged: it meets timing on the patched slice views, so
+only its GDS, which holds the slices' layout, and its timing views are
+written again.
 
 Reset fix (release 1.1)
 -----------------------
@@ -254,14 +281,15 @@ together at their minimum lengths (Interface, "Both resets in release 1.1";
 the power-up rule is under "Clocks and resets" above). No other behaviour
 at the ports changes.
 
-The RTL change is a patch after the late change. ``make eco-top``
-synthesizes the patched top, gives its three new flops places in the top's
-chains, copies the changed cones into the routed database, places only the
-new cells with every other cell locked, routes the changed nets, repairs
-with margins below what the routed top ended with, and writes the views.
-In release 1.2 the change added 12 cells and removed 3: 17 of 20,319
-instances changed, counting 2 reconnected cells, or 0.08% against the limit
-of 3%. The ECO netlist is proved equivalent to the patched RTL, and the
-outline, the pins and every cell that the change keeps are where they were,
-which sign-off's ``[frozen]`` table of ``sched_top_eco`` checks. The
-patched set of the hand-off is what the block ships with.
+The RTL change is a patch after the late change. From release 1.3
+``make eco-top`` makes it on the routed frozen top, on the patched slices,
+by rewiring alone: its three new flops and 14 new gates (8 inverters, 4
+NAND2 and 2 AOI21) take spares of the top's pool, 19 of 20,770 instances
+are reconnected, and none is added, removed, moved or resized. The new
+registers keep the spare flops' names, their clock leaves and their places
+in the chains; the spare map names each. The ECO netlist is proved
+equivalent to the patched RTL, and sign-off's ``[frozen]`` table of
+``sched_top_eco`` checks that every cell, fill included, the tree, the
+outline and the pins are where they were, and that M5 to M9 are unchanged.
+The changed masks are M2 to M4 and V1 to V3. The patched set of the
+hand-off is what the block ships with.

@@ -400,9 +400,11 @@ takes a growth of 13%:
   is 170.15 um wide,
 * die 172.31 x 92.07 um.
 
-The final layout (row 41) reaches 53.8%. Utilization counts standard cells,
-taps and macros over the core, on the final layout with scan flops, taps,
-the tree and repair cells in. The placed design before the tree holds
+The final layout (row 41) reaches 53.8%, and 54.1% with the spare pool of
+release 1.3 (row 48), whose 34 um2 move the utilization by 0.2 points, so
+the outline stays. Utilization counts standard cells, taps and macros over
+the core, on the final layout with scan flops, taps, the tree, repair cells
+and spares in. The placed design before the tree holds
 about 53%, which the floorplan check in CI allows within 3 points.
 
 The slice is as flat as its 84 um payload macros allow, because the four
@@ -560,17 +562,20 @@ Targets
 Target                     Specification's limit    Plan               Checked by                        Result
 =========================  =======================  =================  ================================  ===============
 core clock at SS           800 MHz                  1.25 ns            sign-off timing: slack            met, see README
-slice utilization          54%                      54%                sign-off layout: placement        53.8%
+slice utilization          54%                      54%                sign-off layout: placement        54.1%
 channels between slices    12 um or less            5.4 um             targets check                     5.4 um
-SLVT cells                 at most 25% per level    LVT base           targets check                     3.1%, 8.3%
+SLVT cells                 at most 25% per level    LVT base           targets check                     1.7%, 4.0%
 static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               1.92% summed
 pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    11
 enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             400.0 M/s
 grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               400.0 M/s
-late change                at most 3% of a          held-enqueue       project script on the ECO         50 of 24,016
-                           slice's instances        logic only         (``make eco``), sign-off goals    (0.21%); 34 cells
-                                                                                                         at sign-off
+late change                at most 3% of a          held-enqueue       project script on the ECO         7 of 24,348
+                           slice's instances        logic only         (``make eco``), sign-off goals    reconnected;
+                                                                                                         none added or
+                                                                                                         removed
 =========================  =======================  =================  ================================  ===============
+
+The results are those of release 1.3 (runs 48 to 51 of the runs table).
 
 Planned size
 ~~~~~~~~~~~~
@@ -583,10 +588,10 @@ four buckets the per-queue flops (capped counts, bank locators and the
 nonempty bitmap) and the summary logic above them are half as wide, and the
 top's summary tables hold four slices of 16 keys per service. The planned
 sizes are therefore the synthesized counts at RTL freeze (run 12 and run 14
-of the runs table): 18,900 cells for the slice, which grow to about 21,200
-instances with scan, the clock tree, repair cells and taps in release 1.2
-(23,600 before), and 8,000 for the top's own logic, which grow to about
-10,600 (13,600 before). Neither level is padded to
+of the runs table): 18,900 cells for the slice, which grow to about 21,500
+instances with scan, the clock tree, repair cells, taps and the spare pool
+in release 1.3 (21,200 in 1.2, 23,600 before), and 8,000 for the top's own
+logic, which grow to about 11,100 (10,600 in 1.2, 13,600 before). Neither level is padded to
 reach the estimate, and no function was removed to stay below it.
 
 The locked cell limits are 42,000 for the slice and 22,000 for the top's cells
@@ -603,7 +608,8 @@ slice's routed database, with the RTL change as a patch. It applies to all four
 slice instances and keeps the outline, the pin positions and the macro
 placement. At most 3% of the slice's instances may change. The patched netlist
 must prove equivalent to the patched RTL, the top is rerouted only where the
-slice's new timing view demands it, and flat timing is rerun.
+slice's new timing view demands it, and flat timing is rerun. From release
+1.3 the fix changes metal and vias alone (`Metal-only changes`_).
 
 Reset fix (release 1.1)
 -----------------------
@@ -628,24 +634,138 @@ gives the behaviour at the ports.
 ==========================================  =====  ===========================================
 Register                                    Clock  Scan
 ==========================================  =====  ===========================================
-``u_mgmt_reset_core.first_stage``           clk    chain 16, after ``u_core_reset.rst``
-``u_mgmt_reset_core.rst``                   clk    chain 16, after the first stage
-``u_reg_port.mgmt_wait``                    clk    chain 16, after ``u_reg_port.core_state[1]``
+``u_mgmt_reset_core.first_stage``           clk    a spare flop, in its chain as built
+``u_mgmt_reset_core.rst``                   clk    a spare flop, in its chain as built
+``u_reg_port.mgmt_wait``                    clk    a spare flop, in its chain as built
 ==========================================  =====  ===========================================
 
-The three flops are scan flops like every other, and none ends a chain.
+The three flops are scan flops like every other, and none ends a chain. In
+release 1.3 each is a spare flop of the top's pool, under the spare's name;
+the change's spare map names which (Integration notes, "Hand-off views").
 The new crossing is ``mgmt_rst_n`` into ``clk``, a raw reset into a two-flop
 synchronizer, and it has its own entry in the top's sign-off configuration.
 
-The change is a functional ECO on the routed frozen top, on the
-patched slices, with the RTL change as a patch applied after the late
-change. Synthesis of the patched top gives the new netlist. Its changed
-cones are copied into the routed database, dead gates are swept, the new
-cells are placed with every other cell locked, and only the changed nets are
-routed again. Setup and hold are then repaired on the extracted layout with
-the frozen cells kept, using margins of 10 and 5 ps, which lie below what
-the routed frozen top ends with (22.4 and 5.9 ps in the flow's timing in
-release 1.2; 17.5 and 10.6 ps in release 1.1).
-At most 3% of the top's instances may change, the new netlist must prove
-equal to the patched RTL, and the outline, the pins and every cell that the
-change does not remove keep their places.
+The change is an ECO on the routed frozen top, on the patched slices, with
+the RTL change as a patch applied after the late change. At most 3% of the
+top's instances may change, the new netlist must prove equal to the patched
+RTL, and the outline, the pins and every cell keep their places. Up to
+release 1.2 the change brought in new cells, placed them with every other
+cell locked and repaired setup and hold with margins of 10 and 5 ps. From
+release 1.3 both changes are metal-only, on the spare pool
+(`Metal-only changes`_), and the three new registers are spare flops.
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry a pool of spare cells in their base
+layers, so that a fix after the base masks costs only metal and via masks.
+The pool stands in islands. Each island holds one cell of every kind below
+and a tie-low cell of its own, whose net holds every input of the island's
+unused spares and gives a constant 0 to a change.
+
+================  ========================  ======  ================================================
+Kind              Cell                      Each    Reason
+================  ========================  ======  ================================================
+inverter          ``INVx1_ASAP7_75t_R``     2       the commonest gate of both changes
+NAND2, NOR2       ``NAND2x1``, ``NOR2x1``   1 each  general logic, AND and OR with inverters
+AOI21, OAI21      ``AOI21x1``, ``OAI21x1``  1 each  and-or terms in one cell
+XOR2              ``XOR2x1_ASAP7_75t_R``    1       compares and parity
+AOI22             ``AOI22x1_ASAP7_75t_R``   1       the two-input multiplexer, with a spare inverter
+buffer            ``BUFx2``, ``BUFx4``      1 each  two drive strengths, for repair
+hold delay        ``HB4xp67_ASAP7_75t_R``   1       hold repair, the flow's own port hold cell
+tie-high          ``TIEHIx1_ASAP7_75t_L``   1       a constant 1
+scan flop         ``SDFHx1_ASAP7_75t_L``    1       the design's flop kind, smallest size
+tie-low (island)  ``TIELOx1_ASAP7_75t_L``   1       ties of the island, and a constant 0
+================  ========================  ======  ================================================
+
+The kit has no two-input multiplexer, so AOI22 with an inverter serves as
+one. Gates are RVT, which leak less than LVT, and the flop is LVT like every
+register of the design. An island takes 1.545 um2.
+
+The two changes of the design, mapped onto these kinds (`Metal-only changes`_),
+use none of the slice's spares and 17 of the top's: 8 inverters, 4 NAND2,
+2 AOI21 and 3 flops. The reach rule below needs 22 islands in the slice and
+21 at the top, so every kind has at least 21 spares at each level (42
+inverters), more than twice what the changes use. The rest is the general
+reserve.
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Spare gates have every input on their island's tie-low net and no output
+net. A spare flop has its D on that net, its clock pin on the ``clk`` tree
+and its scan pins in a chain. Each spare flop joins the chain behind the
+nearest chained flop of ``clk`` when it is created, and the chains are
+stitched again by leaf of the tree once the tree stands, with the spare
+flops among the other flops. A used spare flop therefore leaves the tree and
+the chain as built: its D takes the new logic, and the new register's loads
+join its output net, which the chain link keeps. The cost is one sink a spare
+flop on the tree and one scan path, whose hold the flow repairs with the
+others. No spare flop stands on ``mgmt_clk``, since its 86 registers sit in
+one corner of the top and the reach rule counts flops of either clock.
+
+Placement
+~~~~~~~~~
+
+Islands are placed once the timing-driven placement and the legalization
+have set the registers' places, and stay fixed from then on. Their centres
+stand on a staggered grid whose points lie 22 um apart by Manhattan distance
+(rows 22 um apart, points 44 um apart within a row, every other row offset
+by 22 um), so that every place in the core is within 22 um of a point. Grid
+points with no register within 22 um are left out. Where a macro or a slice
+takes a grid point, islands go to the registers that are left out of reach,
+each at the register that covers most of the others, until every register
+lies within 22 um of an island's centre. That leaves 3 um of the 25 um reach
+for the island's own width and for registers that move later. The island's
+cells stand in two rows around its centre and are legalized with the rest;
+an island that falls in a placement region joins it.
+
+``make spare-reach`` measures the distance from every register to the
+nearest spare of each kind on the final layout, and fails past 25 um.
+
+Area and flow
+~~~~~~~~~~~~~
+
+Each level's pool takes about 1.1% (slice) and 1.6% (top) of its
+standard-cell area, against a limit of 2% (Budgets, "Spare pool" gives the
+figures of the sign-off runs). The spare gates and their tie nets are
+``dont_touch`` from their creation, and the spare flops from the end of the
+tree, before repair, so that no repair sizes, buffers or removes them.
+``make cell-classes`` counts them as a class of their own, by kind, used and
+unused.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the late change and the reset fix are made by rewiring the
+routed base alone: no cell is added, removed, moved or resized, and the fill
+stays.
+
+1. The patched RTL is synthesized onto the pool's kinds alone, with plain
+   flops for the spare flops, and the netlist change is made on a scratch
+   copy of the routed base, with the same cells allowed. The change's new
+   cells, removed cells and rewired pins are read from its netlist against
+   the base's. Scan, clock and flop output pins, the spares and the buffers
+   on scan paths stay as built.
+2. On the base, each new cell takes the nearest free spare of its kind, and
+   a new flop the nearest spare flop whose chain link stays below M5.
+   Constants of the change are carried forward through the gates that they
+   decide, to where they meet live logic, and those pins take the nearest
+   island's tie-low net or a spare tie-high cell. A gate is carried only
+   while its output net has no wire above M4.
+3. Removed cells, and the gates that the change leaves without live loads,
+   stay in place. Their inputs from live logic take the tie-low net where
+   that net lies on M4 and below; on a net with wires above M4 the input
+   stays, because the router would otherwise cut the branch to it on every
+   layer that it crosses. Nets between removed cells keep their wires, and a
+   removed flop keeps its clock and its place in the chain.
+4. A spare input whose net has wires above M4 takes the same signal ahead of
+   the buffers that drive it, where that net lies lower.
+5. The changed nets are routed with every other net held as it is, those
+   without wires above M4 on M2 to M4 alone, the others from the wires that
+   still serve.
+
+The map of each change (ECO cell, spare, connection length, the pins held
+constant, the retired cells and the free spares by kind) is written by the
+rewiring stage, and ``make handoff`` lists the masks that each change alters
+(Integration notes, "Hand-off views").

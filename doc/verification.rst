@@ -308,6 +308,32 @@ passes only when the patched RTL passes and release 1.0.1 fails.
 synchronizers from any start state (Design review, "Review of the reset
 fix").
 
+Spare pool and metal-only changes (release 1.3)
+-----------------------------------------------
+
+The function of the design is that of release 1.2, and every bench run
+above applies unchanged. The spare pool and the metal-only changes are
+checked on the layouts:
+
+* ``make spare-reach`` measures, on the final DEF of each level, the
+  distance from every register to the nearest spare of each kind, and fails
+  past 25 um or where a kind has no spare. ``make spare-reach-fails`` runs it
+  on the placed slice with all but the first island removed, where it must
+  fail.
+* Sign-off's ``[frozen]`` table of each patched level keeps ports, pins, pin
+  order, outline, base layers (every cell in its place, fill included) and
+  the clock tree, and holds the wires and vias of the routing layers above
+  M4. Its equiv and rtl checks and eqcheck prove each patched netlist equal
+  to the patched RTL, the top's on a copy in which the used spare flops carry
+  their registers' names.
+* Scan shift (``make eco-scan``, ``make eco-top-scan``) runs a pattern
+  through every chain of each patched netlist, with the used spare flops in
+  their chains.
+* ``make handoff`` lists the masks that each change alters, by XOR of its
+  GDS against its base's. ``make mask-diff-fails`` streams the placed slice
+  and a copy with one cell moved, and the list must name base layers and
+  fail as a metal-only change.
+
 Known weaknesses
 ----------------
 
@@ -367,3 +393,15 @@ Known weaknesses
 * A core reset between the core's acknowledge and the fall of ``reg_req``
   makes the core repeat the access after the sweep. Every register access is
   idempotent, so the repeat leaves the same state.
+* The spare cells are covered by no bench. An unused spare gate has no
+  output net, and an unused spare flop loads the tie net and shifts in its
+  chain, which scan shift covers. A used spare is covered as the logic that
+  it holds.
+* Removed cells whose inputs come from nets with wires above M4 keep those
+  inputs, so they load those nets and may toggle; each spare map lists them.
+  No check judges their power.
+* No spare flop is clocked by ``mgmt_clk``, so a change that needs a
+  register of the management domain could not be made on the pool alone.
+* The changed-mask list compares flattened polygons by layer. It does not
+  judge whether a change could be made with fewer masks.
+
