@@ -38,6 +38,10 @@ and DRC counts the router's own violations.
     margin 8                (record alone)
 42  release 1.2, frozen     whole sign-off, PASS  +66.2    +4.6              0         0    21,177  53.8%
 44  release 1.2, patched    whole sign-off, PASS  +64.0    +7.7              0         0    21,153  53.8%
+46  spare pool, metal-only  timing sign-off       +86.1    +5.2              0         0    21,509  54.1%
+    ECOs, development
+48  release 1.3, frozen     whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
+50  release 1.3, patched    whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -49,7 +53,12 @@ Row 36 ran the tree stage on the placement of release 1.1, which was 177.66
 um wide, and gives run f of its record: the flow's estimates after the tree.
 Rows 37 and 38 give the flow's final figures, and row 37 also sign-off's
 slacks from ``--only slack,electrical,clocks``. Row 41 failed only the
-record check, whose figures are those of release 1.1.
+record check, whose figures are those of release 1.1. Row 46 and row 47 of
+the top give sign-off's slacks from ``--only slack,electrical,clocks,placement``
+on the development build of the spare pool; the patched levels of that build
+passed ``--only frozen,structure,crossings,equiv,rtl,routing``. The patched
+rows of release 1.3 count the same cells as the frozen ones, since their
+changes rewire the base and add no cell.
 
 Records:
 
@@ -98,6 +107,10 @@ cells.
     delay cells, margin 8       (levels, record)
 43  release 1.2, frozen         whole sign-off, PASS  +18.9    +0.5      0         0    10,649  58.2%
 45  release 1.2, patched        whole sign-off, PASS  +19.5    +2.1      0         0    10,658  58.2%
+47  spare pool, metal-only      timing sign-off       +22.5    +8.1      0         0    11,100  58.3%
+    ECOs, development
+49  release 1.3, frozen         whole sign-off, PASS  +22.5    +8.1      0         0    11,100  58.3%
+51  release 1.3, patched        whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -145,6 +158,11 @@ Records:
 - ``release_1_2.rst``: rows 42 to 45, release 1.2 from a clean checkout of
   commit a22ad51, with the late change and the reset fix on the new frozen
   layouts
+- ``spare_pool.rst``: rows 46 and 47, where the spare islands go and how the
+  metal-only changes are routed without touching the upper layers
+- ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
+  commit 6a35a51, with the spare pool in both levels and the late change and
+  the reset fix made by rewiring alone
 - ``release_1_1.rst``: rows 32 to 35, release 1.1 from a clean checkout of
   commit 4f17574, with the patched top signed off against the routed top of
   1.0.1 by its ``[frozen]`` table, and the whole state
