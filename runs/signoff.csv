@@ -4,70 +4,70 @@ sched_slice,bench_grant_mps,400
 sched_slice,bench_grant_polled_mps,391.4
 sched_slice,bench_pull_to_grant_cycles,11
 sched_slice,bench_slice_grant_mps,400
-sched_slice,cell_area_um2,3140.37
+sched_slice,cell_area_um2,3185.13
 sched_slice,core_area_um2,15298.5
 sched_slice,die_area_um2,15864.9
 sched_slice,excepted_endpoints,0
 sched_slice,exceptions,1
-sched_slice,hold_slack_ns,0.004632
+sched_slice,hold_slack_ns,0.005164
 sched_slice,period_ns,1.25
-sched_slice,power_mw,51.636
-sched_slice,setup_slack_ns,0.066186
+sched_slice,power_mw,51.6888
+sched_slice,setup_slack_ns,0.086091
 sched_slice,synth_cells,18879
-sched_slice,timed_endpoints,20194
-sched_slice,wire_length_um,220194
+sched_slice,timed_endpoints,20260
+sched_slice,wire_length_um,219218
 sched_slice_eco,bench_enqueue_mps,400
 sched_slice_eco,bench_grant_mps,400
 sched_slice_eco,bench_grant_polled_mps,391.4
 sched_slice_eco,bench_pull_to_grant_cycles,11
 sched_slice_eco,bench_slice_grant_mps,400
-sched_slice_eco,cell_area_um2,3134.74
+sched_slice_eco,cell_area_um2,3185.13
 sched_slice_eco,core_area_um2,15298.5
 sched_slice_eco,die_area_um2,15864.9
-sched_slice_eco,eco_cells_changed,34
+sched_slice_eco,eco_cells_changed,0
 sched_slice_eco,excepted_endpoints,0
 sched_slice_eco,exceptions,1
-sched_slice_eco,hold_slack_ns,0.007693
+sched_slice_eco,hold_slack_ns,0.005435
 sched_slice_eco,period_ns,1.25
-sched_slice_eco,power_mw,51.6086
-sched_slice_eco,setup_slack_ns,0.063945
-sched_slice_eco,synth_cells,18456
-sched_slice_eco,timed_endpoints,20144
-sched_slice_eco,wire_length_um,219677
+sched_slice_eco,power_mw,51.6855
+sched_slice_eco,setup_slack_ns,0.085361
+sched_slice_eco,synth_cells,30175
+sched_slice_eco,timed_endpoints,20254
+sched_slice_eco,wire_length_um,219269
 sched_top,bench_enqueue_mps,400
 sched_top,bench_grant_mps,400
 sched_top,bench_grant_polled_mps,391.4
 sched_top,bench_pull_to_grant_cycles,11
 sched_top,bench_slice_grant_mps,400
-sched_top,cell_area_um2,2013.45
+sched_top,cell_area_um2,2071.45
 sched_top,core_area_um2,120002
 sched_top,die_area_um2,121516
 sched_top,excepted_endpoints,340
 sched_top,exceptions,14
-sched_top,hold_slack_ns,0.00045
+sched_top,hold_slack_ns,0.008083
 sched_top,max_delays_ns,1.25
 sched_top,period_ns,1.25
-sched_top,power_mw,223.99
-sched_top,setup_slack_ns,0.018929
-sched_top,synth_cells,8090
-sched_top,timed_endpoints,15422
-sched_top,wire_length_um,184409
+sched_top,power_mw,224.232
+sched_top,setup_slack_ns,0.022494
+sched_top,synth_cells,8056
+sched_top,timed_endpoints,15464
+sched_top,wire_length_um,188912
 sched_top_eco,bench_enqueue_mps,400
 sched_top_eco,bench_grant_mps,400
 sched_top_eco,bench_grant_polled_mps,391.4
 sched_top_eco,bench_pull_to_grant_cycles,11
 sched_top_eco,bench_slice_grant_mps,400
-sched_top_eco,cell_area_um2,2014.93
+sched_top_eco,cell_area_um2,2071.45
 sched_top_eco,core_area_um2,120002
 sched_top_eco,die_area_um2,121516
-sched_top_eco,eco_cells_changed,15
+sched_top_eco,eco_cells_changed,0
 sched_top_eco,excepted_endpoints,344
 sched_top_eco,exceptions,14
-sched_top_eco,hold_slack_ns,0.002137
+sched_top_eco,hold_slack_ns,0.008083
 sched_top_eco,max_delays_ns,1.25
 sched_top_eco,period_ns,1.25
-sched_top_eco,power_mw,223.884
-sched_top_eco,setup_slack_ns,0.019522
-sched_top_eco,synth_cells,8178
-sched_top_eco,timed_endpoints,15434
-sched_top_eco,wire_length_um,184744
+sched_top_eco,power_mw,224.22
+sched_top_eco,setup_slack_ns,0.026599
+sched_top_eco,synth_cells,14366
+sched_top_eco,timed_endpoints,15470
+sched_top_eco,wire_length_um,189807
