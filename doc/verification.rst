@@ -323,9 +323,10 @@ checked on the layouts:
 * Sign-off's ``[frozen]`` table of each patched level keeps ports, pins, pin
   order, outline, base layers (every cell in its place, fill included) and
   the clock tree, and holds the wires and vias of the routing layers above
-  M4. Its equiv and rtl checks and eqcheck prove each patched netlist equal
-  to the patched RTL, the top's on a copy in which the used spare flops carry
-  their registers' names.
+  M4. Its equiv and rtl checks and the project's equivalence proofs (``make
+  eco-equivalence``, ``make eco-top-equivalence``) prove each patched netlist
+  equal to the patched RTL, the top's proof on a copy in which the used spare
+  flops carry their registers' names.
 * Scan shift (``make eco-scan``, ``make eco-top-scan``) runs a pattern
   through every chain of each patched netlist, with the used spare flops in
   their chains.

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from spare_reach import KINDS
+
 REGISTER_PREFIXES = ("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL")
 SCAN_PREFIXES = ("SDF",)
 BUFFER_PREFIXES = ("BUF", "HB")
@@ -40,22 +42,7 @@ HOLD_ORDER = (
 
 # spare kinds and their masters
 SPARE_NAME = re.compile(r"spare_i(\d{3})_(\w+)")
-SPARE_KINDS = {
-    "tie": "TIELOx1_ASAP7_75t_L",
-    "inv_a": "INVx1_ASAP7_75t_R",
-    "inv_b": "INVx1_ASAP7_75t_R",
-    "nand2": "NAND2x1_ASAP7_75t_R",
-    "nor2": "NOR2x1_ASAP7_75t_R",
-    "aoi21": "AOI21x1_ASAP7_75t_R",
-    "oai21": "OAI21x1_ASAP7_75t_R",
-    "xor2": "XOR2x1_ASAP7_75t_R",
-    "aoi22": "AOI22x1_ASAP7_75t_R",
-    "buf_s": "BUFx2_ASAP7_75t_R",
-    "buf_l": "BUFx4_ASAP7_75t_R",
-    "hold": "HB4xp67_ASAP7_75t_R",
-    "tiehi": "TIEHIx1_ASAP7_75t_L",
-    "flop": "SDFHx1_ASAP7_75t_L",
-}
+SPARE_KINDS = KINDS
 
 # cells the flow adds, by name
 ADDED_RULES = [
