@@ -72,7 +72,7 @@ forward, 27 nets touched) and the top's reset fix.
 #   Routing of the changed nets                     Violations    Nets moved  Above M4
 ==  ==============================================  ============  ==========  =========
 m1  top layer M4 for the whole route                22,875        --          --
-m2  M2 to M4 asked of the changed nets, M2 to M6    0             93          58
+m2  M2 to M4 asked of the changed nets, M2 to M6    0             89          58
     for the rest
 m3  as m2, the router's repair stopped after its    0             113, 95     65, 52
     first one or two passes
