@@ -200,4 +200,9 @@ are committed from it (runs 48, 49 and 51).
 CI
 --
 
-CI
+``.ci/run`` on a fresh clone of commit a758219, which adds the records of
+this build and changes no input of it but the cell count's table of spare
+kinds, with an empty HOME and no other environment than ``PATH``, passed
+24 of 24 steps in 24 minutes on the whole machine. The two new steps are
+the reach check on a placed slice cut to one island and the changed-mask
+list of a slice with one cell moved, both of which must fail.
