@@ -104,6 +104,10 @@ spare reach (slice, top)            22.8, 22.6 um              22.8, 22.6 um
 hold cells (slice, top)             262, 309                   262, 309
 ==================================  =========================  =========================
 
+``make final-equivalence``, run on this build after the release bars,
+proved the routed netlists of the frozen slice and top, spares included,
+equal to their RTL, the top on both clocks: ``Verdict: EQUIVALENT`` twice.
+
 The cells by class (``build/checks/cell_classes_*.txt``), against release
 1.2, in um2:
 
