@@ -1,5 +1,9 @@
 # core clock
-create_clock -name clk -period 1250 [get_ports clk]
+# The period is the grade's: the build exports SCHED_PERIOD_PS, and sign-off
+# sets it in each mode of a grade's configuration. Without it, this is the
+# 800 MHz grade. Every budget below follows from it.
+set period [expr {[info exists ::env(SCHED_PERIOD_PS)] ? $::env(SCHED_PERIOD_PS) : 1250}]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -14,8 +18,8 @@ set_clock_uncertainty -hold 10 [get_clocks mgmt_clk]
 # synchronized request is up. The paths are bounded to one core period, so that
 # held data settles before the request that qualifies it, and their hold checks
 # are cut.
-set_max_delay 1250 -from [get_clocks clk] -to [get_clocks mgmt_clk] -ignore_clock_latency
-set_max_delay 1250 -from [get_clocks mgmt_clk] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $period -from [get_clocks clk] -to [get_clocks mgmt_clk] -ignore_clock_latency
+set_max_delay $period -from [get_clocks mgmt_clk] -to [get_clocks clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
@@ -44,18 +48,21 @@ set core [at_mean_arrival clk]
 set management [at_mean_arrival mgmt_clk]
 
 # request ports, west
+# 600 ps in and 560 ps out at 1250 ps, scaled to the period and rounded up to
+# the whole ps (534 and 498 ps at 1111 ps).
 set request_inputs [get_ports {req*_valid req*_data[*]}]
-set_input_delay {*}$core -max 600 $request_inputs
+set_input_delay {*}$core -max [expr {(600 * $period + 1249) / 1250}] $request_inputs
 set_input_delay {*}$core -min 0 $request_inputs
-set_output_delay {*}$core -max 560 [get_ports {req*_ready}]
+set_output_delay {*}$core -max [expr {(560 * $period + 1249) / 1250}] [get_ports {req*_ready}]
 set_output_delay {*}$core -min 0 [get_ports {req*_ready}]
 
 # pull and grant, east
 # The egress credit path and the traffic manager sit across the die and take
-# 65% of the period each way.
+# 65% of the period each way, rounded up to a tenth of a ps.
+set far_side [expr {(650 * $period + 99) / 100 / 10.0}]
 set pull_inputs [get_ports {pull_valid pull_worker[*] pull_credit[*]}]
 set grant_outputs [get_ports {pull_ready grant_valid grant_data[*]}]
-set_input_delay {*}$core -max 812.5 $pull_inputs
+set_input_delay {*}$core -max $far_side $pull_inputs
 
 # pull hold from the block's reference
 # The block's port budgets count from the mean arrival over the registers of
@@ -71,7 +78,7 @@ foreach slice [get_cells -quiet u_slice*] {
 }
 set_input_delay {*}$core -min [expr {-$pull_hold_early}] $pull_inputs
 
-set_output_delay {*}$core -max 812.5 $grant_outputs
+set_output_delay {*}$core -max $far_side $grant_outputs
 set_output_delay {*}$core -min 0 $grant_outputs
 
 # register port, south
@@ -89,21 +96,22 @@ set_output_delay {*}$management -min 0 $register_outputs
 # that bound.
 set reset_inputs [get_ports {rst_n mgmt_rst_n}]
 set_input_delay -clock clk 0 $reset_inputs
-set_max_delay 1250 -from $reset_inputs -ignore_clock_latency
+set_max_delay $period -from $reset_inputs -ignore_clock_latency
 set_false_path -hold -from $reset_inputs
 
 # scan
 # Chains 0 to 18 shift on clk and chain 19 on mgmt_clk. The ports are static in
-# this mode and get half a period each way.
+# this mode and get half the period each way.
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 625 $core_scan_inputs
+set half_period [expr {(500 * $period + 99) / 100 / 10.0}]
+set_input_delay {*}$core -max $half_period $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 625 $core_scan_outputs
+set_output_delay {*}$core -max $half_period $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$management -max 5000 [get_ports {scan_in[19]}]
 set_input_delay {*}$management -min 0 [get_ports {scan_in[19]}]

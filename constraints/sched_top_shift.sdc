@@ -1,4 +1,7 @@
 # shift clocks
+# The crossings keep the functional mode's bound of one core period, which is
+# the grade's: SCHED_PERIOD_PS, as in the functional constraints.
+set period [expr {[info exists ::env(SCHED_PERIOD_PS)] ? $::env(SCHED_PERIOD_PS) : 1250}]
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -10,8 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks mgmt_clk]
 # The tester runs clk and mgmt_clk apart in this mode too. No chain crosses
 # between them, and the functional paths that do keep the bound of the
 # functional mode, with their hold checks cut.
-set_max_delay 1250 -from [get_clocks clk] -to [get_clocks mgmt_clk] -ignore_clock_latency
-set_max_delay 1250 -from [get_clocks mgmt_clk] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $period -from [get_clocks clk] -to [get_clocks mgmt_clk] -ignore_clock_latency
+set_max_delay $period -from [get_clocks mgmt_clk] -to [get_clocks clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
@@ -46,7 +49,7 @@ set management [at_mean_arrival mgmt_clk]
 # that bound.
 set reset_inputs [get_ports {rst_n mgmt_rst_n}]
 set_input_delay -clock clk 0 $reset_inputs
-set_max_delay 1250 -from $reset_inputs -ignore_clock_latency
+set_max_delay $period -from $reset_inputs -ignore_clock_latency
 set_false_path -hold -from $reset_inputs
 
 # clk ports, half the shift period each way
