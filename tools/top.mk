@@ -4,6 +4,7 @@
 #   top-scan        the top's own flops swapped to scan flops
 #   top-place       global placement, scan stitching, repair and the placed timing report
 #   top-picture     build/sched_top/placed.png from the placed DEF
+#   top-paths       the worst 50 setup paths of the placed top, sorted by class
 #   top-bumps       power sources of the bump array for sign-off, build/sched_top/bumps.toml
 #   top-early       early sign-off on the synthesized netlist
 #   top-cts         clock tree, with setup and hold repaired at the slow and fast corners
@@ -17,13 +18,13 @@
 
 include flow/top/config.mk
 
-TOP = build/sched_top
+# TOP, the build folder of the grade, comes from flow/common/grade.mk.
 TOP_LOGS = $(TOP)/logs
 TOP_REPORTS = $(TOP)/reports
 TOP_THREADS = 8
 TOP_CPUS ?= 7-14
 
-.PHONY: top-synth top-floorplan top-scan top-place top-picture top-bumps top-early clean-top top-cts top-route \
+.PHONY: top-synth top-floorplan top-scan top-place top-picture top-paths top-bumps top-early clean-top top-cts top-route \
   top-final top-gds top-routed-picture top-timing top-signoff
 .DELETE_ON_ERROR:
 FORCE:
@@ -51,7 +52,7 @@ endef
 TOP_FLOORPLAN_SETTINGS = SLICE_MASTER TOP_MACROS TOP_ASPECT TOP_CORE_MARGIN SLICE_CHANNEL SLICE_MARGIN \
   REQUEST_STRIP PORT_STRIP TOP_MACRO_HALO TOP_MIN_STRIP TOP_TAP_DISTANCE TOP_PIN_LAYER_HORIZONTAL \
   TOP_PIN_LAYER_VERTICAL TOP_STRAP_PITCH UPPER_STRAP_PITCH MESH_PITCH MESH_WIDTH
-TOP_PLACE_SETTINGS = TOP_MACRO_HALO TOP_CORE_CHAINS TOP_MANAGEMENT_CHAINS TOP_PLACE_DENSITY
+TOP_PLACE_SETTINGS = TOP_MACRO_HALO TOP_CORE_CHAINS TOP_MANAGEMENT_CHAINS TOP_PLACE_DENSITY TOP_SPARE_CLOCKS
 TOP_SETTINGS = $(sort $(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS))
 TOP_LIBRARIES = SLOW_LIB_FILES DONT_USE_CELLS TOP_MIN_ROUTING_LAYER TOP_MIN_CLK_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 TOP_COMMON = flow/common/open.tcl flow/common/save.tcl flow/common/layers.tcl
@@ -61,11 +62,11 @@ TOP_COMMON = flow/common/open.tcl flow/common/save.tcl flow/common/layers.tcl
 TOP_ENV = DESIGN_NAME=$(TOP_DESIGN) SDC_FILE=$(TOP_SDC_FILE) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
   MACROS="$(TOP_MACROS)" MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" MACRO_LIB_FILES="$(TOP_MACRO_LIB_FILES)" \
-  REPORTS=$(TOP_REPORTS) $(foreach name,$(TOP_SETTINGS),$(name)="$($(name))")
+  REPORTS=$(TOP_REPORTS) SPARE_OTHER_CLOCKS="$(TOP_SPARE_CLOCKS)" $(foreach name,$(TOP_SETTINGS),$(name)="$($(name))")
 TOP_LAYOUT = $(TOP_ENV) taskset -c $(TOP_CPUS) laypnr -exit -no_splash -threads $(TOP_THREADS)
 
 # synthesis
-$(TOP)/synth.sum: FORCE
+$(TOP)/synth.sum: $(GRADE_SOURCES) FORCE
 	$(call top_stamp,$(TOP_VERILOG_FILES) $(TOP_SDC_FILE) $(TOP_MACRO_LIB_FILES) tools/synth.tcl, \
 	  SLOW_LIB_FILES TOP_MACROS SYNTH_DONT_USE_CELLS)
 
@@ -119,6 +120,14 @@ $(TOP)/placed.png: $(TOP)/4_place.odb flow/top/picture.tcl
 	MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" PICTURE_DEF=$(TOP)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 
+# the worst setup paths of the placed top at the slow corner, one per
+# endpoint, sorted by class
+top-paths: $(TOP)/4_place.odb flow/common/worst_paths.tcl scripts/path_classes.py
+	STAGE_INPUT=$< PATH_CLOCKS=ideal PATH_COUNT=$(PATH_COUNT) PATH_REPORT=$(TOP_REPORTS)/4_place_paths.rpt \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/place_paths.log flow/common/worst_paths.tcl > /dev/null
+	python3 scripts/path_classes.py --report $(TOP_REPORTS)/4_place_paths.rpt --name "$(TOP_DESIGN)$(GRADE_SUFFIX), placed" \
+	  | tee $(TOP_REPORTS)/4_place_path_classes.txt
+
 $(TOP)/bumps.toml: $(TOP)/4_place.odb scripts/bumps.py
 	python3 scripts/bumps.py --def $(TOP)/placed.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) -o $@
 
@@ -171,10 +180,10 @@ $(TOP)/final.odb: $(TOP)/final.sum
 
 # GDS, the cells' and the slices' layouts under the final DEF
 # The LEF paths are absolute, since the technology counts them from the DEF's folder.
-$(TOP)/final.gds: $(TOP)/final.odb build/sched_slice/final.gds scripts/merge_top_gds.py
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds scripts/merge_top_gds.py
 	python3 scripts/merge_top_gds.py --def $(TOP)/final.def --tech $(KLAYOUT_TECH) --top $(TOP_DESIGN) \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEF_FILES),--lef $(abspath $(lef))) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
-	  --block build/sched_slice/final.gds --allow-empty '^fakeram' -o $@ > $(TOP_LOGS)/8_gds.log 2>&1
+	  --block $(SLICE)/final.gds --allow-empty '^fakeram' -o $@ > $(TOP_LOGS)/8_gds.log 2>&1
 
 $(TOP)/routed.png: $(TOP)/final.odb flow/top/picture.tcl
 	MACRO_LEF_FILES="$(TOP_MACRO_LEF_FILES)" PICTURE_DEF=$(TOP)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -182,14 +191,14 @@ $(TOP)/routed.png: $(TOP)/final.odb flow/top/picture.tcl
 
 # sign-off on the final layout
 top-timing: $(TOP)/final.gds
-	signoff run signoff/sched_top.toml --only slack,electrical,clocks --out build/signoff/top_timing
+	signoff run $(TOP_CONFIG) --only slack,electrical,clocks --out build/signoff/top_timing$(GRADE_SUFFIX)
 
 top-signoff: $(TOP)/final.gds
-	signoff run signoff/sched_top.toml
+	signoff run $(TOP_CONFIG)
 
 # early sign-off on the netlist
 top-early: $(TOP)/synth.v
-	signoff run signoff/sched_top.toml --early $(TOP)/synth.v
+	signoff run $(TOP_CONFIG) --early $(TOP)/synth.v
 
 clean-top:
 	rm -rf $(TOP)
