@@ -4,6 +4,7 @@
 #   slice-scan        flops swapped to scan flops
 #   slice-place       global placement, scan stitching, repair and the placed timing report
 #   slice-picture     build/sched_slice/placed.png from the placed DEF
+#   slice-paths       the worst 50 setup paths of the placed slice, sorted by class
 #   slice-cts         clock tree, with setup and hold repaired at the slow and fast corners
 #   slice-route       global and detailed routing
 #   slice-final       fill, the final database, DEF, netlist and SPEF, and the final timing reports
@@ -27,6 +28,7 @@
 #   reset-proofs      proofs of the register port of release 1.1 under both resets (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.
 
+include flow/common/grade.mk
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/common/corners.mk
@@ -39,7 +41,6 @@ include flow/eco_layout.mk
 include flow/eco_top.mk
 include flow/formal.mk
 
-SLICE = build/sched_slice
 SLICE_NETLIST ?= $(SLICE)/synth.v
 LOGS = $(SLICE)/logs
 REPORTS = $(SLICE)/reports
@@ -47,7 +48,7 @@ REPORTS = $(SLICE)/reports
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-check slice-layout-checks \
   slice-equivalence slice-early ci check-fails clean-slice FORCE slice-cts slice-route slice-final slice-gds \
   slice-views slice-routed-picture slice-timing slice-signoff \
-  slice-early-views test doc-pictures cases
+  slice-early-views test doc-pictures cases slice-paths
 .DELETE_ON_ERROR:
 
 slice-synth: $(SLICE)/synth.v
@@ -74,7 +75,7 @@ endef
 LAYOUT_SETTINGS = SLOW_LIB_FILES MACROS DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # synthesis
-$(SLICE)/synth.sum: FORCE
+$(SLICE)/synth.sum: $(GRADE_SOURCES) FORCE
 	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACROS SYNTH_DONT_USE_CELLS)
 
 $(SLICE)/synth.v: $(SLICE)/synth.sum
@@ -210,10 +211,10 @@ $(SLICE)/routed.png: $(SLICE)/final.odb flow/common/picture.tcl
 
 # sign-off on the final layout
 slice-timing: $(SLICE)/final.gds
-	signoff run signoff/sched_slice.toml --only slack,electrical,clocks --out build/signoff/slice_timing
+	signoff run $(SLICE_CONFIG) --only slack,electrical,clocks --out build/signoff/slice_timing$(GRADE_SUFFIX)
 
 slice-signoff: $(SLICE)/final.gds
-	signoff run signoff/sched_slice.toml
+	signoff run $(SLICE_CONFIG)
 
 # layout checks for CI
 slice-layout-checks: $(SLICE)/4_place.odb
@@ -236,9 +237,18 @@ slice-equivalence: $(SLICE)/4_place.odb
 
 # early sign-off on the placed DEF
 slice-early: $(SLICE)/4_place.odb
-	signoff run signoff/sched_slice.toml --early $(SLICE)/placed.def
+	signoff run $(SLICE_CONFIG) --early $(SLICE)/placed.def
 
 ci: slice-layout-checks slice-check check-fails slice-equivalence slice-early
+
+# the worst setup paths of the placed slice at the slow corner, one per
+# endpoint, sorted by class
+PATH_COUNT = 50
+slice-paths: $(SLICE)/4_place.odb flow/common/worst_paths.tcl scripts/path_classes.py
+	STAGE_INPUT=$< PATH_CLOCKS=ideal PATH_COUNT=$(PATH_COUNT) PATH_REPORT=$(REPORTS)/4_place_paths.rpt \
+	  $(call layout,flow/common/worst_paths.tcl,$(LOGS)/place_paths.log)
+	python3 scripts/path_classes.py --report $(REPORTS)/4_place_paths.rpt --name "$(DESIGN_NAME)$(GRADE_SUFFIX), placed" \
+	  | tee $(REPORTS)/4_place_path_classes.txt
 
 $(SLICE)/placed.png: $(SLICE)/4_place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(SLICE)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \

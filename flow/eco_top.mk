@@ -23,7 +23,7 @@ ECO_TOP_REPORTS = $(ECO_TOP)/reports
 
 ECO_TOP_START = $(TOP)/final.odb
 ECO_TOP_START_NETLIST = $(TOP)/final.v
-ECO_TOP_VERILOG_FILES = $(patsubst %,$(LATE_SRC)/%,$(TOP_VERILOG_FILES))
+ECO_TOP_VERILOG_FILES = $(patsubst %,$(LATE_SRC)/%,$(TOP_FROZEN_VERILOG_FILES))
 ECO_TOP_MAX_CHANGE = 3
 
 # New registers on the core clock follow a register of the core clock's

@@ -8,24 +8,28 @@
 #   final-equivalence  the final netlists of the frozen slice and top proved equal to their RTL
 #   spare-reach      every register within 25 um of a spare of each kind, on both levels' base layouts
 #   signoff-checks   all of the above
-#   signoff          both levels rebuilt to GDS and patched, four whole sign-off runs, then the checks on both designs
-#   release          the release bars (signoff run --release) on the four configurations, after signoff
-#   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen and patched
+#   signoff          both levels rebuilt to GDS, patched, and in the 900 MHz grade, six whole sign-off runs,
+#                    then the checks on the three designs
+#   release          the release bars (signoff run --release) on the six configurations, after signoff
+#   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen, patched and
+#                    in the 900 MHz grade
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
 #   spare-reach-fails  the reach measured on a slice that keeps one island of its pool, which it must reject
 #   mask-diff-fails  the changed-mask list of a slice with one cell moved, which must name base layers
-# The checks read what the flow has built and build nothing themselves.
+#   path-classes-fails  the path classes of a report cut off inside a path, which they must refuse
+# The checks read what the flow has built and build nothing themselves. With
+# GRADE=900 they read the 900 MHz grade and keep their results apart.
 
-SLICE_DIR = build/$(SLICE_MASTER)
-CHECKS = build/checks
+SLICE_DIR = $(SLICE)
+CHECKS = build/checks$(if $(GRADE),/$(GRADE))
 
 # what the checks read: the frozen design unless a caller names the patched one
 CHECK_SLICE = $(SLICE_DIR)
 CHECK_TOP = $(TOP)
-CHECK_DESIGN = design.json
-SLICE_RUN = $(SLICE_MASTER)
-TOP_RUN = $(TOP_DESIGN)
+CHECK_DESIGN = $(GRADE_TOP_DESIGN)
+SLICE_RUN = $(SLICE_MASTER)$(GRADE_SUFFIX)
+TOP_RUN = $(TOP_DESIGN)$(GRADE_SUFFIX)
 MODELS = $(CHECKS)/models
 FLAT = $(CHECKS)/flat_timing
 HANDOFF = build/handoff
@@ -42,7 +46,7 @@ SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-cla
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
   cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence spare-reach \
-  spare-reach-fails mask-diff-fails
+  spare-reach-fails mask-diff-fails handoff-grade path-classes-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -119,11 +123,12 @@ scan-top: $(SIM_MODELS) $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v $(CHECK_SLIC
 # The testbench fails the run on a control output that is unknown after reset.
 RTL_FILES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(*d["files"], *d["bench"]["files"])')
 RTL_RUN = $(CHECKS)/reset_unknowns
+RTL_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 
 reset-unknowns: $(MEMORY_MODELS) flow/signoff/extra_models.v
 	@mkdir -p $(RTL_RUN)
 	printf '%s\n' $(RTL_FILES) $^ > $(RTL_RUN)/files.f
-	$(call simulate,$(RTL_RUN)/files.f,sched_tb,$(RTL_RUN)/latency.log,+test=latency) || \
+	$(call simulate,$(RTL_RUN)/files.f,sched_tb,$(RTL_RUN)/latency.log,+test=latency $(RTL_PERIOD)) || \
 	  { tail -n 20 $(RTL_RUN)/latency.log; exit 1; }
 	@tail -n 3 $(RTL_RUN)/latency.log
 	@! grep -q '^BENCH FAIL' $(RTL_RUN)/latency.log && grep -q '^BENCH PASS' $(RTL_RUN)/latency.log
@@ -185,16 +190,22 @@ top-final-equivalence: $(TOP)/final.odb
 # sign-off from the sources
 # Every level is built to GDS first, the slice with its views ahead of the
 # top, then the late change on the routed slice and the reset fix on the
-# routed top, with the patched slices. The four sign-off runs follow one at a time, each slice ahead of its
-# top, since the top's needs its verdict. The own checks run on the frozen
-# and on the patched design. Every run and check goes on after a failure, so
-# that one pass lists all of them.
-SIGNOFF_CONFIGS = $(SLICE_MASTER) $(TOP_DESIGN) $(SLICE_MASTER)_eco $(TOP_DESIGN)_eco
+# routed top, with the patched slices, and each faster grade from its
+# synthesis. The six sign-off runs follow one at a time, each slice ahead of
+# its top, since the top's needs its verdict. The own checks run on the
+# frozen and on the patched design, and on each grade with the proofs of its
+# final netlists. Every run and check goes on after a failure, so that one
+# pass lists all of them.
+GRADES = 900
+SIGNOFF_CONFIGS = $(SLICE_MASTER) $(TOP_DESIGN) $(SLICE_MASTER)_eco $(TOP_DESIGN)_eco \
+  $(foreach grade,$(GRADES),$(SLICE_MASTER)_$(grade) $(TOP_DESIGN)_$(grade))
+GRADE_CHECKS = $(SIGNOFF_CHECKS) final-equivalence
 
 signoff:
 	$(MAKE) slice-gds slice-views
 	$(MAKE) top-gds
 	$(MAKE) eco eco-top
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) slice-gds slice-views && $(MAKE) GRADE=$(grade) top-gds &&) true
 	@mkdir -p $(CHECKS)
 	@failed=""; open=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -210,9 +221,14 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check $(ECO_CHECK_SETTINGS) || failed="$$failed eco:$$check"; \
 	done; \
+	for grade in $(GRADES); do \
+	  for check in $(GRADE_CHECKS); do \
+	    $(MAKE) GRADE=$$grade $$check || failed="$$failed $$grade:$$check"; \
+	  done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "not signed off, open items in signoff/pending:$$open"; exit 1; fi; \
-	echo "sign-off passed on all four configurations"
+	echo "sign-off passed on all $(words $(SIGNOFF_CONFIGS)) configurations"
 
 # release bars
 # Each configuration is run again with --release, which allows no open item,
@@ -229,7 +245,7 @@ release:
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release bars not met:$$failed"; exit 1; fi; \
-	echo "release bars met on all four configurations"
+	echo "release bars met on all $(words $(SIGNOFF_CONFIGS)) configurations"
 
 # hand-off views
 # Both levels go out as frozen and as patched, the slice by the late change
@@ -238,15 +254,32 @@ release:
 # without driving cells. The manifest lists every file with its checksum and
 # the commit it was built from.
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_SETS = frozen eco
+# A grade's views are written by make GRADE=N handoff-grade, into a set of
+# the grade's name, with its SDC files headed by the grade's period.
+HANDOFF_SETS = $(if $(GRADE),$(GRADE),frozen eco)
 HANDOFF_SLICE_frozen = $(SLICE_DIR)
 HANDOFF_TOP_frozen = $(TOP)
 HANDOFF_TOP_VIEWS_frozen = $(TOP)
 HANDOFF_SLICE_eco = build/eco/$(SLICE_MASTER)
 HANDOFF_TOP_eco = build/eco/$(TOP_DESIGN)
 HANDOFF_TOP_VIEWS_eco = build/eco/$(TOP_DESIGN)
+HANDOFF_SLICE_$(GRADE) = $(SLICE)
+HANDOFF_TOP_$(GRADE) = $(TOP)
+HANDOFF_TOP_VIEWS_$(GRADE) = $(TOP)
+HANDOFF_SDC = $(CHECKS)/handoff_sdc
+HANDOFF_SLICE_SDC = $(if $(GRADE),$(HANDOFF_SDC),constraints)
+HANDOFF_TOP_SDC = $(if $(GRADE),$(HANDOFF_SDC),constraints)
 
-handoff: $(HANDOFF)/MANIFEST
+$(HANDOFF_SDC)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	{ echo "# generated by make GRADE=$(GRADE) handoff-grade from constraints/$*.sdc, with the period of"; \
+	  echo "# the $(GRADE) MHz grade ahead of it"; echo "set ::env(SCHED_PERIOD_PS) $(SCHED_PERIOD_PS)"; cat $<; } > $@
+
+handoff-grade: $(HANDOFF)/$(GRADE)/$(SLICE_MASTER).done $(HANDOFF)/$(GRADE)/$(TOP_DESIGN).done
+
+handoff:
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) handoff-grade &&) true
+	$(MAKE) $(HANDOFF)/MANIFEST
 
 # each change's masks, spare map and picture of its base
 # The masks are those whose layer differs between the change's GDS and its
@@ -277,14 +310,14 @@ $(HANDOFF)/$(1)/$(2).done: $(4)/final.gds $(3)/final.v $(3)/final.odb $(4)/$(2).
 endef
 
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(SLICE_MASTER),$(HANDOFF_SLICE_$(set)), \
-  $(HANDOFF_SLICE_$(set)),constraints/$(SLICE_MASTER).sdc constraints/$(SLICE_MASTER)_shift.sdc)))
+  $(HANDOFF_SLICE_$(set)),$(HANDOFF_SLICE_SDC)/$(SLICE_MASTER).sdc $(HANDOFF_SLICE_SDC)/$(SLICE_MASTER)_shift.sdc)))
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(TOP_DESIGN),$(HANDOFF_TOP_$(set)), \
-  $(HANDOFF_TOP_VIEWS_$(set)),$(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE))))
+  $(HANDOFF_TOP_VIEWS_$(set)),$(HANDOFF_TOP_SDC)/$(TOP_DESIGN).sdc $(HANDOFF_TOP_SDC)/$(TOP_DESIGN)_shift.sdc)))
 
 $(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MASTER).done $(HANDOFF)/$(set)/$(TOP_DESIGN).done) \
-  $(HANDOFF)/eco/$(SLICE_MASTER).changes $(HANDOFF)/eco/$(TOP_DESIGN).changes
+  $(HANDOFF)/eco/$(SLICE_MASTER).changes $(HANDOFF)/eco/$(TOP_DESIGN).changes FORCE
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
-	  cd $(HANDOFF) && find frozen eco -type f ! -name '*.done' ! -name '*.changes' | sort | xargs sha256sum; } > $@.new
+	  cd $(HANDOFF) && find frozen eco $(GRADES) -type f ! -name '*.done' ! -name '*.changes' | sort | xargs sha256sum; } > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -399,6 +432,14 @@ mask-diff-fails: $(SLICE_DIR)/4_place.odb scripts/mask_diff.py scripts/merge_gds
 	  > $(MASK_BAD)/mask_diff.log; test $$? -eq 1
 	cat $(MASK_BAD)/mask_diff.log
 	! grep -q '^base layers changed: none' $(MASK_BAD)/mask_diff.log
+
+# a report whose second path ends before its slack
+path-classes-fails: scripts/path_classes.py
+	@mkdir -p $(BAD)
+	python3 scripts/path_classes.py --report tests/cases/path_classes/cut_off.rpt > $(BAD)/path_classes.log 2>&1; \
+	  test $$? -eq 2
+	cat $(BAD)/path_classes.log
+	grep -q '^error: path 2 from .*: no slack' $(BAD)/path_classes.log
 
 # The grant flop is cleared as the synchronized core reset rises, not at the
 # next edge, so the grant due in the third cycle of a core reset is lost. The

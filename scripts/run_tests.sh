@@ -52,6 +52,9 @@ step "targets check rejects missed targets" make targets-fails
 step "cell class count rejects a bad DEF" make cell-classes-fails
 step "spare reach rejects a pool of one island" make spare-reach-fails
 step "changed-mask list names the base layers of a moved cell" make mask-diff-fails
+step "path classes refuse a report cut off inside a path" make path-classes-fails
+step "900 MHz grade: slice flow through placement" make GRADE=900 slice-place
+step "900 MHz grade: slice early sign-off" signoff_step ci_slice_900_early signoff/sched_slice_900.toml --early build/sched_slice_900/placed.def --out build/signoff/ci_slice_900_early
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"

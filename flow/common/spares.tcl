@@ -6,6 +6,12 @@
 # left out. The islands are created once the timing-driven placement has set
 # the registers' places, and stay fixed from then on. Each spare flop joins
 # the scan chain behind the nearest flop of its clock net.
+#
+# Where SPARE_EARLY is 1 the islands go in after the first placement, which
+# orders the scan chains, and the timing-driven placement and the trees are
+# built around their sites. Each clock in SPARE_OTHER_CLOCKS gets one more
+# island of a tie cell and a flop on that clock, at the centre of the
+# registers that the clock's port drives.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -127,11 +133,41 @@ foreach entry $::env(SPARE_KINDS) {
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 
-# islands
+# islands of every kind, then those of a flop on each other clock
+set plan {}
+foreach point $points {
+  lappend plan [list $point $kinds $clock_net]
+}
+foreach name $::env(SPARE_OTHER_CLOCKS) {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no clock port $name for a spare flop"
+  }
+  set net [$port getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register on the port net of $name for its spare flop"
+  }
+  lappend plan [list [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    [list flop [dict get $kinds flop]] $net]
+}
+
 set spares {}
 set nets {}
 set island 0
-foreach point $points {
+foreach entry $plan {
+  lassign $entry point island_kinds island_clock
   lassign $point cx cy
   set prefix [format "spare_i%03d" $island]
   set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] ${prefix}_tie]
@@ -139,13 +175,13 @@ foreach point $points {
   [$tie findITerm L] connect $tie_net
   lappend nets $tie_net
   set members [list $tie]
-  foreach {kind master} $kinds {
+  foreach {kind master} $island_kinds {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
     lappend members $inst
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       switch [[$iterm getMTerm] getName] {
-        CLK { $iterm connect $clock_net }
+        CLK { $iterm connect $island_clock }
         SE { $iterm connect $enable_net }
         SI { }
         default { $iterm connect $tie_net }
@@ -194,21 +230,32 @@ proc spare_successor {net} {
   return NULL
 }
 
-set chained {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    set output [[$inst findITerm QN] getNet]
-    if {$output ne "NULL" && [spare_successor $output] ne "NULL"} {
-      lappend chained $inst
+# chained flops of a clock net, spare flops that joined included
+set chained [dict create]
+proc spare_chained {net} {
+  global chained
+  if {![dict exists $chained [$net getName]]} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set output [[$inst findITerm QN] getNet]
+        if {$output ne "NULL" && [spare_successor $output] ne "NULL"} {
+          lappend flops $inst
+        }
+      }
     }
+    dict set chained [$net getName] $flops
   }
+  dict get $chained [$net getName]
 }
+
 foreach inst $spares {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set flop_clock [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   set best ""
-  foreach flop $chained {
+  foreach flop [spare_chained $flop_clock] {
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -217,7 +264,7 @@ foreach inst $spares {
     }
   }
   if {$best eq ""} {
-    error "no chained flop on [$clock_net getName] for [$inst getName]"
+    error "no chained flop on [$flop_clock getName] for [$inst getName]"
   }
   set link [[$best findITerm QN] getNet]
   set successor [spare_successor $link]
@@ -226,7 +273,7 @@ foreach inst $spares {
   set output [odb::dbNet_create $block "[$inst getName]_scan"]
   [$inst findITerm QN] connect $output
   $successor connect $output
-  lappend chained $inst
+  dict lappend chained [$flop_clock getName] $inst
 }
 
 global_connect

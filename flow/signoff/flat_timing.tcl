@@ -121,6 +121,42 @@ set lines [list \
 if {$limit ne ""} {
   lappend lines "clock_slew_limit_ps $limit" [format "clock_slew_ps %.1f" $clock_slew] "clock_slew_over $over"
 }
+
+# clk's mean arrival, midway between early and late as the SDC's reference
+# takes it, over the registers of both levels, over the top's own and over
+# the pull inputs' registers. Budgets derives from these how far ahead of the
+# top's own mean the top's constraints hold the pull inputs.
+if {$::env(FLAT_MODE) eq "func" && [llength [get_cells -quiet u_slice*]]} {
+  set sinks [lindex [dict values [::clock_arrival::sinks clk]] 0]
+  if {![dict size $sinks]} {
+    puts "no clk register arrival found"
+    exit 1
+  }
+  set sums [dict create block 0.0 top 0.0 pull 0.0]
+  set counts [dict create block 0 top 0 pull 0]
+  dict for {pin time} $sinks {
+    set name [get_full_name $pin]
+    set groups [list block]
+    if {![string match u_slice* $name]} {
+      lappend groups top
+    }
+    if {[string match u_dispatcher.pull_* $name]} {
+      lappend groups pull
+    }
+    foreach group $groups {
+      dict set sums $group [expr {[dict get $sums $group] + $time}]
+      dict incr counts $group
+    }
+  }
+  foreach group {block top pull} {
+    if {![dict get $counts $group]} {
+      puts "no clk register in the $group group"
+      exit 1
+    }
+    lappend lines [format "clock_mean_%s_ps %.1f" $group [expr {[dict get $sums $group] / [dict get $counts $group]}]]
+    lappend lines "clock_registers_$group [dict get $counts $group]"
+  }
+}
 set file [open $result.txt w]
 puts $file [join $lines \n]
 close $file

@@ -5,13 +5,20 @@ source flow/slice/regions.tcl
 global_placement -density $::env(PLACE_DENSITY)
 source flow/common/scan_stitch.tcl
 
+# the spare islands' sites, reserved ahead of the timing-driven placement
+if {$::env(SPARE_EARLY)} {
+  source flow/common/spares.tcl
+}
+
 # timing-driven placement and repair
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
-source flow/common/spares.tcl
+if {!$::env(SPARE_EARLY)} {
+  source flow/common/spares.tcl
+}
 check_placement -verbose
 
 # reports at the slow corner

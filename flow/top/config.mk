@@ -1,13 +1,15 @@
 TOP_DESIGN = sched_top
-TOP_VERILOG_FILES ?= rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
+# the frozen RTL, or for a grade the same files with its patches applied
+TOP_FROZEN_VERILOG_FILES = rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/top/*.sv)
+TOP_VERILOG_FILES ?= $(if $(GRADE),$(addprefix build/eco/src/,$(TOP_FROZEN_VERILOG_FILES)),$(TOP_FROZEN_VERILOG_FILES))
 TOP_SDC_FILE = constraints/sched_top.sdc
 TOP_SHIFT_SDC_FILE = constraints/sched_top_shift.sdc
 
 # the hardened slice, by its slow-corner views
 SLICE_MASTER = sched_slice
-SLICE_LEF ?= build/sched_slice/sched_slice.lef
-SLICE_LIB ?= build/sched_slice/sched_slice_slow.lib
+SLICE_LEF ?= $(SLICE)/sched_slice.lef
+SLICE_LIB ?= $(SLICE)/sched_slice_slow.lib
 
 TOP_MACROS = fakeram7_2048x39 fakeram_256x64
 TOP_MACRO_LEF_FILES = $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(SLICE_LEF)
@@ -47,9 +49,12 @@ TOP_CORE_CHAINS = 16 17 18
 TOP_MANAGEMENT_CHAINS = 19
 TOP_SCAN_RESTITCH = {$(TOP_CORE_CHAINS)} {$(TOP_MANAGEMENT_CHAINS)}
 TOP_PLACE_DENSITY = 0.60
+# The 900 MHz grade adds a spare flop on the management clock near the
+# register port, which release 1.3 lacks.
+TOP_SPARE_CLOCKS = $(if $(GRADE),mgmt_clk)
 
 # slice views by corner, for the stages after placement
-SLICE_FAST_LIB ?= build/sched_slice/sched_slice_fast.lib
+SLICE_FAST_LIB ?= $(SLICE)/sched_slice_fast.lib
 TOP_MEMORY_LIB_FILES = $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
 TOP_CORNERS = slow fast
 

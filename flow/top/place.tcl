@@ -53,6 +53,11 @@ puts "east port flops: [llength $port_flops]"
 global_placement -density $::env(TOP_PLACE_DENSITY)
 source flow/top/scan_stitch.tcl
 
+# the spare islands' sites, reserved ahead of the timing-driven placement
+if {$::env(SPARE_EARLY)} {
+  source flow/common/spares.tcl
+}
+
 # timing-driven placement and repair
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 estimate_parasitics -placement
@@ -60,7 +65,9 @@ buffer_ports
 repair_design
 global_connect
 detailed_placement
-source flow/common/spares.tcl
+if {!$::env(SPARE_EARLY)} {
+  source flow/common/spares.tcl
+}
 check_placement -verbose
 
 # reports at the slow corner

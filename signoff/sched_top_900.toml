@@ -1,0 +1,89 @@
+include = ["signoff/sched_top_900.limits.toml", "signoff/sched_top_bumps.toml"]
+design = "designs/sched_top_900.json"
+patience = 3
+
+# the 900 MHz grade of the top: the function that release 1.3 ships, the
+# frozen RTL with the late change and the reset fix applied, as one netlist,
+# in the outline, pins and bumps of 1.3, on the grade's slice
+[vars]
+slice_views = "build/sched_slice_900"
+
+[files]
+synth = "build/sched_top_900/synth.v"
+def = "build/sched_top_900/final.def"
+gds = "build/sched_top_900/final.gds"
+
+# The constraints are those of the 800 MHz grade, and derive every period
+# and budget from the grade's period, which each mode sets.
+[[mode]]
+name = "func"
+sdc = ["constraints/sched_top.sdc"]
+vars = { SCHED_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sched_top_shift.sdc"]
+vars = { SCHED_PERIOD_PS = "1111" }
+
+[[macro]]
+name = "sched_slice"
+lef = "$slice_views/sched_slice.lef"
+gds = "build/sched_slice_900/final.gds"
+lib = { slow = "$slice_views/sched_slice_slow.lib", typical = "$slice_views/sched_slice_typical.lib", fast = "$slice_views/sched_slice_fast.lib" }
+report = "build/signoff/sched_slice_900/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# the counters run, as at the top of 1.3, on the patched testbench
+[[extra_bench]]
+top = "sched_tb"
+files = ["build/eco/src/tb/sched_tb_pkg.sv", "build/eco/src/tb/sched_tb.sv", "build/eco/src/tb/sched_counter_backdoor.sv"]
+plusargs = ["+test=counters"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]"]
+reason = "no register has a field in bit 30 of the write data"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "outside resets, each through a two-flop synchronizer of its own clock, and the management reset also through one of clk, so that a core reset ending within a management reset leaves the register port's core side waiting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.core_ack"]
+gated_by = ["u_core_reset.rst", "u_mgmt_reset.rst"]
+reason = "register-port request and acknowledge, each through a two-flop synchronizer cleared by its own domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+gated_by = ["u_reg_port.request"]
+reason = "held in the management domain while the request is up, and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.access_rdata"]
+gated_by = ["u_reg_port.core_ack"]
+reason = "held in the core domain until the request falls, and taken in the management domain only after the synchronized acknowledge"
