@@ -67,13 +67,16 @@ set_input_delay {*}$core -max $far_side $pull_inputs
 # pull hold from the block's reference
 # The block's port budgets count from the mean arrival over the registers of
 # both levels. With the slices as their timing views, that mean covers the
-# top's own registers, which the tree clocks 43 ps after the block's mean at
-# the fast corner, so the pull inputs are held from 60 ps earlier there. In a
-# flat session the mean already covers both levels.
+# top's own registers, which the tree clocks after the block's mean at the
+# fast corner, so the pull inputs are held from SCHED_PULL_HOLD_PS earlier
+# there: 60 ps in the 800 MHz grade (43 ps measured in release 1.1), and the
+# grade's own figure from its flat timing (Budgets, "Port budgets"), which the
+# build exports and sign-off's functional mode sets. In a flat session the
+# mean already covers both levels.
 set pull_hold_early 0
 foreach slice [get_cells -quiet u_slice*] {
   if {![get_property $slice is_hierarchical]} {
-    set pull_hold_early 60
+    set pull_hold_early [expr {[info exists ::env(SCHED_PULL_HOLD_PS)] ? $::env(SCHED_PULL_HOLD_PS) : 60}]
   }
 }
 set_input_delay {*}$core -min [expr {-$pull_hold_early}] $pull_inputs
