@@ -72,11 +72,13 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-LAYOUT_SETTINGS = SLOW_LIB_FILES MACROS DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+LAYOUT_SETTINGS = SLOW_LIB_FILES MACROS DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
+  $(GRADE_SETTINGS)
 
 # synthesis
 $(SLICE)/synth.sum: $(GRADE_SOURCES) FORCE
-	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACROS SYNTH_DONT_USE_CELLS)
+	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACROS SYNTH_DONT_USE_CELLS \
+	  $(GRADE_SETTINGS))
 
 $(SLICE)/synth.v: $(SLICE)/synth.sum
 	rm -rf $(SLICE)/synth_stages

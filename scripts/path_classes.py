@@ -27,6 +27,7 @@ SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((?:MET|VIOLATED)\)")
 # fanout (on outputs only), delay, time, edge, pin, master
 PIN = re.compile(r"^\s*(?:(\d+)\s+)?(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+([v^])\s+(\S+)\s+\((\S+)\)\s*$")
 CLOCK_DELAY = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+clock network delay \((ideal|propagated)\)")
+CLOCK_EDGE = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+clock \S+ \((?:rise|fall) edge\)")
 ARRIVAL = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+data arrival time")
 PORT = re.compile(r"\((input|output) port")
 
@@ -53,7 +54,7 @@ def blocks(text):
 
 def read_path(lines, number):
     path = {"start": None, "end": None, "slack": None, "start_port": None, "end_port": None,
-            "pins": [], "launch_clock": None, "capture_clock": None, "clocks": None}
+            "pins": [], "launch_pins": [], "capture_pins": [], "launch_clock": None, "capture_clock": None, "clocks": None}
     match = START.match(lines[0])
     if not match:
         raise Unreadable(f"path {number}: no startpoint")
@@ -77,6 +78,10 @@ def read_path(lines, number):
             key = "launch_clock" if section == "launch" else "capture_clock"
             path[key] = float(match.group(1))
             continue
+        match = CLOCK_EDGE.match(line)
+        if match:
+            path[section + "_edge"] = float(match.group(2))
+            continue
         match = ARRIVAL.match(line)
         if match:
             arrival = float(match.group(1))
@@ -87,10 +92,26 @@ def read_path(lines, number):
             path["slack"] = float(match.group(1))
             continue
         match = PIN.match(line)
-        if match and section == "launch":
+        if match:
             fanout, delay, time, _, pin, master = match.groups()
-            path["pins"].append({"output": fanout is not None, "delay": float(delay), "time": float(time),
-                                 "pin": pin, "master": master})
+            path[section + "_pins"].append({"output": fanout is not None, "delay": float(delay),
+                                            "time": float(time), "pin": pin, "master": master})
+    # With the clock paths expanded, the data path starts at the startpoint's
+    # pin, and each register's clock latency is the time at its clock pin.
+    def own(pin, name):
+        return pin["pin"] == name or pin["pin"].startswith(name + "/")
+    launch = path.pop("launch_pins")
+    capture = path.pop("capture_pins")
+    first = next((index for index, pin in enumerate(launch) if own(pin, path["start"])), None)
+    if first is not None:
+        path["pins"] = launch[first:]
+        if path["clocks"] is None:
+            path["clocks"] = "expanded"
+            if first > 0 and not path["start_port"]:
+                path["launch_clock"] = launch[first]["time"] - path.get("launch_edge", 0.0)
+            sink = next((pin for pin in capture if own(pin, path["end"])), None)
+            if sink is not None and not path["end_port"]:
+                path["capture_clock"] = sink["time"] - path.get("capture_edge", 0.0)
     for key in ("end", "slack"):
         if path[key] is None:
             raise Unreadable(f"path {number} from {path['start']}: no {key}")
@@ -119,7 +140,9 @@ def figures(path, memory_pattern, block_pattern):
             "memory": bool(re.match(memory_pattern, start_master) or re.match(memory_pattern, end_master)),
             "block_start": bool(re.match(block_pattern, start_master)),
             "block_end": bool(re.match(block_pattern, end_master)),
-            "launch": path["launch_clock"] or 0.0, "capture": path["capture_clock"] or 0.0}
+            "launch": path["launch_clock"] or 0.0, "capture": path["capture_clock"] or 0.0,
+            "skew": (path["launch_clock"] - path["capture_clock"]
+                     if path["launch_clock"] is not None and path["capture_clock"] is not None else None)}
 
 
 def classify(path, numbers, arguments):
@@ -129,7 +152,8 @@ def classify(path, numbers, arguments):
         return "pull"
     if path["start_port"] or path["end_port"] or numbers["block_start"] or numbers["block_end"]:
         return "crossing"
-    if path["clocks"] == "propagated" and numbers["launch"] - numbers["capture"] > arguments.skew:
+    if (path["clocks"] in ("propagated", "expanded") and path["launch_clock"] is not None
+            and path["capture_clock"] is not None and numbers["launch"] - numbers["capture"] > arguments.skew):
         return "skew"
     if numbers["data"] > 0 and numbers["wire"] > arguments.wire / 100 * numbers["data"]:
         return "wire"
@@ -168,7 +192,7 @@ def main():
         kind = classify(path, numbers, arguments)
         counts[kind].append(path["slack"])
         rows.append([str(number), f"{path['slack']:.1f}", kind, str(numbers["depth"]), f"{numbers['cell']:.0f}",
-                     f"{numbers['wire']:.0f}", f"{numbers['launch'] - numbers['capture']:.0f}",
+                     f"{numbers['wire']:.0f}", "-" if numbers["skew"] is None else f"{numbers['skew']:.0f}",
                      path["start"], path["end"]])
 
     print(f"{arguments.name or arguments.report}: {len(paths)} paths, clocks {paths[0]['clocks']}")
@@ -189,4 +213,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except BrokenPipeError:
+        sys.exit(0)

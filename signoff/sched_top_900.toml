@@ -14,11 +14,13 @@ def = "build/sched_top_900/final.def"
 gds = "build/sched_top_900/final.gds"
 
 # The constraints are those of the 800 MHz grade, and derive every period
-# and budget from the grade's period, which each mode sets.
+# and budget from the grade's period, which each mode sets. The functional
+# mode also holds the pull inputs from the grade's own figure ahead of the
+# top's mean (Budgets, "Port budgets").
 [[mode]]
 name = "func"
 sdc = ["constraints/sched_top.sdc"]
-vars = { SCHED_PERIOD_PS = "1111" }
+vars = { SCHED_PERIOD_PS = "1111", SCHED_PULL_HOLD_PS = "10" }
 
 [[mode]]
 name = "shift"

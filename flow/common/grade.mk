@@ -10,6 +10,17 @@ GRADE_MHZ = $(or $(GRADE),800)
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 export SCHED_PERIOD_PS := $(shell echo $$((1000000 / $(GRADE_MHZ))))
 
+# how far ahead of the top's own mean clock arrival the top's constraints
+# hold the pull inputs while the slices are timing views: no less than flat
+# timing of the grade shows between the top's mean and the block's (Budgets,
+# "Port budgets")
+PULL_HOLD_PS_800 = 60
+PULL_HOLD_PS_900 = 10
+export SCHED_PULL_HOLD_PS := $(PULL_HOLD_PS_$(GRADE_MHZ))
+
+# every stage's checksum takes these, since the constraints read them
+GRADE_SETTINGS = SCHED_PERIOD_PS SCHED_PULL_HOLD_PS
+
 SLICE = build/sched_slice$(GRADE_SUFFIX)
 TOP = build/sched_top$(GRADE_SUFFIX)
 

@@ -64,6 +64,9 @@ report_checks -path_delay max -from $starts -to $ends -group_path_count 10 -endp
   -fields {slew capacitance fanout input_pin} -digits 1 > $result.setup.rpt
 report_checks -path_delay min -from $starts -to $ends -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout input_pin} -digits 1 > $result.hold.rpt
+# the worst 50 setup paths of each group, for sorting by class (scripts/path_classes.py)
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {fanout input_pin} -digits 1 > $result.worst.rpt
 report_checks -path_delay min_max -from [all_inputs] -group_path_count 5 -digits 1 > $result.ports.rpt
 report_checks -path_delay min_max -to [all_outputs] -group_path_count 5 -digits 1 >> $result.ports.rpt
 
