@@ -169,14 +169,27 @@ $(TOP)/6_route.odb: $(TOP)/route.sum
 	  ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	  $(TOP_LAYOUT) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl > /dev/null
 
+# the last setup misses mended by threshold voltage alone, where the grade
+# sets TOP_VT_ECO_MARGIN; the routing stays as it is
+$(TOP)/vt_eco.sum: $(TOP)/6_route.odb FORCE
+	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/common/vt_eco.tcl, \
+	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) RCX_RULES TOP_VT_ECO_MARGIN)
+
+$(TOP)/6_eco.odb: $(TOP)/vt_eco.sum
+	STAGE_INPUT=$(TOP)/6_route.odb STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) \
+	  OPEN_CORNERS=flow/top/open_corners.tcl VT_ECO_MARGIN=$(TOP_VT_ECO_MARGIN) \
+	  $(TOP_LAYOUT) -log $(TOP_LOGS)/6_eco.log flow/common/vt_eco.tcl > /dev/null
+
+TOP_ROUTED = $(if $(TOP_VT_ECO_MARGIN),$(TOP)/6_eco.odb,$(TOP)/6_route.odb)
+
 # fill, final database, netlist and parasitics
-$(TOP)/final.sum: $(TOP)/6_route.odb FORCE
+$(TOP)/final.sum: $(TOP_ROUTED) FORCE
 	$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top/finish.tcl flow/top/clock_summary.tcl \
 	  signoff/sched_top_bumps.toml, \
 	  $(TOP_LIBRARIES) $(TOP_CORNER_SETTINGS) FILL_CELLS RCX_RULES)
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	STAGE_INPUT=$(TOP)/6_route.odb STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) BUMPS=signoff/sched_top_bumps.toml \
+	STAGE_INPUT=$(TOP_ROUTED) STAGE_OUTPUT=$(basename $@) $(TOP_CORNER_ENV) BUMPS=signoff/sched_top_bumps.toml \
 	  $(TOP_LAYOUT) -log $(TOP_LOGS)/7_final.log flow/top/finish.tcl > /dev/null
 
 # GDS, the cells' and the slices' layouts under the final DEF
