@@ -141,14 +141,26 @@ $(SLICE)/6_route.odb: $(SLICE)/route.sum
 	STAGE_INPUT=$(SLICE)/5_cts.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
 	  $(call layout,flow/slice/route.tcl,$(LOGS)/6_route.log)
 
+# the last setup misses mended by threshold voltage alone, where the grade
+# sets VT_ECO_MARGIN; the routing stays as it is
+$(SLICE)/vt_eco.sum: $(SLICE)/6_route.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
+	  flow/common/vt_eco.tcl, $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) RCX_RULES VT_ECO_MARGIN)
+
+$(SLICE)/6_eco.odb: $(SLICE)/vt_eco.sum
+	STAGE_INPUT=$(SLICE)/6_route.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
+	  OPEN_CORNERS=flow/common/open_corners.tcl $(call layout,flow/common/vt_eco.tcl,$(LOGS)/6_eco.log)
+
+ROUTED = $(if $(VT_ECO_MARGIN),$(SLICE)/6_eco.odb,$(SLICE)/6_route.odb)
+
 # fill, final database, netlist and parasitics
-$(SLICE)/final.sum: $(SLICE)/6_route.odb FORCE
+$(SLICE)/final.sum: $(ROUTED) FORCE
 	$(call stamp,$< $(SDC_FILE) flow/common/open_corners.tcl flow/common/save.tcl flow/common/layers.tcl \
 	  flow/common/clock_summary.tcl flow/common/stage_summary.tcl flow/slice/finish.tcl, \
 	  $(LAYOUT_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS RCX_RULES)
 
 $(SLICE)/final.odb: $(SLICE)/final.sum
-	STAGE_INPUT=$(SLICE)/6_route.odb STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
+	STAGE_INPUT=$(ROUTED) STAGE_OUTPUT=$(basename $@) REPORTS=$(REPORTS) \
 	  $(call layout,flow/slice/finish.tcl,$(LOGS)/7_final.log)
 
 # GDS, the cells' layouts merged under the final DEF

@@ -12,7 +12,7 @@ export SPARE_KINDS = inv_a=INVx1_ASAP7_75t_R inv_b=INVx1_ASAP7_75t_R nand2=NAND2
   nor2=NOR2x1_ASAP7_75t_R aoi21=AOI21x1_ASAP7_75t_R oai21=OAI21x1_ASAP7_75t_R xor2=XOR2x1_ASAP7_75t_R \
   aoi22=AOI22x1_ASAP7_75t_R buf_s=BUFx2_ASAP7_75t_R buf_l=BUFx4_ASAP7_75t_R hold=HB4xp67_ASAP7_75t_R \
   tiehi=TIEHIx1_ASAP7_75t_L flop=SDFHx1_ASAP7_75t_L
-SPARE_SETTINGS = SPARE_REACH SPARE_KEEP SPARE_HALO SPARE_CLOCK SPARE_TIE SPARE_KINDS SPARE_EARLY
+SPARE_SETTINGS = SPARE_REACH SPARE_KEEP SPARE_HALO SPARE_CLOCK SPARE_TIE SPARE_KINDS SPARE_PLACEMENT
 
 # cells that a metal-only change may be mapped to: the pool's kinds but the
 # hold cell, with plain flops for the spare scan flops and the clock gate that
@@ -26,9 +26,10 @@ export SPARE_FLOP = $(lastword $(subst =, ,$(filter flop=%,$(SPARE_KINDS))))
 export ECO_TOP_LAYER = M4
 export SPARE_TIE_HIGH = $(lastword $(subst =, ,$(filter tiehi=%,$(SPARE_KINDS))))
 
-# The 900 MHz grade reserves the islands' sites ahead of the timing-driven
-# placement, so that placement and trees are built around them, where 1.3
-# placed them after legalization. The top's other clocks come from its
-# configuration.
-export SPARE_EARLY = $(if $(GRADE),1,0)
+# How the islands' cells find their sites (flow/common/spares.tcl): release
+# 1.3 legalized them with the rest after the placement, which moved their
+# neighbours aside; the 900 MHz grade puts them in the free sites that the
+# legalized placement leaves, so that no other cell moves. The top's other
+# clocks come from its configuration.
+export SPARE_PLACEMENT = $(if $(GRADE),free,legalized)
 export SPARE_OTHER_CLOCKS =

@@ -7,11 +7,20 @@
 # the registers' places, and stay fixed from then on. Each spare flop joins
 # the scan chain behind the nearest flop of its clock net.
 #
-# Where SPARE_EARLY is 1 the islands go in after the first placement, which
-# orders the scan chains, and the timing-driven placement and the trees are
-# built around their sites. Each clock in SPARE_OTHER_CLOCKS gets one more
-# island of a tie cell and a flop on that clock, at the centre of the
-# registers that the clock's port drives.
+# SPARE_PLACEMENT says how the islands' cells find their sites:
+#   legalized  two rows around the point, legalized with every other cell
+#              (release 1.3), which moves their neighbours aside
+#   early      as legalized, but after the first placement, which orders the
+#              scan chains, so that the timing-driven placement and the trees
+#              are built around their sites; sourced again once the
+#              legalization has set the registers' places, the script adds
+#              islands only for the registers that moved out of reach of
+#              those already there
+#   free       each cell in the free sites nearest the point that the
+#              legalized placement leaves, so that no other cell moves
+# Each clock in SPARE_OTHER_CLOCKS
+# gets one more island of a tie cell and a flop on that clock, at the centre
+# of the registers that the clock's port drives.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -58,6 +67,141 @@ proc spare_nearest {x y points} {
   return $best
 }
 
+# free sites
+# Each row's occupied spans, from every placed instance and hard blockage
+# over it; a cell goes to the free span, in the rows near its point, whose
+# nearest site lies closest to the point, and takes the row's orientation.
+proc spare_rows {} {
+  global block spare_rows spare_taken spare_at spare_bottom spare_pitch
+  set spare_rows {}
+  set spare_taken [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend spare_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth]]
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  # rows by their lower edge, which lies on a grid of the row height
+  set spare_at [dict create]
+  set spare_bottom ""
+  set spare_pitch ""
+  upvar 0 spare_at at spare_bottom bottom spare_pitch pitch
+  set index 0
+  foreach entry $spare_rows {
+    lassign $entry row x0 y0 x1 y1
+    dict lappend at $y0 $index
+    set bottom [expr {$bottom eq "" ? $y0 : min($bottom, $y0)}]
+    set pitch [expr {$pitch eq "" ? $y1 - $y0 : min($pitch, $y1 - $y0)}]
+    incr index
+  }
+  foreach box $boxes {
+    set first [expr {$bottom + (([$box yMin] - $bottom) / $pitch - 1) * $pitch}]
+    for {set y $first} {$y < [$box yMax]} {incr y $pitch} {
+      if {![dict exists $at $y]} continue
+      foreach index [dict get $at $y] {
+        lassign [lindex $spare_rows $index] row x0 y0 x1 y1
+        if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+          dict lappend spare_taken $index [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+}
+
+proc spare_fit {inst cx cy} {
+  global spare_rows spare_taken spare_at spare_bottom spare_pitch
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set tx [expr {$cx - $width / 2}]
+  set ty [expr {$cy - $height / 2}]
+  set best {}
+  # rows within 40 row heights of the point, nearest first
+  set near [expr {$spare_bottom + round(double($ty - $spare_bottom) / $spare_pitch) * $spare_pitch}]
+  set candidates {}
+  for {set step 0} {$step <= 40} {incr step} {
+    foreach y [lsort -unique [list [expr {$near - $step * $spare_pitch}] [expr {$near + $step * $spare_pitch}]]] {
+      if {[dict exists $spare_at $y]} {
+        lappend candidates {*}[dict get $spare_at $y]
+      }
+    }
+  }
+  foreach index $candidates {
+    lassign [lindex $spare_rows $index] row x0 y0 x1 y1 site
+    set dy [expr {abs($y0 - $ty)}]
+    if {$y1 - $y0 != $height || ($best ne "" && $dy >= [lindex $best 0])} {
+      continue
+    }
+    set taken [lsort -integer -index 0 [expr {[dict exists $spare_taken $index] ? [dict get $spare_taken $index] : {}}]]
+    set start $x0
+    foreach span [concat $taken [list [list $x1 $x1]]] {
+      lassign $span a b
+      if {$a - $start >= $width && $a > $start} {
+        # the site in [start, a - width] nearest the target
+        set x [expr {min(max($tx, $start), $a - $width)}]
+        set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+        if {$x < $start} {
+          incr x $site
+        }
+        if {$x + $width <= $a} {
+          set cost [expr {abs($x - $tx) + $dy}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index $x $y0 [$row getOrient]]
+          }
+        }
+      }
+      set start [expr {max($start, $b)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for [$inst getName]"
+  }
+  lassign $best cost index x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend spare_taken $index [list $x [expr {$x + $width}]]
+}
+if {$::env(SPARE_PLACEMENT) eq "free"} {
+  spare_rows
+}
+
+# every other cell's place, to count those that the pool moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+}
+
+# islands already placed, by their cells' centre
+set existing_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_i(\d+)_} [$inst getName] -> number]} {
+    set box [$inst getBBox]
+    dict lappend existing_cells [scan $number %d] [list [$box xCenter] [$box yCenter]]
+  }
+}
+set existing {}
+dict for {number centres} $existing_cells {
+  set sum_x 0
+  set sum_y 0
+  foreach centre $centres {
+    lassign $centre x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lappend existing [list [expr {$sum_x / [llength $centres]}] [expr {$sum_y / [llength $centres]}]]
+}
+set first_island [expr {[dict size $existing_cells] ? [tcl::mathfunc::max {*}[dict keys $existing_cells]] + 1 : 0}]
+
 # registers as placed
 set registers {}
 foreach inst [$block getInsts] {
@@ -68,10 +212,10 @@ foreach inst [$block getInsts] {
 }
 set registers [lsort -integer -index 0 [lsort -integer -index 1 $registers]]
 
-# free grid points with a register in keeping distance
+# free grid points with a register in keeping distance, unless islands stand
 set points {}
 set row 0
-for {set y [expr {[$core yMin] + $reach / 2}]} {$y < [$core yMax]} {incr y $reach} {
+for {set y [expr {[$core yMin] + $reach / 2}]} {![llength $existing] && $y < [$core yMax]} {incr y $reach} {
   set offset [expr {($row % 2) * $reach}]
   for {set x [expr {[$core xMin] + $reach / 2 + $offset}]} {$x < [$core xMax]} {incr x [expr {2 * $reach}]} {
     if {![spare_free $x $y]} continue
@@ -89,7 +233,7 @@ set grid [llength $points]
 set uncovered {}
 foreach register $registers {
   lassign $register x y
-  set distance [spare_nearest $x $y $points]
+  set distance [spare_nearest $x $y [concat $existing $points]]
   if {$distance eq "" || $distance > $reach} {
     lappend uncovered $register
   }
@@ -138,7 +282,7 @@ set plan {}
 foreach point $points {
   lappend plan [list $point $kinds $clock_net]
 }
-foreach name $::env(SPARE_OTHER_CLOCKS) {
+foreach name [expr {[llength $existing] ? {} : $::env(SPARE_OTHER_CLOCKS)}] {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} {
     error "no clock port $name for a spare flop"
@@ -165,7 +309,7 @@ foreach name $::env(SPARE_OTHER_CLOCKS) {
 
 set spares {}
 set nets {}
-set island 0
+set island $first_island
 foreach entry $plan {
   lassign $entry point island_kinds island_clock
   lassign $point cx cy
@@ -198,6 +342,15 @@ foreach entry $plan {
         }
       }
     }
+  }
+
+  if {$::env(SPARE_PLACEMENT) eq "free"} {
+    foreach inst $members {
+      spare_fit $inst $cx $cy
+    }
+    set spares [concat $spares $members]
+    incr island
+    continue
   }
 
   # two rows around the point, legalized below
@@ -277,7 +430,9 @@ foreach inst $spares {
 }
 
 global_connect
-detailed_placement
+if {$::env(SPARE_PLACEMENT) ne "free"} {
+  detailed_placement
+}
 
 # fixed from here, and out of reach of repair
 foreach inst $spares {
@@ -289,4 +444,11 @@ foreach inst $spares {
 foreach net $nets {
   $net setDoNotTouch 1
 }
-puts "spares: $island islands, $grid of them on grid points, [llength $spares] cells"
+set moved 0
+dict for {name place} $before {
+  if {[[$block findInst $name] getLocation] ne $place} {
+    incr moved
+  }
+}
+puts "spares: [expr {$island - $first_island}] islands added to [llength $existing], $grid of them on grid points,\
+  [llength $spares] cells, $moved other cells moved"

@@ -62,3 +62,7 @@ export PORT_HOLD_SKIP = clk scan_en
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25
+
+# The 900 MHz grade mends its last setup misses on the routed slice by
+# threshold voltage alone, up to this slack in ps at the slow corner.
+export VT_ECO_MARGIN = $(if $(GRADE),10)

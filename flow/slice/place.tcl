@@ -6,19 +6,26 @@ global_placement -density $::env(PLACE_DENSITY)
 source flow/common/scan_stitch.tcl
 
 # the spare islands' sites, reserved ahead of the timing-driven placement
-if {$::env(SPARE_EARLY)} {
+# where SPARE_PLACEMENT is early, and topped up once the registers are
+# legalized
+if {$::env(SPARE_PLACEMENT) eq "early"} {
   source flow/common/spares.tcl
 }
 
 # timing-driven placement and repair
+# Where SPARE_PLACEMENT is free, the islands take the free sites of the
+# legalized placement ahead of repair, whose buffers are then legalized
+# around them; the last call tops them up for registers that repair moved.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {$::env(SPARE_PLACEMENT) eq "free"} {
+  detailed_placement
+  source flow/common/spares.tcl
+}
 estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
-if {!$::env(SPARE_EARLY)} {
-  source flow/common/spares.tcl
-}
+source flow/common/spares.tcl
 check_placement -verbose
 
 # reports at the slow corner

@@ -75,3 +75,7 @@ TOP_PORT_HOLD_CELL = HB4xp67_ASAP7_75t_SL
 
 # routing
 TOP_ROUTING_ADJUSTMENT = 0.25
+
+# The 900 MHz grade mends its last setup misses on the routed top by
+# threshold voltage alone, up to this slack in ps at the slow corner.
+TOP_VT_ECO_MARGIN = $(if $(GRADE),10)
