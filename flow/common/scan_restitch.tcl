@@ -25,7 +25,9 @@ proc restitch_output {flop} {
 
 # flops of one chain, and what takes its last output: the port or a buffer
 # Repair after placement may have put buffers between a flop and the next
-# one's scan input, and the search goes through them.
+# one's scan input, and the search goes through them. The chain's last flop
+# may also drive logic, and a buffer that repair put on that shared net
+# stays with the logic.
 proc restitch_next {net out_name} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -46,6 +48,13 @@ proc restitch_next {net out_name} {
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} continue
         if {[lsearch -exact [lmap port [$output getBTerms] { $port getName }] $out_name] >= 0} {
+          # A buffer whose output also feeds logic is the function's, and
+          # only the port leaves it.
+          foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+              return [list port $output]
+            }
+          }
           return [list buffer $inst]
         }
         lappend pending $output
