@@ -5,12 +5,13 @@ the classes of the 900 MHz grade's closure plan:
 
   memory    a memory's clock-to-output starts it, or a memory's input ends it
   pull      it starts at a pull input of the top, behind the port's hold delay
+  skew      the capturing register's clock comes more than SKEW ps ahead of
+            the launching one's (only with propagated or expanded clocks)
+  wire      wires take more than WIRE % of the data path: a path across the
+            floorplan
   crossing  it starts at an input port or a slice's output, or ends at an
             output port or a slice's input: a slice-top crossing, whose port
             budget sets its room
-  skew      the capturing register's clock comes more than SKEW ps ahead of
-            the launching one's (only with propagated clocks)
-  wire      wires take more than WIRE % of the data path
   logic     the rest: cell delay over the path's depth
 
 A path takes the first class of that order that holds. A report that holds
@@ -31,7 +32,7 @@ CLOCK_EDGE = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+clock \S+ 
 ARRIVAL = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+data arrival time")
 PORT = re.compile(r"\((input|output) port")
 
-CLASSES = ["memory", "pull", "crossing", "skew", "wire", "logic"]
+CLASSES = ["memory", "pull", "skew", "wire", "crossing", "logic"]
 
 
 class Unreadable(Exception):
@@ -142,7 +143,8 @@ def figures(path, memory_pattern, block_pattern):
             "block_end": bool(re.match(block_pattern, end_master)),
             "launch": path["launch_clock"] or 0.0, "capture": path["capture_clock"] or 0.0,
             "skew": (path["launch_clock"] - path["capture_clock"]
-                     if path["launch_clock"] is not None and path["capture_clock"] is not None else None)}
+                     if path["clocks"] != "ideal" and path["launch_clock"] is not None
+                     and path["capture_clock"] is not None else None)}
 
 
 def classify(path, numbers, arguments):
@@ -150,13 +152,13 @@ def classify(path, numbers, arguments):
         return "memory"
     if path["start_port"] == "input" and re.match(arguments.pull, path["start"]):
         return "pull"
-    if path["start_port"] or path["end_port"] or numbers["block_start"] or numbers["block_end"]:
-        return "crossing"
     if (path["clocks"] in ("propagated", "expanded") and path["launch_clock"] is not None
             and path["capture_clock"] is not None and numbers["launch"] - numbers["capture"] > arguments.skew):
         return "skew"
     if numbers["data"] > 0 and numbers["wire"] > arguments.wire / 100 * numbers["data"]:
         return "wire"
+    if path["start_port"] or path["end_port"] or numbers["block_start"] or numbers["block_end"]:
+        return "crossing"
     return "logic"
 
 
