@@ -35,6 +35,43 @@ corner, the flow's final figures), so the two means lie within 8 ps of each
 other, and the 60 ps is more than the offset needs. It is kept as in 1.1
 for this release.
 
+The 900 MHz grade derives the figure again from its own flat timing
+(``make GRADE=900 flat-timing``, which gives clk's mean arrival over the
+registers of both levels, over the top's own and over the pull registers,
+midway between early and late as the constraints' reference takes it). In
+the grade's first build, with the 60 ps of 1.1, the means at FF were
+208.7 ps over both levels (18,332 registers) and 212.1 ps over the top's
+own (3,272), so the top's mean lies 3.4 ps after the block's; in release
+1.3 the same run gives 218.4 and 222.4 ps, 4.0 ps. The grade holds the
+pull inputs 10 ps ahead of the top's mean (``SCHED_PULL_HOLD_PS``): the
+3.4 ps rounded up, and 6 ps for hold that reads worse in a flat session
+than in a block alone. That is no kinder than flat timing shows, and flat
+timing of the grade then judges the pull inputs against the block's own
+reference. In the grade's build of release 1.4 (run g7 of the runs record
+``speed_grade_900.rst``) the top's mean lies 4.5 ps ahead of the block's at
+FF (202.2 against 206.7 ps), so the 10 ps is stricter than needed. The 60 ps had
+put 220 ps of hold delay at SS on ``pull_valid``, which missed setup by
+9.7 ps; with 10 ps the pull inputs leave the top's worst paths. The 800 MHz
+grade keeps its 60 ps.
+
+The grade's budgets follow its period of 1111 ps:
+
+==============================================  ============  ============
+Ports                                           800 MHz       900 MHz
+==============================================  ============  ============
+top ``req*`` in / out                           600 / 560 ps  534 / 498 ps
+slice ``req_*`` in / ``req_ready`` out          640 / 600 ps  574 / 538 ps
+slice east edge in and out (70% outside)        875 ps        777.7 ps
+top pull in and grant out (65%)                 812.5 ps      722.2 ps
+scan ports, functional mode (50%)               625 ps        555.5 ps
+crossings between clocks, resets to first flop  1250 ps       1111 ps
+==============================================  ============  ============
+
+The request budgets scale with the period and round up to the whole ps, so
+that they meet the specification's 533 and 498 ps; the shares round up to
+a tenth of a ps. The 40 ps between the top's request budget and the
+slice's are port buffer and wire, which do not scale.
+
 .. list-table:: ``sched_slice``
    :header-rows: 1
    :widths: 40 20 20 20

@@ -769,3 +769,85 @@ The map of each change (ECO cell, spare, connection length, the pins held
 constant, the retired cells and the free spares by kind) is written by the
 rewiring stage, and ``make handoff`` lists the masks that each change alters
 (Integration notes, "Hand-off views").
+
+900 MHz grade
+-------------
+
+Release 1.4 adds a faster grade of the same function: clk at 1.111 ns at
+SS, with the corners, derates and uncertainty (10 ps hold, 40 ps setup) of
+800 MHz. It keeps the outlines (slice 172.31 x 92.07 um, top 305.75 x
+397.44 um), pins, pin order and bumps of release 1.3, so that it drops into
+the same top and package, and its configurations are ``sched_slice_900``
+and ``sched_top_900``. The 800 MHz configurations stay as release 1.3 built
+them.
+
+Function
+~~~~~~~~
+
+The grade carries the function that 1.3 ships: the frozen RTL with the late
+change and the reset fix applied from their patches under ``eco/``,
+synthesized as one netlist, under the module names of 1.3. No RTL change of
+its own was needed (runs record ``runs/speed_grade_900.rst``): every path
+that missed was closed by placement, sizing, threshold voltage or the
+constraints' own figures. At one enqueue and one grant every two cycles the
+rates are 450 M/s, and pull-to-grant stays 11 cycles.
+
+One flow
+~~~~~~~~
+
+Each level keeps one constraint source and one flow for both grades.
+``make GRADE=900`` selects the grade: the build folders
+``build/sched_slice_900`` and ``build/sched_top_900``, the patched RTL, and
+the period, which the build exports as ``SCHED_PERIOD_PS`` (1111) and the
+grade's sign-off modes set. The constraints derive every budget from it
+(Budgets, "Port budgets"): the slice keeps 30% of each slice-top path
+(333 ps) and the top 70% (778 ps), the top's request budgets scale to the
+period (534 ps in and 498 ps out, rounded up to the whole ps), the pull and
+grant ports keep 65% outside, and the scan ports half the period in the
+functional mode. The grade's settings beyond the period are:
+
+==============================  =========================  ==========================================
+Setting                         800 MHz (release 1.3)      900 MHz grade
+==============================  =========================  ==========================================
+pull inputs held ahead of the   60 ps                      10 ps, from the grade's flat timing
+top's mean (slices as views)                               (Budgets, "Port budgets")
+spare islands                   legalized with the rest    in the free sites that the legalized
+                                after placement            placement leaves, before repair, topped
+                                                           up after it
+spare flop on ``mgmt_clk``      none                       one island of a tie cell and a flop, at
+                                                           the centre of the ``mgmt_clk`` registers
+threshold-voltage ECO on the    none                       logic cells on paths under 10 ps at SS
+routed database                                            take their SLVT twins, wires unchanged
+==============================  =========================  ==========================================
+
+Closure
+~~~~~~~
+
+The grade started from release 1.3's flow at 1.111 ns, and the worst 50
+setup paths of each level at placement, and of flat timing once routed,
+were sorted by class (``make slice-paths``, ``make top-paths``,
+``scripts/path_classes.py``): memory access, slice-top crossings and port
+budgets, pull inputs behind port delay cells, wire across the floorplan,
+logic depth and clock skew. ``runs/speed_grade_900.rst`` gives the tables
+and what each fix gained, run by run. In short:
+
+- Pull inputs: the 60 ps hold lead of 1.3 put 220 ps of hold delay on
+  ``pull_valid``, which then missed setup by 9.7 ps. Flat timing of the
+  grade puts the top's own mean 3.4 ps after the block's at FF, so the grade
+  holds the pull inputs 10 ps ahead, and they left the worst paths.
+- Spare islands: legalized after placement, as in 1.3, they moved 161 cells
+  of the slice and 56 of the top. Reserved before the timing-driven
+  placement, they were left out of reach of the registers that placement
+  then moved, and the top needed more than 2% of its area in islands to
+  cover them again. In the free sites of the legalized placement, ahead of
+  repair, no other cell moves and repair's buffers are legalized around
+  them.
+- Wire across the floorplan: the top's scan ports stand on the south edge
+  and slice 0's scan pins 300 um north, with half the period outside in the
+  functional mode. After detailed routing one such path was 10.4 ps short;
+  the threshold-voltage ECO on the routed database closes such last misses
+  without touching wires.
+- Memory access and logic depth: the worker table's read into the
+  dispatcher (28 to 30 cells) and the slice's dequeue key and read slot
+  cones (19 to 25 cells) stay positive after the tree and repair.
+- Clock skew: none of the worst paths is a skew path once the tree stands.
