@@ -204,8 +204,9 @@ $(SLICE_EARLY)/sched_slice.lef: $(SLICE)/4_place.odb flow/common/write_views.tcl
 cases:
 	python3 model/gen_cases.py
 
-# the small pictures in doc/images, from the routed layouts, the cells that
-# the reset fix changed on the routed top, and the bases with their spares
+# the small pictures in doc/images, from the routed layouts of both grades,
+# the cells that the reset fix changed on the routed top, and the bases with
+# their spares
 doc-pictures: $(SLICE)/routed.png build/sched_top/routed.png build/eco/sched_top/routed.png build/eco/sched_top/eco_cells.png \
   build/handoff/MANIFEST
 	convert $(SLICE)/routed.png -resize 560x -colors 64 doc/images/sched_slice_routed.png
@@ -214,6 +215,9 @@ doc-pictures: $(SLICE)/routed.png build/sched_top/routed.png build/eco/sched_top
 	convert build/eco/sched_top/eco_cells.png -resize 600x -colors 64 doc/images/sched_top_eco_cells.png
 	convert build/handoff/eco/sched_slice/sched_slice_base_spares.png -resize 700x -colors 64 doc/images/sched_slice_spares.png
 	convert build/handoff/eco/sched_top/sched_top_base_spares.png -resize 500x -colors 64 doc/images/sched_top_spares.png
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) slice-routed-picture top-routed-picture && \
+	  convert build/sched_slice_$(grade)/routed.png -resize 560x -colors 64 doc/images/sched_slice_$(grade)_routed.png && \
+	  convert build/sched_top_$(grade)/routed.png -resize 360x -colors 64 doc/images/sched_top_$(grade)_routed.png &&) true
 
 # the test command of the README, as CI runs it
 test:
