@@ -42,6 +42,8 @@ and DRC counts the router's own violations.
     ECOs, development
 48  release 1.3, frozen     whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
 50  release 1.3, patched    whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
+52  900 MHz grade, g7,      whole sign-off, FAIL  +26.5    +6.4              0         0    21,342  54.1%
+    development             (record alone)
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -111,6 +113,8 @@ cells.
     ECOs, development
 49  release 1.3, frozen         whole sign-off, PASS  +22.5    +8.1      0         0    11,100  58.3%
 51  release 1.3, patched        whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
+53  900 MHz grade, g7,          24 checks, PASS       +40.6    +2.7      0         0    11,206  58.3%
+    development                 (partial)
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -119,6 +123,10 @@ The flow's own figures for row 11 are +72.0 ps and +9.5 ps. Rows 38 to 40
 give the flow's final figures and row 41 sign-off's. Row 41 failed the
 levels check, because the slice's run of row 41 failed its record check, and
 its own record check, whose figures are those of release 1.1.
+Row 53 ran sign-off with ``--only`` on 24 checks (every check but lock,
+coverage, mutants, size and record, and levels, which needs the slice's
+verdict, whose run of row 52 missed only its record), in a folder of its
+own; every one passed.
 
 Records:
 
@@ -160,6 +168,9 @@ Records:
   layouts
 - ``spare_pool.rst``: rows 46 and 47, where the spare islands go and how the
   metal-only changes are routed without touching the upper layers
+- ``speed_grade_900.rst``: rows 52 and 53, the 900 MHz grade from release
+  1.3's flow at 1.111 ns to its closure, the worst paths by class and what
+  each fix gained (builds g0 to g7)
 - ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
   commit 6a35a51, with the spare pool in both levels and the late change and
   the reset fix made by rewiring alone

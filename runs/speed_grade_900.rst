@@ -155,7 +155,8 @@ grade:
   and repair, whose buffers are then legalized around the islands, and a
   top-up for registers that repair moved. 0 other cells moved at either
   level. Slice 22 + 1 islands, top 18 + 3 and the ``mgmt_clk`` island;
-  every register within 22.4 um of each kind (``make spare-reach``, g7).
+  every register within 23.5 um (slice) and 22.6 um (top) of each kind
+  (``make spare-reach``, g7).
 
 Against 1.3: the top clocks the slices' registers 6.3 to 13.9 ps ahead of
 its own mean at SS (344.0 to 351.6 against 357.9 ps), where 1.3 had 19 to
