@@ -183,7 +183,14 @@ Hand-off views
 (the slice by the late change, the top by the reset fix of release 1.1),
 under ``build/handoff/frozen/`` and ``build/handoff/eco/``,
 one folder for each level, and lists every file with its SHA-256 and the
-commit in ``build/handoff/MANIFEST``.
+commit in ``build/handoff/MANIFEST``. From release 1.4 it also writes the
+views of the 900 MHz grade under ``build/handoff/900/`` (``make GRADE=900
+handoff-grade``): the same views of both levels, whose SDC files are the
+project's constraints headed by the grade's settings (``SCHED_PERIOD_PS``
+1111, ``SCHED_PULL_HOLD_PS`` 10), so that a reader of the SDC alone gets the
+grade's period and budgets. The grade's slice and top keep the 800 MHz
+grade's outlines, pins, pin order and bumps, and drop into the same top and
+package; the grade has no ECO, so it has no changed masks or spare map.
 
 ==================  ==========================================================
 View                Contents

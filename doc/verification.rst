@@ -401,8 +401,18 @@ Known weaknesses
 * Removed cells whose inputs come from nets with wires above M4 keep those
   inputs, so they load those nets and may toggle; each spare map lists them.
   No check judges their power.
-* No spare flop is clocked by ``mgmt_clk``, so a change that needs a
-  register of the management domain could not be made on the pool alone.
+* No spare flop is clocked by ``mgmt_clk`` in the 800 MHz grade, so a
+  change that needs a register of the management domain could not be made
+  on its pool alone. The 900 MHz grade has one such spare flop; the ECO
+  flow's spare mapping does not yet check a spare flop's clock.
+* In the 900 MHz grade's build g6 the scan restitch rewired a buffer that
+  also fed logic (``runs/speed_grade_900.rst``). Sign-off's equiv and
+  gate-level simulation found it; the project's own proof
+  (``make final-equivalence``) was not run on that netlist before the fix
+  rebuilt it, so whether it would have found the change is not shown.
+* The path classes (``scripts/path_classes.py``) sort paths by the
+  project's own rules (a skew of 20 ps, wires over 25% of the data path);
+  they guide the closure and judge nothing.
 * The changed-mask list compares flattened polygons by layer. It does not
   judge whether a change could be made with fewer masks.
 
