@@ -227,7 +227,8 @@ in ``+test=directed``, except R4-4, whose cases are the episodes of
      - serious
      - The block's budgets count from the mean over both levels (Budgets,
        "Port budgets"), and the top's constraints hold the pull inputs from
-       60 ps earlier while the slices are views.
+       60 ps earlier while the slices are views (10 ps in the 900 MHz grade,
+       derived again from its flat timing).
      - ``make flat-timing`` (every port path judged, run 16)
    * - R4-2
      - The updated word goes to the lowest bank that no read uses in that
