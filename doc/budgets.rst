@@ -254,7 +254,7 @@ Nearly all of the pool's power is the spare flops' clock pins. The top's
 ``power_mw`` counts each slice's pool with its slice, 0.109 mW in all.
 
 
-In the 900 MHz grade (runs 58 and 59 of release 1.4) the slice's pool has
+In the 900 MHz grade (runs 64 and 65 of release 1.4) the slice's pool has
 23 islands, 322 cells and 35.5 um2 (1.12% of its standard-cell area, 0.026
 mW), and the top's 21 islands and one ``mgmt_clk`` island of a tie cell and
 a flop, 296 cells and 32.9 um2 (1.57%, 0.024 mW); the worst register lies

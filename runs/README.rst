@@ -44,11 +44,19 @@ and DRC counts the router's own violations.
 50  release 1.3, patched    whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
 52  900 MHz grade, g7,      whole sign-off, FAIL  +26.5    +6.4              0         0    21,342  54.1%
     development             (record alone)
-54  release 1.4, 800 MHz,   whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
+54  first clean build of    whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
+    2d79002, 800 MHz,
     frozen
-56  release 1.4, 800 MHz,   whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
+56  first clean build of    whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
+    2d79002, 800 MHz,
     patched
-58  release 1.4, 900 MHz    whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
+58  first clean build of    whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
+    2d79002, 900 MHz
+60  release 1.4, 800 MHz,   whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
+    frozen
+62  release 1.4, 800 MHz,   whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
+    patched
+64  release 1.4, 900 MHz    whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -120,11 +128,17 @@ cells.
 51  release 1.3, patched        whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
 53  900 MHz grade, g7,          24 checks, PASS       +40.6    +2.7      0         0    11,206  58.3%
     development                 (partial)
-55  release 1.4, 800 MHz,       whole sign-off, PASS  +22.5    +8.1      0         0    11,100  58.3%
+55  first clean build of        whole sign-off, PASS  +22.5    +8.1      0         0    11,100  58.3%
+    2d79002, 800 MHz, frozen
+57  first clean build of        whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
+    2d79002, 800 MHz, patched
+59  first clean build of        whole sign-off, PASS  +40.6    +2.7      0         0    11,206  58.3%
+    2d79002, 900 MHz
+61  release 1.4, 800 MHz,       whole sign-off, PASS  +22.5    +8.1      0         0    11,100  58.3%
     frozen
-57  release 1.4, 800 MHz,       whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
+63  release 1.4, 800 MHz,       whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
     patched
-59  release 1.4, 900 MHz        whole sign-off, PASS  +40.6    +2.7      0         0    11,206  58.3%
+65  release 1.4, 900 MHz        whole sign-off, PASS  +40.6    +2.7      0         0    11,206  58.3%
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -181,8 +195,10 @@ Records:
 - ``speed_grade_900.rst``: rows 52 and 53, the 900 MHz grade from release
   1.3's flow at 1.111 ns to its closure, the worst paths by class and what
   each fix gained (builds g0 to g7)
-- ``release_1_4.rst``: rows 54 to 59, release 1.4 from a clean checkout of
-  commit 2d79002, the four configurations of 1.3 and the 900 MHz grade
+- ``release_1_4.rst``: rows 60 to 65, release 1.4 from a clean checkout of
+  commit d314127, the four configurations of 1.3 and the 900 MHz grade;
+  rows 54 to 59, a first clean build of commit 2d79002 on an earlier
+  machine, whose release bars the machine's stop cut short
 - ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
   commit 6a35a51, with the spare pool in both levels and the late change and
   the reset fix made by rewiring alone
