@@ -196,6 +196,9 @@ package; the grade has no ECO, so it has no changed masks or spare map.
 View                Contents
 ==================  ==========================================================
 GDS                 the final layout, with the slices merged into the top
+DEF                 the final placed and routed layout of the level, the
+                    slices as blocks at the top (from the commit after
+                    release 1.4's; release 1.4's hand-off has none)
 LEF                 outline, pins and obstructions
 Liberty             timing view at the slow, typical and fast corners, each
                     written in a session of its own corner from the

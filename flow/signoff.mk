@@ -11,7 +11,7 @@
 #   signoff          both levels rebuilt to GDS, patched, and in the 900 MHz grade, six whole sign-off runs,
 #                    then the checks on the three designs
 #   release          the release bars (signoff run --release) on the six configurations, after signoff
-#   handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen, patched and
+#   handoff          GDS, DEF, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen, patched and
 #                    in the 900 MHz grade
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
@@ -299,12 +299,13 @@ $(HANDOFF)/eco/%.changes: $(HANDOFF)/eco/%.done $(HANDOFF)/frozen/%.done scripts
 
 # $(call handoff_level,SET,LEVEL,LAYOUT FOLDER,VIEW FOLDER,SDC FILES)
 define handoff_level
-$(HANDOFF)/$(1)/$(2).done: $(4)/final.gds $(3)/final.v $(3)/final.odb $(4)/$(2).lef \
+$(HANDOFF)/$(1)/$(2).done: $(4)/final.gds $(3)/final.v $(3)/final.def $(3)/final.odb $(4)/$(2).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib $(3)/final_$(corner).spef) $(5)
 	rm -rf $(HANDOFF)/$(1)/$(2)
 	mkdir -p $(HANDOFF)/$(1)/$(2)
 	cp $(4)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(3)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/final.def $(HANDOFF)/$(1)/$(2)/$(2).def
 	cp $(3)/final.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
 	cp $(4)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib) $(5) $(HANDOFF)/$(1)/$(2)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/final_$(corner).spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef;)
