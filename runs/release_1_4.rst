@@ -12,8 +12,9 @@ build folder ran::
   make GRADE=900 slice-gds slice-views; make GRADE=900 top-gds
                                                07:13 to 07:18
   make signoff SIGNOFF_RUN_FLAGS=--record     07:22 to 10:37
-  make release                                 10:32 to 12:53:21 (5 of the six bars; below)
+  make release                                 10:32 to 12:53:21 (five of the six bars; below)
   make handoff                                 10:38 to 10:44
+  signoff run signoff/sched_top.toml --release  13:24:41 to 13:57:24, next session (below)
 
 The first two lines ran side by side, each grade in its own build folders,
 after ``make eco-sources`` had written the patched sources that both read;
@@ -151,12 +152,19 @@ started none that could not end before this session had to land::
   sched_top_eco --release: SIGNOFF PASS sched_top_eco: 31 passed; not applicable: antenna, rebuilt, faults  (11:58:08 to 12:33:27)
   sched_slice --release: SIGNOFF PASS sched_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (12:33:27 to 12:53:21)
 
-Not run: ``sched_top``. The whole runs of this build took 21 to 22 minutes
-at a slice and 40 to 44 at the top, so the six bars need about three and a
-half hours after the six whole runs, more than was left before the session
-had to land. Release 1.3 met the bar of ``sched_top`` with the same
-layout (``runs/release_1_3.rst``). Release 1.4 is complete when it passes
-on this commit and build.
+The sixth bar, ``sched_top``'s, could not end before that session had to
+land and was not started then. It ran in the next session on the same
+machine, checkout and build folder, with the same command, folder and log.
+``git status`` of the checkout was clean, no file of the build folder had
+changed between the fifth bar's end and the sixth bar's start (by
+modification time), and the sixth wrote only its own folder and log::
+
+  sched_top --release: SIGNOFF PASS sched_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults  (13:24:41 to 13:57:24)
+
+With it the release bars passed on all six configurations of this build,
+and ``runs/signoff.csv`` stayed as committed. The six were run one at a
+time by the release script rather than by one ``make release``, whose loop
+would have run the same six commands in turn.
 
 Hand-off
 --------
