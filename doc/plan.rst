@@ -704,6 +704,16 @@ flop on the tree and one scan path, whose hold the flow repairs with the
 others. No spare flop stands on ``mgmt_clk``, since its 86 registers sit in
 one corner of the top and the reach rule counts flops of either clock.
 
+A new register takes only a spare flop whose clock comes from the same
+clock port, traced through the tree's buffers, inverters and clock gates
+from both ends: the new register's clock net in the change, and each spare's
+clock pin on the base layout. A new register on ``mgmt_clk`` therefore takes
+the 900 MHz grade's ``mgmt_clk`` spare flop, and stops the change at 800 MHz,
+whose pool has none. A new register behind a clock gate finds no spare, since
+the pool's flops hang on ungated trees, and a clock net that comes from no
+clock port stops the change too. ``make spare-clock`` shows each case on the
+top's final layout.
+
 Placement
 ~~~~~~~~~
 

@@ -7,6 +7,7 @@
 #   cell-classes     count, area and sign-off power of each class of cell in the final DEF of both levels
 #   final-equivalence  the final netlists of the frozen slice and top proved equal to their RTL
 #   spare-reach      every register within 25 um of a spare of each kind, on both levels' base layouts
+#   spare-clock      the ECO's spare mapping on the top, each new flop onto a spare of its own clock
 #   signoff-checks   all of the above
 #   signoff          both levels rebuilt to GDS, patched, and in the 900 MHz grade, six whole sign-off runs,
 #                    then the checks on the three designs
@@ -41,12 +42,12 @@ MAX_CHANNEL = 12
 MAX_SLVT = 25
 MAX_IR_DROP = 3
 
-SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-classes spare-reach
+SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-classes spare-reach spare-clock
 
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
   cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence spare-reach \
-  spare-reach-fails mask-diff-fails handoff-grade path-classes-fails
+  spare-clock spare-reach-fails mask-diff-fails handoff-grade path-classes-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -174,6 +175,47 @@ spare-reach: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/spare_reach
 	$(SPARE_REACH_CHECK) --def $(CHECK_SLICE)/final.def --report $(CHECKS)/spare_reach_$(SLICE_RUN).txt
 	$(SPARE_REACH_CHECK) --lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --def $(CHECK_TOP)/final.def \
 	  --report $(CHECKS)/spare_reach_$(TOP_RUN).txt
+
+# ECO spare mapping by clock, on the top's base layout of the grade in hand
+# Each probe is a change of one new flop, mapped by the ECO's own script on
+# a scratch copy. On clk it must take a spare flop that the final netlist
+# clocks from clk's tree. On mgmt_clk it must take a spare on mgmt_clk's
+# tree where the pool has one (the 900 MHz grade), and stop where it has
+# none (800 MHz). On the gated clock of a response tag register, and on
+# scan_en, a port that clocks nothing, it must stop.
+SPARE_PROBES = $(CHECKS)/spare_clock
+SPARE_CLOCK_PROBES = 'clk:u_core_reset.rst$$_DFF_P_:maps' \
+  'mgmt_clk:u_mgmt_reset.rst$$_DFF_P_:$(if $(TOP_SPARE_CLOCKS),maps,stops)' \
+  'gated:u_dispatcher.g_response[3].tag_q[54]$$_DFF_P_:stops' 'scan_en:u_mgmt_reset.rst$$_DFF_P_:stops'
+# the net on an instance's CLK pin in a netlist: $(call clock_pin_net,INSTANCE,NETLIST)
+clock_pin_net = awk -v cell="$(1)" '{ name = $$2; sub(/^\\/, "", name) } cell != "" && name == cell { found = 1 } \
+  found && /\.CLK\(/ { print; exit }' $(2) | sed 's/.*\.CLK(\([^)]*\)).*/\1/'
+
+spare-clock: $(TOP)/final.odb $(TOP)/final.v flow/eco/spare_patch.tcl
+	rm -rf $(SPARE_PROBES)
+	@failed=""; \
+	for probe in $(SPARE_CLOCK_PROBES); do \
+	  clock=$${probe%%:*}; near=$${probe#*:}; outcome=$${near##*:}; near=$${near%:*}; \
+	  dir=$(SPARE_PROBES)/$$clock; mkdir -p $$dir; clock_net=$$clock; \
+	  if [ $$clock = gated ]; then clock_net=$$($(call clock_pin_net,$$near,$(TOP)/final.v)); fi; \
+	  echo "add eco_probe $(SPARE_FLOP) CLK=$$clock_net D=eco_probe_d QN=eco_probe_q near $$near" > $$dir/changes.txt; \
+	  STAGE_INPUT=$(TOP)/final.odb STAGE_OUTPUT=$$dir/2_patch ECO_CHANGES=$$dir/changes.txt \
+	    $(call top_layout,$(TOP_CORNER_ENV) ECO_OPEN_TCL=flow/top/open_corners.tcl REPORTS=$$dir,flow/eco/spare_patch.tcl,$$dir/patch.log); \
+	  rc=$$?; spare=$$(awk '$$1 == "eco_probe" { print $$3 }' $$dir/spare_map.txt 2>/dev/null); \
+	  net=$$($(call clock_pin_net,$$spare,$(TOP)/final.v)); \
+	  if [ $$outcome = maps ]; then \
+	    if [ $$rc -eq 0 ] && echo "$$net" | grep -Eq "^(clknet_(leaf_)?[0-9_]+)?$$clock\$$"; then \
+	      echo "spare clock: $$clock probe mapped onto $$spare, clocked by $$net"; \
+	    else echo "spare clock: FAIL $$clock probe: exit $$rc, spare '$$spare' on '$$net'"; failed="$$failed $$clock"; fi; \
+	  else \
+	    reason=$$(grep -Eo "(no free spare of $(SPARE_FLOP) on clock|the clock net [^ ]* of new flop eco_probe comes from no clock port).*" $$dir/patch.log | head -n 1); \
+	    if [ $$rc -ne 0 ] && [ -n "$$reason" ]; then \
+	      echo "spare clock: $$clock probe ($$clock_net) stopped: $$reason"; \
+	    else echo "spare clock: FAIL $$clock probe: exit $$rc, spare '$$spare' on '$$net', where it must stop"; failed="$$failed $$clock"; fi; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare clock: FAIL:$$failed"; exit 1; fi; \
+	echo "spare clock: PASS"
 
 # the frozen levels' final netlists proved equal to their RTL, scan held
 # off, the top on both clocks

@@ -150,7 +150,57 @@ Not done
   inputs (listed in each spare map), so they still load their nets and may
   toggle. Cutting such an input in metal alone would leave the upper wire
   floating, which the flow cannot express.
-- The pool has no spare flop on ``mgmt_clk``.
+- The 800 MHz pool has no spare flop on ``mgmt_clk`` (the 900 MHz grade's
+  has one).
 - The connection lengths of the reset fix reach 280 um, since its spares are
   chosen by the place of the cells around each new cell; setup and hold of
   the patched top stay as in the base.
+
+Spare flops by clock (after release 1.4)
+----------------------------------------
+
+Until release 1.4 the spare mapping took the nearest free spare flop for a
+new register, whatever its clock. The 900 MHz grade's pool has a spare flop
+on ``mgmt_clk``, so a change could have put a ``clk`` register on it, or a
+``mgmt_clk`` register on a ``clk`` spare. The mapping now traces the new
+register's clock net and each spare's clock pin back through the tree's
+buffers, inverters and clock gates to a clock port of the constraints, and
+takes only a spare of the same port and gates (Plan, "Ties, clock and
+scan").
+
+``make spare-clock`` maps four single-flop changes with the ECO's own script
+on scratch copies of the top's final layout. Run on a copy of release 1.4's
+build folder, at 800 MHz and in the grade::
+
+  spare clock: clk probe mapped onto spare_i014_flop, clocked by clknet_leaf_36_clk
+  spare clock: mgmt_clk probe (mgmt_clk) stopped: no free spare of SDFHx1_ASAP7_75t_L on clock mgmt_clk left
+  spare clock: gated probe (clknet_leaf_3__03894_) stopped: no free spare of SDFHx1_ASAP7_75t_L on clock clk u_dispatcher.g_response\[3\].u_response_gate.u_icg left
+  spare clock: scan_en probe (scan_en) stopped: the clock net scan_en of new flop eco_probe comes from no clock port
+  spare clock: PASS
+
+  spare clock: clk probe mapped onto spare_i006_flop, clocked by clknet_leaf_59_clk
+  spare clock: mgmt_clk probe mapped onto spare_i019_flop, clocked by clknet_leaf_1_mgmt_clk
+  spare clock: gated probe (clknet_leaf_1__03897_) stopped: no free spare of SDFHx1_ASAP7_75t_L on clock clk u_dispatcher.g_response\[3\].u_response_gate.u_icg left
+  spare clock: scan_en probe (scan_en) stopped: the clock net scan_en of new flop eco_probe comes from no clock port
+  spare clock: PASS
+
+The check judges a mapped spare by its clock net in the final netlist, not
+by the mapping's own trace. With the mapping of release 1.4 in place of the
+new one, the 800 MHz run fails as it must::
+
+  spare clock: clk probe mapped onto spare_i014_flop, clocked by clknet_leaf_36_clk
+  spare clock: FAIL mgmt_clk probe: exit 0, spare 'spare_i019_flop' on 'clknet_leaf_34_clk', where it must stop
+  spare clock: FAIL gated probe: exit 0, spare 'spare_i014_flop' on 'clknet_leaf_36_clk', where it must stop
+  spare clock: FAIL scan_en probe: exit 0, spare 'spare_i019_flop' on 'clknet_leaf_34_clk', where it must stop
+  spare clock: FAIL: mgmt_clk gated scan_en
+
+Both 800 MHz ECOs ran again on that copy with the new mapping (``make eco
+eco-top``): the reset fix's three new registers traced to ``clk`` and took
+the same spares as before, the patched databases came out byte for byte as
+before, so no later stage ran again, and the final DEFs and netlists of
+both patched levels are those of release 1.4. Their equivalence proofs and
+scan shift passed again.
+
+The check's own limits: the probes name three registers of the top's RTL,
+and the clock-net pattern that it accepts for a mapped spare follows the
+tree builder's net names (``clknet_..._clk``).

@@ -79,14 +79,62 @@ proc nearest_tie {x y} {
   return $best
 }
 
+# the clock port behind a clock net, through the tree's buffers, inverters
+# and gates, with a ~ for an odd number of inversions and the gates passed;
+# empty where the net comes through them from no port that the constraints
+# make a clock source. The pool's flops hang on ungated trees, so a new flop
+# behind a clock gate finds no spare and stops the change.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc clock_root {net} {
+  set inverted 0
+  set gates {}
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getName] in $::clock_ports} {
+        return [string trim "[string repeat ~ [expr {$inverted % 2}]][$port getName] [join [lreverse $gates] { }]"]
+      }
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $cell]} {
+      set pin A
+    } elseif {[regexp {^(INV|CKINV)} $cell]} {
+      set pin A
+      incr inverted
+    } elseif {[regexp {^ICG} $cell]} {
+      set pin CLK
+      lappend gates [$inst getName]
+    } else {
+      return ""
+    }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  return ""
+}
+
 # A spare flop's output net is its chain link, which the change's loads then
-# share, so flops whose link lies on the lower layers alone go first.
-proc take_spare {master x y} {
+# share, so flops whose link lies on the lower layers alone go first. A new
+# flop takes only a spare whose clock comes from its own clock port.
+proc take_spare {master x y {clock ""}} {
   if {![dict exists $::free $master] || ![llength [dict get $::free $master]]} {
     error "no free spare of $master left"
   }
   set best ""
   foreach inst [dict get $::free $master] {
+    if {$clock ne "" && [clock_root [[$inst findITerm CLK] getNet]] ne $clock} continue
     lassign [centre $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     set output [$inst findITerm QN]
@@ -97,6 +145,9 @@ proc take_spare {master x y} {
       set best $inst
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "no free spare of $master on clock $clock left"
   }
   dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
   return $best
@@ -210,7 +261,14 @@ foreach line $changes {
     continue
   }
   if {[regexp {^(SDFH|DFFHQN)} $master]} {
-    set spare [take_spare $::env(SPARE_FLOP) $x $y]
+    if {![dict exists $pins CLK]} {
+      error "new flop $name has no clock"
+    }
+    set clock [clock_root [find_object Net [dict get $pins CLK]]]
+    if {$clock eq ""} {
+      error "the clock net [dict get $pins CLK] of new flop $name comes from no clock port"
+    }
+    set spare [take_spare $::env(SPARE_FLOP) $x $y $clock]
     dict set aliases [dict get $pins QN] [[[$spare findITerm QN] getNet] getName]
     lappend wiring [list $spare D [dict get $pins D]]
   } else {
