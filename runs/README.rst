@@ -57,6 +57,12 @@ and DRC counts the router's own violations.
 62  release 1.4, 800 MHz,   whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
     patched
 64  release 1.4, 900 MHz    whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
+66  clean build of f1be8f5, whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
+    800 MHz, frozen
+68  clean build of f1be8f5, whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
+    800 MHz, patched
+70  clean build of f1be8f5, whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
+    900 MHz
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -139,6 +145,12 @@ cells.
 63  release 1.4, 800 MHz,       whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
     patched
 65  release 1.4, 900 MHz        whole sign-off, PASS  +40.6    +2.7      0         0    11,206  58.3%
+67  clean build of f1be8f5,     whole sign-off, PASS  +22.5    +8.1      0         0    11,100  58.3%
+    800 MHz, frozen
+69  clean build of f1be8f5,     whole sign-off, PASS  +26.6    +8.1      0         0    11,100  58.3%
+    800 MHz, patched
+71  clean build of f1be8f5,     whole sign-off, PASS  +40.6    +2.7      0         0    11,206  58.3%
+    900 MHz
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -199,6 +211,8 @@ Records:
   commit d314127, the four configurations of 1.3 and the 900 MHz grade;
   rows 54 to 59, a first clean build of commit 2d79002 on an earlier
   machine, whose release bars the machine's stop cut short
+  rows 66 to 71, a clean build of commit f1be8f5 after the release, with
+  the spare mapping by clock and the DEF in the hand-off
 - ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
   commit 6a35a51, with the spare pool in both levels and the late change and
   the reset fix made by rewiring alone

@@ -186,6 +186,48 @@ this build, and the other 80 files equal this hand-off's but for the top GDS
 files' date fields and the run times in the changed-mask lists. That
 hand-off is a check of the rule, not the release's.
 
+Clean build of f1be8f5, after the release
+-----------------------------------------
+
+Commit f1be8f5 adds the spare mapping by clock (``runs/spare_pool.rst``,
+"Spare flops by clock") on top of the DEF in ``make handoff`` (fe0a753) and
+this record's documents. A fresh clone of it with an empty build folder of
+its own ran, on this machine, the same layout steps side by side (14:03 to
+14:13), ``make signoff SIGNOFF_RUN_FLAGS=--record`` (14:13 to 16:37) and
+``make handoff`` (16:37 to 16:41)::
+
+  sched_slice: SIGNOFF PASS sched_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  sched_top: SIGNOFF PASS sched_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  sched_slice_eco: SIGNOFF PASS sched_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  sched_top_eco: SIGNOFF PASS sched_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  sched_slice_900: SIGNOFF PASS sched_slice_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  sched_top_900: SIGNOFF PASS sched_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  sign-off passed on all 6 configurations
+
+These are rows 66 to 71 of the runs table. The six whole runs took 21, 34,
+15, 29, 15 and 27 minutes, with the machine to themselves. ``make
+signoff``'s own checks, ``make spare-clock`` among them, passed on the
+frozen, the patched and the grade's design; the spare-clock probes gave the
+lines of ``runs/spare_pool.rst`` on the frozen and the grade's top.
+``--record`` rewrote ``runs/signoff.csv`` as committed.
+
+The final DEFs of all six layouts are byte for byte those of the release
+build of d314127, and so are the patched databases of both ECOs, which the
+new mapping wrote with the same spares.
+
+``make handoff`` wrote 86 files, with a manifest naming commit
+f1be8f5324f0 with no uncommitted change: the 80 of the release's hand-off
+and each level's final DEF, frozen, patched and in the grade. Each of the
+six DEFs is byte for byte the release build's final DEF of that layout. Of
+the other 80, 75 are byte for byte the release's; the three top GDS files
+differ only in the date fields of their library and structure headers (279,
+279 and 287 records, same lengths), and the two changed-mask lists only in
+the line that gives the comparison's run time.
+
+The release bars were not run on this build; the session had to land
+first. Release 1.4 stays the build of d314127, whose hand-off lacks the
+DEF; this build's hand-off carries the same views with the DEFs.
+
 Earlier releases
 ----------------
 
