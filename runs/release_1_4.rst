@@ -251,3 +251,7 @@ CI
 of 27 steps passed in 41 minutes (07:48 to 08:29), the release build's
 whole runs sharing the machine. The grade adds its slice through placement
 and its early sign-off, and the path classes' failing input.
+
+After the release, ``.ci/run`` on a fresh clone of commit e3475dc with an
+empty ``HOME`` passed 27 of 27 steps in 21 minutes (16:49 to 17:11), with
+the machine to itself.
