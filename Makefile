@@ -19,13 +19,8 @@
 #   slice-early       early sign-off on the placed DEF
 #   ci                the flow through placement, its checks, equivalence and early sign-off
 #   check-fails       the floorplan check run on a bad placement, which it must reject
-#   eco               the late change on the routed slice: GDS, views, size and equivalence (flow/eco_layout.mk)
-#   eco-top           the reset fix of release 1.1 on the routed top, with the patched slices (flow/eco_top.mk)
-#   eco-test          the patched testbench on the patched RTL (flow/eco.mk)
-#   powerup-fails     the power-up run on the RTL of release 1.0.1, which it must fail (flow/eco.mk)
-#   powerup-backdoor  the power-up run with the whole state compared by backdoor, on both RTLs (flow/eco.mk)
 #   mutant-proofs     bounded proofs on the two surviving top mutants (flow/formal.mk)
-#   reset-proofs      proofs of the register port of release 1.1 under both resets (flow/formal.mk)
+#   reset-proofs      proofs of the register port under both resets (flow/formal.mk)
 # A stage runs again only when the checksum of its inputs changes.
 
 include flow/common/grade.mk
@@ -36,9 +31,6 @@ include flow/common/spares.mk
 include flow/slice/config.mk
 include tools/top.mk
 include flow/signoff.mk
-include flow/eco.mk
-include flow/eco_layout.mk
-include flow/eco_top.mk
 include flow/formal.mk
 
 SLICE_NETLIST ?= $(SLICE)/synth.v
@@ -76,7 +68,7 @@ LAYOUT_SETTINGS = SLOW_LIB_FILES MACROS DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK
   $(GRADE_SETTINGS)
 
 # synthesis
-$(SLICE)/synth.sum: $(GRADE_SOURCES) FORCE
+$(SLICE)/synth.sum: FORCE
 	$(call stamp,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl,SLOW_LIB_FILES MACROS SYNTH_DONT_USE_CELLS \
 	  $(GRADE_SETTINGS))
 
@@ -204,17 +196,10 @@ $(SLICE_EARLY)/sched_slice.lef: $(SLICE)/4_place.odb flow/common/write_views.tcl
 cases:
 	python3 model/gen_cases.py
 
-# the small pictures in doc/images, from the routed layouts of both grades,
-# the cells that the reset fix changed on the routed top, and the bases with
-# their spares
-doc-pictures: $(SLICE)/routed.png build/sched_top/routed.png build/eco/sched_top/routed.png build/eco/sched_top/eco_cells.png \
-  build/handoff/MANIFEST
+# the small pictures in doc/images, from the routed layouts of both grades
+doc-pictures: $(SLICE)/routed.png build/sched_top/routed.png
 	convert $(SLICE)/routed.png -resize 560x -colors 64 doc/images/sched_slice_routed.png
 	convert build/sched_top/routed.png -resize 360x -colors 64 doc/images/sched_top_routed.png
-	convert build/eco/sched_top/routed.png -resize 360x -colors 64 doc/images/sched_top_eco_routed.png
-	convert build/eco/sched_top/eco_cells.png -resize 600x -colors 64 doc/images/sched_top_eco_cells.png
-	convert build/handoff/eco/sched_slice/sched_slice_base_spares.png -resize 700x -colors 64 doc/images/sched_slice_spares.png
-	convert build/handoff/eco/sched_top/sched_top_base_spares.png -resize 500x -colors 64 doc/images/sched_top_spares.png
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) slice-routed-picture top-routed-picture && \
 	  convert build/sched_slice_$(grade)/routed.png -resize 560x -colors 64 doc/images/sched_slice_$(grade)_routed.png && \
 	  convert build/sched_top_$(grade)/routed.png -resize 360x -colors 64 doc/images/sched_top_$(grade)_routed.png &&) true

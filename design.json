@@ -9,7 +9,6 @@
     "rtl/slice/sched_bank_locator.sv",
     "rtl/slice/sched_bucket_table.sv",
     "rtl/slice/sched_count_array.sv",
-    "rtl/slice/sched_enqueue_hold.sv",
     "rtl/slice/sched_entry_pipeline.sv",
     "rtl/slice/sched_find_first.sv",
     "rtl/slice/sched_free_alloc.sv",
@@ -61,7 +60,9 @@
       "tb/sched_tb_pkg.sv",
       "tb/sched_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/*.mem"
     ],
@@ -77,7 +78,8 @@
       "+test=errors",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2 +errors"
+      "+test=random +seed=2 +errors",
+      "+test=powerup"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,33 +1,33 @@
 {
   "top": "sched_top",
   "files": [
-    "build/eco/src/rtl/common/sched_pkg.sv",
-    "build/eco/src/rtl/common/sched_clock_gate.sv",
-    "build/eco/src/rtl/common/sched_reset_sync.sv",
-    "build/eco/src/rtl/common/sched_sram.sv",
-    "build/eco/src/rtl/common/sched_sync.sv",
-    "build/eco/src/rtl/slice/sched_bank_locator.sv",
-    "build/eco/src/rtl/slice/sched_bucket_table.sv",
-    "build/eco/src/rtl/slice/sched_count_array.sv",
-    "build/eco/src/rtl/slice/sched_entry_pipeline.sv",
-    "build/eco/src/rtl/slice/sched_find_first.sv",
-    "build/eco/src/rtl/slice/sched_free_alloc.sv",
-    "build/eco/src/rtl/slice/sched_input_buffer.sv",
-    "build/eco/src/rtl/slice/sched_link_table.sv",
-    "build/eco/src/rtl/slice/sched_payload_table.sv",
-    "build/eco/src/rtl/slice/sched_queue_lookup.sv",
-    "build/eco/src/rtl/slice/sched_secded_decode.sv",
-    "build/eco/src/rtl/slice/sched_secded_encode.sv",
-    "build/eco/src/rtl/slice/sched_service_summary.sv",
-    "build/eco/src/rtl/slice/sched_slice.sv",
-    "build/eco/src/rtl/top/sched_dispatcher.sv",
-    "build/eco/src/rtl/top/sched_grant_counters.sv",
-    "build/eco/src/rtl/top/sched_reg_port.sv",
-    "build/eco/src/rtl/top/sched_register_file.sv",
-    "build/eco/src/rtl/top/sched_slice_pick.sv",
-    "build/eco/src/rtl/top/sched_summary_table.sv",
-    "build/eco/src/rtl/top/sched_sweep.sv",
-    "build/eco/src/rtl/top/sched_top.sv"
+    "rtl/common/sched_pkg.sv",
+    "rtl/common/sched_clock_gate.sv",
+    "rtl/common/sched_reset_sync.sv",
+    "rtl/common/sched_sram.sv",
+    "rtl/common/sched_sync.sv",
+    "rtl/slice/sched_bank_locator.sv",
+    "rtl/slice/sched_bucket_table.sv",
+    "rtl/slice/sched_count_array.sv",
+    "rtl/slice/sched_entry_pipeline.sv",
+    "rtl/slice/sched_find_first.sv",
+    "rtl/slice/sched_free_alloc.sv",
+    "rtl/slice/sched_input_buffer.sv",
+    "rtl/slice/sched_link_table.sv",
+    "rtl/slice/sched_payload_table.sv",
+    "rtl/slice/sched_queue_lookup.sv",
+    "rtl/slice/sched_secded_decode.sv",
+    "rtl/slice/sched_secded_encode.sv",
+    "rtl/slice/sched_service_summary.sv",
+    "rtl/slice/sched_slice.sv",
+    "rtl/top/sched_dispatcher.sv",
+    "rtl/top/sched_grant_counters.sv",
+    "rtl/top/sched_reg_port.sv",
+    "rtl/top/sched_register_file.sv",
+    "rtl/top/sched_slice_pick.sv",
+    "rtl/top/sched_summary_table.sv",
+    "rtl/top/sched_sweep.sv",
+    "rtl/top/sched_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,14 +57,14 @@
   "bench": {
     "top": "sched_tb",
     "files": [
-      "build/eco/src/tb/sched_tb_pkg.sv",
-      "build/eco/src/tb/sched_tb.sv"
+      "tb/sched_tb_pkg.sv",
+      "tb/sched_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "tb"
     ],
     "data": [
-      "build/eco/src/tests/cases/*.mem"
+      "tests/cases/*.mem"
     ],
     "seconds": 40,
     "plusargs": [
@@ -76,14 +76,14 @@
       "+test=resets +start=together",
       "+test=crossings +start=core_first +mgmt_period_ns=10.3",
       "+test=errors",
-      "+test=directed +cases=build/eco/src/tests/cases",
+      "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2 +errors",
-      "+test=powerup +cases=build/eco/src/tests/cases"
+      "+test=powerup"
     ]
   },
-  "spec": "build/eco/src/doc/interface.rst",
-  "model": "build/eco/src/model/sched_model.py",
+  "spec": "doc/interface.rst",
+  "model": "model/sched_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

@@ -476,3 +476,33 @@ from 0 to 3). Chains 16 to 18 are the top's own ``clk`` registers, and chain
 19 its ``mgmt_clk`` registers. Chains pass through inverting scan flops, so a
 pattern may come out inverted; the chain lengths and inversions are given by
 the layout's scan report.
+
+After the late change
+---------------------
+
+The slice takes one late change after sign-off (Plan, "Late change"). From
+then on an enqueue is never held. A request that enters its queue in the slot
+in which the slice takes that queue's last entry starts the queue afresh and
+becomes both its head and its tail. This is the case for a request transferred
+on ``reqN_`` 3 or 4 cycles after the transfer of the pull that is granted the
+queue's last entry.
+
+Such a request, transferred in cycle t while that slice's input buffer was
+empty, is visible to every pull whose transfer happens in cycle t + 4 or
+later. A pull of its service that is transferred then, and for which it is the
+best waiting request, is granted it. Before the change the enqueue waited one
+slot and the request was visible only from cycle t + 6.
+
+The ports, their timing and the other rules are unchanged. Three statements
+of the sections above change as follows.
+
+===============================  ==================================================
+Section                          After the late change
+===============================  ==================================================
+Pull dispatch, summary age       no enqueue is held, so the rule applies whenever
+                                 the input buffer was empty
+Request ports                    ready no longer falls for a held enqueue
+Cases that meet on one resource  an enqueue to a queue whose last entry is being
+                                 dequeued takes effect in its own slot and starts
+                                 the queue afresh
+===============================  ==================================================

@@ -611,6 +611,45 @@ must prove equivalent to the patched RTL, the top is rerouted only where the
 slice's new timing view demands it, and flat timing is rerun. From release
 1.3 the fix changes metal and vias alone (`Metal-only changes`_).
 
+After the late change
+~~~~~~~~~~~~~~~~~~~~~
+
+The change removes the held enqueue and adds no logic. A dequeue writes its
+capped count in its own cycle, so an enqueue in the next cycle to the queue
+whose last entry the dequeue took already finds the queue empty. It takes the
+path of any enqueue to an empty queue: no bucket-table read and no link write,
+and the new word has the new entry as head and tail. The entry pipeline sees
+the dequeue's word in flight as empty and gives the same result. The hold did
+no more than delay this enqueue by one slot.
+
+A pull transferred in cycle 0 reaches the slice's find-first in cycle 4 (see
+`Pull-to-grant pipeline`_). A request enters in the first enqueue cycle after
+its transfer, so the requests that meet the dequeue in its slot are those
+transferred in cycles 3 and 4. Such a request is now visible to pulls
+transferred 4 cycles after it, as early as a request that meets no dequeue of
+its queue. The hold had made that 6 cycles. Interface, "After the late
+change" gives the rule, and the directed run of the testbench checks it in
+every slice for both cycles.
+
+==========================  ===================================================
+Module                      Change
+==========================  ===================================================
+``sched_enqueue_hold``      removed, with its 10 registers (``u_hold``)
+``sched_slice``             the enqueue is no longer gated by the hold
+``sched_input_buffer``      the ``hold`` input is gone, so ready no longer
+                            falls for a held enqueue
+``sched_queue_lookup``      the count output and its row input are gone,
+                            because only the hold used them
+==========================  ===================================================
+
+No register is added and no other register changes. The removed logic fed
+the enqueue signal and the D input of ``req_ready``. At sign-off these paths
+had 183 ps (``u_input.req_ready``) and 335 ps (``u_hold.emptied_valid``) of
+setup slack at the slow corner. The slice's worst path, 79 ps from a
+bucket-table bank through SECDED and the bypass into the capped counts, does
+not pass through the hold, and the change only takes gates out of the cones
+that it touched.
+
 Reset fix (release 1.1)
 -----------------------
 

@@ -1,12 +1,22 @@
 Late change patches
 ===================
 
-The late change of the slice (Plan, "Late change") is kept as patches
-against the frozen sources, which stay as they were signed off. Each patch
-applies with ``patch -p1`` from the repository root. ``make eco-sources``
-copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``doc/`` to
-``build/eco/src`` and applies every patch there, and ``make eco-check`` tries
-every patch against the current files without changing them.
+The late change of the slice (Plan, "Late change") and the reset fix of
+release 1.1 were kept as patches against the frozen sources of releases 1.0
+to 1.4, and built as metal-only changes of the routed layouts. From release
+1.5 both are part of the RTL, testbench, model, cases and documents, and
+both grades are laid out from that RTL, so the patches, the ECO make files
+(``flow/eco.mk``, ``flow/eco_layout.mk``, ``flow/eco_top.mk``), the ECO
+scripts under ``flow/eco/`` and the configurations ``sched_slice_eco`` and
+``sched_top_eco`` are outside the build and CI, except the spare mapping
+(``flow/eco/spare_patch.tcl``), which ``make spare-clock`` runs on each
+grade's routed top. They apply and run at commit a53a6b3, whose ``make eco`` and ``make eco-top`` build both changes on the
+layouts of release 1.3. The description below is of that commit.
+
+Each patch applies with ``patch -p1`` from the repository root. ``make
+eco-sources`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``doc/``
+to ``build/eco/src`` and applies every patch there, and ``make eco-check``
+tries every patch against the current files without changing them.
 
 ================  ==========================================================
 Patch             Contents

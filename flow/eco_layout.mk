@@ -152,3 +152,25 @@ eco-signoff: $(ECO)/final.gds eco-views
 
 clean-eco:
 	rm -rf $(ECO)
+
+# The placed slice, streamed, against a copy with one cell moved by a site:
+# the mask list must name base layers, and fail as a metal-only change.
+MASK_BAD = $(BAD)/moved_cell
+MASK_STREAM = python3 scripts/merge_gds.py --tech $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
+  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+  --allow-empty '^fakeram'
+
+mask-diff-fails: $(SLICE_DIR)/4_place.odb scripts/mask_diff.py scripts/merge_gds.py
+	@mkdir -p $(MASK_BAD)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && / INVx1_ASAP7_75t_R .*PLACED \( [0-9]+/ && match($$0, /PLACED \( [0-9]+/) { \
+	    x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 54)); moved = 1 } 1' \
+	  $(SLICE_DIR)/placed.def > $(MASK_BAD)/moved.def
+	! cmp -s $(SLICE_DIR)/placed.def $(MASK_BAD)/moved.def
+	cp $(SLICE_DIR)/placed.def $(MASK_BAD)/placed.def
+	$(MASK_STREAM) --def $(MASK_BAD)/placed.def -o $(MASK_BAD)/placed.gds > $(MASK_BAD)/placed_gds.log 2>&1
+	$(MASK_STREAM) --def $(MASK_BAD)/moved.def -o $(MASK_BAD)/moved.gds > $(MASK_BAD)/moved_gds.log 2>&1
+	python3 scripts/mask_diff.py --base $(MASK_BAD)/placed.gds --eco $(MASK_BAD)/moved.gds --metal-only \
+	  > $(MASK_BAD)/mask_diff.log; test $$? -eq 1
+	cat $(MASK_BAD)/mask_diff.log
+	! grep -q '^base layers changed: none' $(MASK_BAD)/mask_diff.log

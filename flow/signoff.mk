@@ -3,21 +3,20 @@
 #   scan-slice       a known pattern shifted through each of the slice's chains on its final netlist
 #   scan-top         the same through the 20 chains of the top's final netlist with its four slices
 #   reset-unknowns   a four-state RTL run of the testbench, which fails on a control output unknown after reset
+#   powerup-backdoor the power-up run with the whole state compared by backdoor
 #   targets          slice utilization, channels between slices, SLVT share, IR drop of both levels, clock-path slew
 #   cell-classes     count, area and sign-off power of each class of cell in the final DEF of both levels
-#   final-equivalence  the final netlists of the frozen slice and top proved equal to their RTL
+#   final-equivalence  the final netlists of the slice and top proved equal to their RTL
 #   spare-reach      every register within 25 um of a spare of each kind, on both levels' base layouts
-#   spare-clock      the ECO's spare mapping on the top, each new flop onto a spare of its own clock
+#   spare-clock      the spare mapping of a metal-only change on the top, each new flop onto a spare of its own clock
 #   signoff-checks   all of the above
-#   signoff          both levels rebuilt to GDS, patched, and in the 900 MHz grade, six whole sign-off runs,
-#                    then the checks on the three designs
-#   release          the release bars (signoff run --release) on the six configurations, after signoff
-#   handoff          GDS, DEF, LEF, Liberty, netlist, SPEF, SDC and database of both levels, frozen, patched and
-#                    in the 900 MHz grade
+#   signoff          both levels of both grades rebuilt to GDS, four whole sign-off runs, then the checks
+#                    on each grade
+#   release          the release bars (signoff run --release) on the four configurations, after signoff
+#   handoff          GDS, DEF, LEF, Liberty, netlist, SPEF, SDC and database of both levels of both grades
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
 #   spare-reach-fails  the reach measured on a slice that keeps one island of its pool, which it must reject
-#   mask-diff-fails  the changed-mask list of a slice with one cell moved, which must name base layers
 #   path-classes-fails  the path classes of a report cut off inside a path, which they must refuse
 # The checks read what the flow has built and build nothing themselves. With
 # GRADE=900 they read the 900 MHz grade and keep their results apart.
@@ -25,7 +24,7 @@
 SLICE_DIR = $(SLICE)
 CHECKS = build/checks$(if $(GRADE),/$(GRADE))
 
-# what the checks read: the frozen design unless a caller names the patched one
+# what the checks read
 CHECK_SLICE = $(SLICE_DIR)
 CHECK_TOP = $(TOP)
 CHECK_DESIGN = $(GRADE_TOP_DESIGN)
@@ -47,7 +46,7 @@ SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-cla
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
   cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence spare-reach \
-  spare-clock spare-reach-fails mask-diff-fails handoff-grade path-classes-fails
+  spare-clock spare-reach-fails handoff-grade path-classes-fails powerup-backdoor
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -122,7 +121,8 @@ scan-top: $(SIM_MODELS) $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v $(CHECK_SLIC
 
 # four-state RTL run of the testbench
 # The testbench fails the run on a control output that is unknown after reset.
-RTL_FILES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(*d["files"], *d["bench"]["files"])')
+RTL_FILES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); \
+  print(*["+incdir+" + folder for folder in d["bench"]["inc"]], *d["files"], *d["bench"]["files"])')
 RTL_RUN = $(CHECKS)/reset_unknowns
 RTL_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 
@@ -133,6 +133,20 @@ reset-unknowns: $(MEMORY_MODELS) flow/signoff/extra_models.v
 	  { tail -n 20 $(RTL_RUN)/latency.log; exit 1; }
 	@tail -n 3 $(RTL_RUN)/latency.log
 	@! grep -q '^BENCH FAIL' $(RTL_RUN)/latency.log && grep -q '^BENCH PASS' $(RTL_RUN)/latency.log
+
+# power-up run with the whole state compared by backdoor
+# The backdoor reads the RTL by instance name, so only this file list names
+# it. Every item must be compared after each of the 33 episodes.
+BACKDOOR = $(CHECKS)/powerup_backdoor
+BACKDOOR_DONE = ^powerup backdoor: 2331 items compared after each of 33 episodes
+
+powerup-backdoor: $(MEMORY_MODELS) flow/signoff/extra_models.v
+	@mkdir -p $(BACKDOOR)
+	printf '%s\n' $(RTL_FILES) tb/sched_powerup_backdoor.sv $^ > $(BACKDOOR)/files.f
+	$(call simulate,$(BACKDOOR)/files.f,sched_tb,$(BACKDOOR)/powerup.log,+test=powerup +backdoor $(RTL_PERIOD)) || \
+	  { tail -n 20 $(BACKDOOR)/powerup.log; exit 1; }
+	@! grep -q '^BENCH FAIL' $(BACKDOOR)/powerup.log && grep '^BENCH PASS' $(BACKDOOR)/powerup.log
+	grep '$(BACKDOOR_DONE)' $(BACKDOOR)/powerup.log
 
 # targets beyond the sign-off runs
 # Utilization and IR drop come from the report of each level's whole run.
@@ -152,16 +166,12 @@ CLASS_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) \
   $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef),--lef $(lef))
 CELL_CLASSES = $(CHECKS)/cell_classes_$(SLICE_RUN).txt $(CHECKS)/cell_classes_$(TOP_RUN).txt
 
-# A patched layout keeps the frozen netlist's names outside the changed
-# cones, so both synthesized netlists are read.
 cell-classes: $(CHECK_SLICE)/final.def $(CHECK_TOP)/final.def scripts/cell_classes.py
 	@mkdir -p $(CHECKS)
-	python3 scripts/cell_classes.py --def $(CHECK_SLICE)/final.def --synth $(SLICE_DIR)/synth.v \
-	  --synth $(CHECK_SLICE)/synth.v $(CLASS_LEFS) \
+	python3 scripts/cell_classes.py --def $(CHECK_SLICE)/final.def --synth $(CHECK_SLICE)/synth.v $(CLASS_LEFS) \
 	  --power build/signoff/$(SLICE_RUN)/power/instances.tsv --name $(SLICE_RUN) \
 	  --csv $(CHECKS)/cell_classes_$(SLICE_RUN).csv > $(CHECKS)/cell_classes_$(SLICE_RUN).txt
-	python3 scripts/cell_classes.py --def $(CHECK_TOP)/final.def --synth $(TOP)/synth.v --synth $(CHECK_TOP)/synth.v \
-	  $(CLASS_LEFS) \
+	python3 scripts/cell_classes.py --def $(CHECK_TOP)/final.def --synth $(CHECK_TOP)/synth.v $(CLASS_LEFS) \
 	  --lef $(CHECK_SLICE)/$(SLICE_MASTER).lef --power build/signoff/$(TOP_RUN)/power/instances.tsv --name $(TOP_RUN) \
 	  --csv $(CHECKS)/cell_classes_$(TOP_RUN).csv > $(CHECKS)/cell_classes_$(TOP_RUN).txt
 	cat $(CELL_CLASSES)
@@ -217,8 +227,8 @@ spare-clock: $(TOP)/final.odb $(TOP)/final.v flow/eco/spare_patch.tcl
 	if [ -n "$$failed" ]; then echo "spare clock: FAIL:$$failed"; exit 1; fi; \
 	echo "spare clock: PASS"
 
-# the frozen levels' final netlists proved equal to their RTL, scan held
-# off, the top on both clocks
+# both levels' final netlists proved equal to their RTL, scan held off, the
+# top on both clocks
 final-equivalence: slice-final-equivalence top-final-equivalence
 
 slice-final-equivalence: $(SLICE_DIR)/final.odb
@@ -230,24 +240,20 @@ top-final-equivalence: $(TOP)/final.odb
 	  $(call equivalence,$(TOP)/final.v,$(TOP)/final_equivalence)
 
 # sign-off from the sources
-# Every level is built to GDS first, the slice with its views ahead of the
-# top, then the late change on the routed slice and the reset fix on the
-# routed top, with the patched slices, and each faster grade from its
-# synthesis. The six sign-off runs follow one at a time, each slice ahead of
-# its top, since the top's needs its verdict. The own checks run on the
-# frozen and on the patched design, and on each grade with the proofs of its
-# final netlists. Every run and check goes on after a failure, so that one
-# pass lists all of them. Each run takes the grade's settings from its own
-# configuration's modes alone, not from this make's environment.
+# Every level of each grade is built to GDS first, the slice with its views
+# ahead of the top. The four sign-off runs follow one at a time, each slice
+# ahead of its top, since the top's needs its verdict. The own checks then
+# run on each grade, with the proofs of its final netlists. Every run and
+# check goes on after a failure, so that one pass lists all of them. Each run
+# takes the grade's settings from its own configuration's modes alone, not
+# from this make's environment.
 GRADES = 900
-SIGNOFF_CONFIGS = $(SLICE_MASTER) $(TOP_DESIGN) $(SLICE_MASTER)_eco $(TOP_DESIGN)_eco \
-  $(foreach grade,$(GRADES),$(SLICE_MASTER)_$(grade) $(TOP_DESIGN)_$(grade))
+SIGNOFF_CONFIGS = $(SLICE_MASTER) $(TOP_DESIGN) $(foreach grade,$(GRADES),$(SLICE_MASTER)_$(grade) $(TOP_DESIGN)_$(grade))
 GRADE_CHECKS = $(SIGNOFF_CHECKS) final-equivalence
 
 signoff:
 	$(MAKE) slice-gds slice-views
 	$(MAKE) top-gds
-	$(MAKE) eco eco-top
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) slice-gds slice-views && $(MAKE) GRADE=$(grade) top-gds &&) true
 	@mkdir -p $(CHECKS)
 	@failed=""; open=""; \
@@ -258,15 +264,9 @@ signoff:
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; "SIGNOFF OPEN"*) open="$$open $$config" ;; \
 	    *) failed="$$failed $$config" ;; esac; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check $(ECO_CHECK_SETTINGS) || failed="$$failed eco:$$check"; \
-	done; \
-	for grade in $(GRADES); do \
+	for grade in "" $(GRADES); do \
 	  for check in $(GRADE_CHECKS); do \
-	    $(MAKE) GRADE=$$grade $$check || failed="$$failed $$grade:$$check"; \
+	    $(MAKE) GRADE=$$grade $$check || failed="$$failed $${grade:-800}:$$check"; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
@@ -291,24 +291,14 @@ release:
 	echo "release bars met on all $(words $(SIGNOFF_CONFIGS)) configurations"
 
 # hand-off views
-# Both levels go out as frozen and as patched, the slice by the late change
-# and the top by the reset fix of release 1.1. The top's abstract and Liberty
-# are written here, each Liberty in a session of its own corner from the SDC
-# without driving cells. The manifest lists every file with its checksum and
-# the commit it was built from.
+# Both levels of each grade go out in a set of the grade's name. The top's
+# abstract and Liberty are written here, each Liberty in a session of its own
+# corner from the SDC without driving cells. The manifest lists every file
+# with its checksum and the commit it was built from.
 HANDOFF_CORNERS = slow typical fast
-# A grade's views are written by make GRADE=N handoff-grade, into a set of
-# the grade's name, with its SDC files headed by the grade's period.
-HANDOFF_SETS = $(if $(GRADE),$(GRADE),frozen eco)
-HANDOFF_SLICE_frozen = $(SLICE_DIR)
-HANDOFF_TOP_frozen = $(TOP)
-HANDOFF_TOP_VIEWS_frozen = $(TOP)
-HANDOFF_SLICE_eco = build/eco/$(SLICE_MASTER)
-HANDOFF_TOP_eco = build/eco/$(TOP_DESIGN)
-HANDOFF_TOP_VIEWS_eco = build/eco/$(TOP_DESIGN)
-HANDOFF_SLICE_$(GRADE) = $(SLICE)
-HANDOFF_TOP_$(GRADE) = $(TOP)
-HANDOFF_TOP_VIEWS_$(GRADE) = $(TOP)
+HANDOFF_SET = $(GRADE_MHZ)
+HANDOFF_SETS = 800 $(GRADES)
+# A faster grade's SDC files are headed by its settings.
 HANDOFF_SDC = $(CHECKS)/handoff_sdc
 HANDOFF_SLICE_SDC = $(if $(GRADE),$(HANDOFF_SDC),constraints)
 HANDOFF_TOP_SDC = $(if $(GRADE),$(HANDOFF_SDC),constraints)
@@ -319,50 +309,35 @@ $(HANDOFF_SDC)/%.sdc: constraints/%.sdc
 	  echo "# the $(GRADE) MHz grade ahead of it"; \
 	  $(foreach name,$(GRADE_SETTINGS),echo "set ::env($(name)) $($(name))";) cat $<; } > $@
 
-handoff-grade: $(HANDOFF)/$(GRADE)/$(SLICE_MASTER).done $(HANDOFF)/$(GRADE)/$(TOP_DESIGN).done
+handoff-grade: $(HANDOFF)/$(HANDOFF_SET)/$(SLICE_MASTER).done $(HANDOFF)/$(HANDOFF_SET)/$(TOP_DESIGN).done
 
 handoff:
-	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) handoff-grade &&) true
+	$(foreach grade,"" $(GRADES),$(MAKE) GRADE=$(grade) handoff-grade &&) true
 	$(MAKE) $(HANDOFF)/MANIFEST
 
-# each change's masks, spare map and picture of its base
-# The masks are those whose layer differs between the change's GDS and its
-# base's, by XOR.
-$(HANDOFF)/eco/%.changes: $(HANDOFF)/eco/%.done $(HANDOFF)/frozen/%.done scripts/mask_diff.py scripts/spare_picture.py
-	python3 scripts/mask_diff.py --base $(HANDOFF)/frozen/$*/$*.gds --eco $(HANDOFF)/eco/$*/$*.gds \
-	  --report $(HANDOFF)/eco/$*/$*_changed_masks.txt
-	cp build/eco/$*/reports/spare_map.txt $(HANDOFF)/eco/$*/$*_spare_map.txt
-	awk '!retired && $$3 ~ /^spare_/ { print $$3 } /^retired/ { retired = 1 }' build/eco/$*/reports/spare_map.txt \
-	  > $(HANDOFF)/eco/$*/$*_used_spares.txt
-	$(PYTHON_EXE) scripts/spare_picture.py --gds $(HANDOFF)/frozen/$*/$*.gds --def build/$*/final.def \
-	  $(foreach lef,$(SC_LEF),--lef $(lef)) --used $(HANDOFF)/eco/$*/$*_used_spares.txt \
-	  -o $(HANDOFF)/eco/$*/$*_base_spares.png
-	touch $@
-
-# $(call handoff_level,SET,LEVEL,LAYOUT FOLDER,VIEW FOLDER,SDC FILES)
+# $(call handoff_level,SET,LEVEL,LAYOUT FOLDER,SDC FILES)
 define handoff_level
-$(HANDOFF)/$(1)/$(2).done: $(4)/final.gds $(3)/final.v $(3)/final.def $(3)/final.odb $(4)/$(2).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib $(3)/final_$(corner).spef) $(5)
+$(HANDOFF)/$(1)/$(2).done: $(3)/final.gds $(3)/final.v $(3)/final.def $(3)/final.odb $(3)/$(2).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib $(3)/final_$(corner).spef) $(4)
 	rm -rf $(HANDOFF)/$(1)/$(2)
 	mkdir -p $(HANDOFF)/$(1)/$(2)
-	cp $(4)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(3)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	cp $(3)/final.def $(HANDOFF)/$(1)/$(2)/$(2).def
 	cp $(3)/final.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
-	cp $(4)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib) $(5) $(HANDOFF)/$(1)/$(2)
+	cp $(3)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib) $(4) $(HANDOFF)/$(1)/$(2)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/final_$(corner).spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef;)
 	touch $$@
 endef
 
-$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(SLICE_MASTER),$(HANDOFF_SLICE_$(set)), \
-  $(HANDOFF_SLICE_$(set)),$(HANDOFF_SLICE_SDC)/$(SLICE_MASTER).sdc $(HANDOFF_SLICE_SDC)/$(SLICE_MASTER)_shift.sdc)))
-$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(TOP_DESIGN),$(HANDOFF_TOP_$(set)), \
-  $(HANDOFF_TOP_VIEWS_$(set)),$(HANDOFF_TOP_SDC)/$(TOP_DESIGN).sdc $(HANDOFF_TOP_SDC)/$(TOP_DESIGN)_shift.sdc)))
+$(eval $(call handoff_level,$(HANDOFF_SET),$(SLICE_MASTER),$(SLICE), \
+  $(HANDOFF_SLICE_SDC)/$(SLICE_MASTER).sdc $(HANDOFF_SLICE_SDC)/$(SLICE_MASTER)_shift.sdc))
+$(eval $(call handoff_level,$(HANDOFF_SET),$(TOP_DESIGN),$(TOP), \
+  $(HANDOFF_TOP_SDC)/$(TOP_DESIGN).sdc $(HANDOFF_TOP_SDC)/$(TOP_DESIGN)_shift.sdc))
 
-$(HANDOFF)/MANIFEST: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/$(SLICE_MASTER).done $(HANDOFF)/$(set)/$(TOP_DESIGN).done) \
-  $(HANDOFF)/eco/$(SLICE_MASTER).changes $(HANDOFF)/eco/$(TOP_DESIGN).changes FORCE
+$(HANDOFF)/MANIFEST: FORCE
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
-	  cd $(HANDOFF) && find frozen eco $(GRADES) -type f ! -name '*.done' ! -name '*.changes' | sort | xargs sha256sum; } > $@.new
+	  cd $(HANDOFF) && find $(HANDOFF_SETS) -type f ! -name '*.done' | sort | xargs sha256sum; } > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -389,7 +364,6 @@ $(1)/$(TOP_DESIGN)_%.lib: $(2)/final.odb $(TOP_VIEWS_SDC) $(3)/$(SLICE_MASTER)_%
 endef
 
 $(eval $(call top_views,$(TOP),$(TOP),$(SLICE_DIR)))
-$(eval $(call top_views,build/eco/$(TOP_DESIGN),build/eco/$(TOP_DESIGN),build/eco/$(SLICE_MASTER),build/eco/$(TOP_DESIGN)/lef.ok))
 
 # bad inputs
 # Each target passes only when its check rejects the input, for the reason
@@ -455,28 +429,6 @@ spare-reach-fails: $(SLICE_DIR)/4_place.odb scripts/spare_reach.py
 	$(SPARE_REACH_CHECK) --def $(BAD)/one_island.def > $(BAD)/spare_reach.log; test $$? -eq 1
 	cat $(BAD)/spare_reach.log
 	grep -q '^spare reach: FAIL' $(BAD)/spare_reach.log
-
-# The placed slice, streamed, against a copy with one cell moved by a site:
-# the mask list must name base layers, and fail as a metal-only change.
-MASK_BAD = $(BAD)/moved_cell
-MASK_STREAM = python3 scripts/merge_gds.py --tech $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
-  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
-  --allow-empty '^fakeram'
-
-mask-diff-fails: $(SLICE_DIR)/4_place.odb scripts/mask_diff.py scripts/merge_gds.py
-	@mkdir -p $(MASK_BAD)
-	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	  inside && !moved && / INVx1_ASAP7_75t_R .*PLACED \( [0-9]+/ && match($$0, /PLACED \( [0-9]+/) { \
-	    x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 54)); moved = 1 } 1' \
-	  $(SLICE_DIR)/placed.def > $(MASK_BAD)/moved.def
-	! cmp -s $(SLICE_DIR)/placed.def $(MASK_BAD)/moved.def
-	cp $(SLICE_DIR)/placed.def $(MASK_BAD)/placed.def
-	$(MASK_STREAM) --def $(MASK_BAD)/placed.def -o $(MASK_BAD)/placed.gds > $(MASK_BAD)/placed_gds.log 2>&1
-	$(MASK_STREAM) --def $(MASK_BAD)/moved.def -o $(MASK_BAD)/moved.gds > $(MASK_BAD)/moved_gds.log 2>&1
-	python3 scripts/mask_diff.py --base $(MASK_BAD)/placed.gds --eco $(MASK_BAD)/moved.gds --metal-only \
-	  > $(MASK_BAD)/mask_diff.log; test $$? -eq 1
-	cat $(MASK_BAD)/mask_diff.log
-	! grep -q '^base layers changed: none' $(MASK_BAD)/mask_diff.log
 
 # a report whose second path ends before its slack
 path-classes-fails: scripts/path_classes.py

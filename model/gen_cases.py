@@ -6,6 +6,7 @@ import random
 
 from sched_model import (
     AmbiguousCase,
+    LATE_CHANGE_AGE,
     Scheduler,
     TARGET_BUCKET,
     TARGET_LINK,
@@ -25,6 +26,7 @@ OP_DROP = 0x07
 OP_CASE = 0x08
 OP_CORE_RESET = 0x09
 OP_AGE = 0x0A
+OP_PIN = 0x0B
 OP_END = 0xFF
 
 MASK_ALL = 0xFFFF_FFFF
@@ -660,10 +662,73 @@ def first_cycle(seed):
     f.save(ARGS.out)
 
 
+# request states pinned by the probe of the power-up order: name, address, write data, write flag
+POWERUP_PINS = [
+    ("inject_worker_one", 0x0002, 0x8000_000C, 1),
+    ("inject_worker_two", 0x0002, 0x8001_081C, 1),
+    ("inject_worker_early", 0x0002, 0x8000_000C, 1),
+    ("inject_worker_sweep", 0x0002, 0x8000_000C, 1),
+    ("inject_bucket", 0x0002, 0x8000_0005, 1),
+    ("inject_link", 0x0002, 0x8000_0009, 1),
+    ("inject_fields", 0x0002, 0x0001_ABC0, 1),
+    ("config_other", 0x2005, 0x0000_002B, 1),
+    ("config_pool", 0x2045, 0x3ABC_DE4B, 1),
+    ("config_pool_sweep", 0x2045, 0x3ABC_DE4B, 1),
+    ("credit_pool", 0x3050, 0x0000_00A5, 1),
+    ("credit_other", 0x3005, 0x0000_00A5, 1),
+    ("credit_pool_2020", 0x3050, 0x0000_00A5, 1),
+    ("credit_pool_2060", 0x3050, 0x0000_00A5, 1),
+    ("counter_read", 0x1010, 0x0000_0000, 0),
+    ("entry_read", 0x2045, 0x0000_0000, 0),
+]
+
+
+# The state after both resets, as the power-up run reads it: the local
+# registers, then the worker and counter that the pinned address names.
+def powerup_reads(f, address=None):
+    f.read(0x0001)
+    f.read(0x0002)
+    f.read(0x0003)
+    for register in range(0x0010, 0x0020):
+        f.read(register)
+    if address is None:
+        return
+    worker = address & 0x7FF
+    f.read(0x2000 + worker, MASK_CONFIG)
+    f.read(0x3000 + worker, MASK_CREDIT)
+    if 0x1000 <= address < 0x1200:
+        f.read(address & ~1)
+        f.read(address | 1)
+
+
+# The pin record holds the name as ASCII in bits 159:0, so names are at
+# most 20 characters.
+def powerup(seed):
+    f = CaseFile("powerup.mem", 0, seed)
+    f.comment("start state")
+    f.model.both_resets()
+    powerup_reads(f)
+    for name, address, data, write in POWERUP_PINS:
+        text = int.from_bytes(name.encode(), "big")
+        f.comment(name)
+        f.record(OP_PIN, a=text & (1 << 128) - 1, b=text >> 128, c=address, d=data, e=write)
+        f.model.hold(address, data, write)
+        f.model.both_resets()
+        powerup_reads(f, address)
+    f.save(ARGS.out)
+
+
 def summary_age(seed):
     f = CaseFile("summary_age.mem", 0, seed)
     for offset in range(-8, 11):
         f.record(OP_AGE, b=offset & 0xFFFF_FFFF, c=Scheduler.visibility(offset))
+    f.save(ARGS.out)
+
+
+def late_change(seed):
+    f = CaseFile("late_change.mem", 0, seed)
+    for offset in range(-2, 11):
+        f.record(OP_AGE, b=offset & 0xFFFF_FFFF, c=Scheduler.visibility(offset, LATE_CHANGE_AGE))
     f.save(ARGS.out)
 
 
@@ -677,6 +742,8 @@ if __name__ == "__main__":
     errors(ARGS.seed)
     after_reset(ARGS.seed)
     first_cycle(ARGS.seed)
+    powerup(ARGS.seed)
     summary_age(ARGS.seed)
     counts(ARGS.seed)
     clears(ARGS.seed)
+    late_change(ARGS.seed)

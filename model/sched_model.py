@@ -10,6 +10,9 @@ WORKERS = 2048
 COUNTERS = 256
 SUMMARY_AGE = 6
 
+# a request that enters its queue in the slot that grants the queue's last entry
+LATE_CHANGE_AGE = 4
+
 IDENTIFICATION = 0x5253_0001
 
 REASON_NO_REQUEST = 0
@@ -184,6 +187,7 @@ class Scheduler:
         self.armed = None
         self.captured_high = 0
         self.refunds = []
+        self.pending = None
 
     def core_reset(self):
         for s in self.slices:
@@ -191,10 +195,26 @@ class Scheduler:
             s.bad_words.clear()
             s.bad_links.clear()
             s.leaked = 0
+            s.corrected = 0
+            s.uncorrectable = 0
+            s.link_errors = 0
         self.workers = [0] * WORKERS
         self.counters = [0] * COUNTERS
+        self.worker_parity_errors = 0
+        self.inject = 0
+        self.armed = None
         self.captured_high = 0
         self.refunds = []
+
+    # register access waiting on the management side of the port
+    def hold(self, address, data, write):
+        self.pending = (address, data, write)
+
+    # An access that is pending when both resets are applied together is
+    # dropped, so it never reaches the registers or the tables.
+    def both_resets(self):
+        self.core_reset()
+        self.pending = None
 
     # error injection
 
@@ -367,11 +387,11 @@ class Scheduler:
     # summary age
 
     @staticmethod
-    def visibility(offset):
+    def visibility(offset, age=SUMMARY_AGE):
         # a pull transferred offset cycles after a request that met an empty
         # input buffer: 0 must not be granted it, 2 must, 1 either
         if offset <= 0:
             return 0
-        if offset >= SUMMARY_AGE:
+        if offset >= age:
             return 2
         return 1

@@ -38,12 +38,8 @@ step "slice equivalence" make slice-equivalence
 step "slice early sign-off" signoff_step ci_slice_early signoff/sched_slice.toml --early build/sched_slice/placed.def --out build/signoff/ci_slice_early
 step "top synthesis on placed slice views" make slice-early-views top-synth SLICE_LEF=build/sched_slice/early/sched_slice.lef SLICE_LIB=build/sched_slice/early/sched_slice_slow.lib
 step "top early sign-off" signoff_step ci_top_early signoff/sched_top.toml -D slice_views=build/sched_slice/early --early build/sched_top/synth.v --out build/signoff/ci_top_early
-step "late-change patches apply to the sources" make eco-check
-step "late-change testbench on the patched RTL" make eco-test
-step "late-change test fails on the frozen RTL" make eco-test-frozen
-step "power-up run fails on the 1.0.1 RTL" make powerup-fails
 step "register port reset proofs, with their bad inputs" make reset-proofs
-step "power-up state by backdoor on the patched and 1.0.1 RTL" make powerup-backdoor
+step "power-up state by backdoor" make powerup-backdoor
 step "floorplan check rejects a bad placement" make check-fails
 step "scan check rejects a broken chain" make scan-fails
 step "reset check rejects an unknown output" make reset-unknowns-fails
@@ -51,7 +47,6 @@ step "resets run rejects a response window a cycle short" make response-window-f
 step "targets check rejects missed targets" make targets-fails
 step "cell class count rejects a bad DEF" make cell-classes-fails
 step "spare reach rejects a pool of one island" make spare-reach-fails
-step "changed-mask list names the base layers of a moved cell" make mask-diff-fails
 step "path classes refuse a report cut off inside a path" make path-classes-fails
 step "900 MHz grade: slice flow through placement" make GRADE=900 slice-place
 step "900 MHz grade: slice early sign-off" signoff_step ci_slice_900_early signoff/sched_slice_900.toml --early build/sched_slice_900/placed.def --out build/signoff/ci_slice_900_early

@@ -30,10 +30,9 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
-# checkers bound into the slice: deq_slot alternation at its ports, and the
-# held enqueue exactly when an enqueue meets the queue whose last entry the
-# previous dequeue took; sign-off does not allow a bind in the bench itself,
-# and the slice is tested where it stands, so the top's RTL comes first
+# checkers bound into the slice: deq_slot alternation at its ports; sign-off
+# does not allow a bind in the bench itself, and the slice is tested where it
+# stands, so the top's RTL comes first
 [[extra_bench]]
 top = "sched_tb"
 files = [

@@ -1,9 +1,8 @@
 include = "signoff/sched_slice_900.limits.toml"
 design = "designs/sched_slice_900.json"
 
-# the 900 MHz grade of the slice: the function that release 1.3 ships, the
-# frozen RTL with the late change and the reset fix applied, as one netlist,
-# in the outline, pins and pin order of 1.3
+# the 900 MHz grade of the slice: the 800 MHz grade's RTL and constraints in
+# the same outline, pins and pin order
 [files]
 synth = "build/sched_slice_900/synth.v"
 def = "build/sched_slice_900/final.def"
@@ -37,24 +36,25 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
-# the slice's checkers, as for the patched slice of 1.3; the hold's checker
-# finds no hold module here and drops out
+# checkers bound into the slice: deq_slot alternation at its ports; sign-off
+# does not allow a bind in the bench itself, and the slice is tested where it
+# stands, so the top's RTL comes first
 [[extra_bench]]
 top = "sched_tb"
 files = [
-  "build/eco/src/rtl/top/sched_dispatcher.sv",
-  "build/eco/src/rtl/top/sched_grant_counters.sv",
-  "build/eco/src/rtl/top/sched_reg_port.sv",
-  "build/eco/src/rtl/top/sched_register_file.sv",
-  "build/eco/src/rtl/top/sched_slice_pick.sv",
-  "build/eco/src/rtl/top/sched_summary_table.sv",
-  "build/eco/src/rtl/top/sched_sweep.sv",
-  "build/eco/src/rtl/top/sched_top.sv",
-  "build/eco/src/tb/sched_tb_pkg.sv",
-  "build/eco/src/tb/sched_tb.sv",
-  "build/eco/src/tb/sched_slice_checks.sv",
+  "rtl/top/sched_dispatcher.sv",
+  "rtl/top/sched_grant_counters.sv",
+  "rtl/top/sched_reg_port.sv",
+  "rtl/top/sched_register_file.sv",
+  "rtl/top/sched_slice_pick.sv",
+  "rtl/top/sched_summary_table.sv",
+  "rtl/top/sched_sweep.sv",
+  "rtl/top/sched_top.sv",
+  "tb/sched_tb_pkg.sv",
+  "tb/sched_tb.sv",
+  "tb/sched_slice_checks.sv",
 ]
-plusargs = ["+test=directed +cases=build/eco/src/tests/cases", "+test=random +seed=1"]
+plusargs = ["+test=directed", "+test=random +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -24,6 +24,7 @@ name = "sched_slice"
 lef = "$slice_views/sched_slice.lef"
 gds = "build/sched_slice/final.gds"
 lib = { slow = "$slice_views/sched_slice_slow.lib", typical = "$slice_views/sched_slice_typical.lib", fast = "$slice_views/sched_slice_fast.lib" }
+report = "build/signoff/sched_slice/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -63,7 +64,7 @@ reason = "no register has a field in bit 30 of the write data"
 scheme = "reset"
 from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
-reason = "outside resets, each through a two-flop synchronizer of its own clock"
+reason = "outside resets, each through a two-flop synchronizer of its own clock, and the management reset also through one of clk, so that a core reset ending within a management reset leaves the register port's core side waiting"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2,9 +2,8 @@ include = ["signoff/sched_top_900.limits.toml", "signoff/sched_top_bumps.toml"]
 design = "designs/sched_top_900.json"
 patience = 3
 
-# the 900 MHz grade of the top: the function that release 1.3 ships, the
-# frozen RTL with the late change and the reset fix applied, as one netlist,
-# in the outline, pins and bumps of 1.3, on the grade's slice
+# the 900 MHz grade of the top: the 800 MHz grade's RTL and constraints in
+# the same outline, pins and bumps, on the grade's slice
 [vars]
 slice_views = "build/sched_slice_900"
 
@@ -49,10 +48,12 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
-# the counters run, as at the top of 1.3, on the patched testbench
+# The counters run loads some grant counters near 2^32 and 2^64 through a
+# backdoor bound into the counter memory model, which the design check does
+# not allow in the bench itself. It counts for coverage and mutants only.
 [[extra_bench]]
 top = "sched_tb"
-files = ["build/eco/src/tb/sched_tb_pkg.sv", "build/eco/src/tb/sched_tb.sv", "build/eco/src/tb/sched_counter_backdoor.sv"]
+files = ["tb/sched_tb_pkg.sv", "tb/sched_tb.sv", "tb/sched_counter_backdoor.sv"]
 plusargs = ["+test=counters"]
 
 [[inserted]]

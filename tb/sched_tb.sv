@@ -733,6 +733,10 @@ module sched_tb;
     in_core_reset = 1'b1;
     reset_fall = 0;
     reset_rise = NEVER;
+    if (test_name == "powerup") begin
+      powerup_start();
+      return;
+    end
     if (start_order == "") begin
       rst_n = 1'b0;
       repeat (8) @(posedge mgmt_clk);
@@ -1148,10 +1152,10 @@ module sched_tb;
     drain();
   endtask
 
-  // An enqueue that meets the dequeue of its queue's last entry is held for
-  // one slot, so the last of four back-to-back transfers comes two cycles
-  // later than for a queue one bit away, at the two offsets of exactly one
-  // enqueue slot. With two or three requests waiting nothing is held.
+  // After the late change an enqueue that meets the dequeue of its queue's
+  // last entry is no longer held, so the last of four back-to-back transfers
+  // comes at the same cycle as for a queue one bit away, at every offset.
+  // With two or three requests waiting nothing is held either.
   task automatic hold_offsets();
     longint control[4][SLICES];
     int pair = -1;
@@ -1189,11 +1193,13 @@ module sched_tb;
           end
           if (row == 0) control[o][p] = last[1][o][p];
         end
-        if (count != 2 || first > 2 || last[0][first + 1][p] - last[1][first + 1][p] != 2) begin
-          fail($sformatf("slice %0d service %0d key %0d: held at %0d offsets, not at the two of one slot", p,
+        if (count != 0) begin
+          fail($sformatf("slice %0d service %0d key %0d: held at %0d offsets after the late change", p,
                          trial_service[p], trial_key[p], count));
         end
-        if (pair < 0) pair = first;
+
+        // the offsets at which the dequeue meets the enqueue's slot
+        if (pair < 0) pair = 2;
       end
     end
 
@@ -1216,8 +1222,9 @@ module sched_tb;
     end
   endtask
 
-  // Ready is low while an enqueue is held, so a request three cycles behind
-  // a held one transfers a cycle later, at exactly one offset.
+  // After the late change no enqueue is held, so ready never falls for one
+  // and a request three cycles behind transfers at the same cycle at every
+  // offset.
   task automatic ready_after_hold();
     longint second[2][4][SLICES];
     for (int p = 0; p < SLICES; p++) begin
@@ -1239,7 +1246,7 @@ module sched_tb;
       for (int o = 0; o < 4; o++) begin
         if (second[0][o][p] > second[1][o][p]) count++;
       end
-      if (count != 1) fail($sformatf("slice %0d: ready fell after %0d held enqueues of four", p, count));
+      if (count != 0) fail($sformatf("slice %0d: ready fell after %0d enqueues of four after the late change", p, count));
     end
   endtask
 
@@ -1976,8 +1983,11 @@ module sched_tb;
     end
   endtask
 
+  `include "sched_tb_late_change.svh"
+
   task automatic directed();
     run_case_file("directed.mem");
+    late_change();
     summary_age();
     best_queue_change();
     worker_writes_under_pulls();
@@ -2203,6 +2213,8 @@ module sched_tb;
     expect_read(16'h0003, 32'hFFFF);
   endtask
 
+  `include "sched_tb_powerup.svh"
+
   // main
 
   initial begin
@@ -2233,6 +2245,7 @@ module sched_tb;
       "errors": errors();
       "directed": directed();
       "random": random_run();
+      "powerup": powerup();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();

@@ -1,10 +1,8 @@
 # speed grade
-# GRADE is empty for the 800 MHz grade, whose build folders are those of
-# release 1.3, and 900 for the 900 MHz grade (make GRADE=900 ...). The
-# clock period, which every constraint and budget is derived from, and the
-# build folders of both levels follow from it. A grade carries the function
-# that the 800 MHz grade ships as ECOs: the frozen RTL with the late change
-# and the reset fix applied, as one netlist.
+# GRADE is empty for the 800 MHz grade and 900 for the 900 MHz grade (make
+# GRADE=900 ...). Both grades are built from the same RTL. The clock period,
+# which every constraint and budget is derived from, and the build folders of
+# both levels follow from it.
 GRADE ?=
 GRADE_MHZ = $(or $(GRADE),800)
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
@@ -24,12 +22,9 @@ GRADE_SETTINGS = SCHED_PERIOD_PS SCHED_PULL_HOLD_PS
 SLICE = build/sched_slice$(GRADE_SUFFIX)
 TOP = build/sched_top$(GRADE_SUFFIX)
 
-# the grade's design files and, for a patched grade, the target that applies
-# the patches
+# the grade's design files
 GRADE_SLICE_DESIGN = $(if $(GRADE),designs/sched_slice$(GRADE_SUFFIX).json,designs/sched_slice.json)
 GRADE_TOP_DESIGN = $(if $(GRADE),designs/sched_top$(GRADE_SUFFIX).json,design.json)
-GRADE_SOURCES = $(if $(GRADE),build/eco/applied)
-grade_files = $(shell python3 -c 'import json; print(*json.load(open("$(1)"))["files"])')
 
 # the grade's sign-off configurations
 SLICE_CONFIG = signoff/sched_slice$(GRADE_SUFFIX).toml

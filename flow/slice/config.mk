@@ -1,8 +1,6 @@
 export DESIGN_NAME = sched_slice
-# the frozen RTL, or for a grade the patched RTL that its design file names
-FROZEN_VERILOG_FILES = rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
+export VERILOG_FILES = rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/slice/*.sv)
-export VERILOG_FILES = $(if $(GRADE),$(call grade_files,$(GRADE_SLICE_DESIGN)),$(FROZEN_VERILOG_FILES))
 export SDC_FILE = constraints/sched_slice.sdc
 
 export MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_256x34

@@ -1,8 +1,6 @@
 TOP_DESIGN = sched_top
-# the frozen RTL, or for a grade the same files with its patches applied
-TOP_FROZEN_VERILOG_FILES = rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
+TOP_VERILOG_FILES ?= rtl/common/sched_pkg.sv $(filter-out rtl/common/sched_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/top/*.sv)
-TOP_VERILOG_FILES ?= $(if $(GRADE),$(addprefix build/eco/src/,$(TOP_FROZEN_VERILOG_FILES)),$(TOP_FROZEN_VERILOG_FILES))
 TOP_SDC_FILE = constraints/sched_top.sdc
 TOP_SHIFT_SDC_FILE = constraints/sched_top_shift.sdc
 

@@ -8,7 +8,6 @@ module sched_input_buffer
   input  logic [DESC_BITS-1:0] req_data,
   output logic                 req_ready,
   input  logic                 pop,
-  input  logic                 hold,
   input  logic                 spare_one,
   input  logic                 spare_two,
   output logic                 head_valid,
@@ -41,7 +40,7 @@ module sched_input_buffer
   // sees ready one cycle late. every request that can arrive then finds a
   // free slot and a free entry.
   assign pending = remaining + {1'b0, req_ready};
-  assign ready_next = ~rst & ~hold & ((pending == 2'd0) ? spare_one : (pending == 2'd1) ? spare_two : 1'b0);
+  assign ready_next = ~rst & ((pending == 2'd0) ? spare_one : (pending == 2'd1) ? spare_two : 1'b0);
 
   always_ff @(posedge clk) begin
     valid_in <= req_valid;

@@ -6,13 +6,11 @@ module sched_queue_lookup
   input  logic [QUEUES_PER_SERVICE-1:0]   enqueue_column,
   input  logic [KEY_BITS-1:0]             enqueue_key,
   input  logic [QUEUES_PER_SERVICE-1:0]   row_nonempty,
-  input  logic [2*QUEUES_PER_SERVICE-1:0] row_count,
   input  logic [2*QUEUES_PER_SERVICE-1:0] row_bank,
   output logic                            expected_present,
   output logic [KEY_BITS-1:0]             key,
   output logic [QUEUES_PER_SERVICE-1:0]   column,
   output logic                            nonempty,
-  output logic [1:0]                      count,
   output logic [1:0]                      bank,
   output logic [1:0]                      partner_bank
 );
@@ -36,11 +34,9 @@ module sched_queue_lookup
   // the partner queue shares the bucket-table address
   always_comb begin
     nonempty = |(column & row_nonempty);
-    count = '0;
     bank = '0;
     partner_bank = '0;
     for (int k = 0; k < KEYS; k++) begin
-      count |= column[k] ? row_count[2*k +: 2] : 2'd0;
       bank |= column[k] ? row_bank[2*k +: 2] : 2'd0;
       partner_bank |= column[k ^ 1] ? row_bank[2*k +: 2] : 2'd0;
     end

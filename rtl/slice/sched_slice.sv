@@ -57,9 +57,7 @@ module sched_slice
   logic [KEY_BITS-1:0]     enqueue_key;
   logic [SERVICES-1:0]     enqueue_row;
   logic [KEYS-1:0]         enqueue_column;
-  logic [QUEUE_BITS-1:0]   enqueue_queue;
   logic                    enqueue_request;
-  logic                    enqueue_hold;
   logic                    enqueue;
 
   logic                    dequeue_cycle;
@@ -69,7 +67,6 @@ module sched_slice
   logic [SERVICE_BITS-1:0] row_service;
   logic [SERVICES-1:0]     row_select;
   logic [KEYS-1:0]         row_nonempty;
-  logic [2*KEYS-1:0]       row_count;
   logic [2*KEYS-1:0]       row_bank;
   logic [2*KEYS-1:0]       row_after;
 
@@ -77,7 +74,6 @@ module sched_slice
   logic [KEY_BITS-1:0]     lookup_key;
   logic [KEYS-1:0]         lookup_column;
   logic                    lookup_nonempty;
-  logic [1:0]              lookup_count;
   logic [1:0]              lookup_bank;
   logic [1:0]              lookup_partner_bank;
 
@@ -152,7 +148,6 @@ module sched_slice
     .req_data(req_data),
     .req_ready(req_ready),
     .pop(enqueue),
-    .hold(enqueue_hold),
     .spare_one(spare_one),
     .spare_two(spare_two),
     .head_valid(head_valid),
@@ -187,20 +182,11 @@ module sched_slice
   assign enqueue_key = slot_key[head_slot];
   assign enqueue_row = slot_row[head_slot];
   assign enqueue_column = slot_column[head_slot];
-  assign enqueue_queue = {enqueue_service, enqueue_key};
   assign enqueue_request = ~dequeue_cycle & head_valid & ~rst;
 
-  sched_enqueue_hold u_hold (
-    .clk(clk),
-    .rst(rst),
-    .dequeue_last(dequeue_hit & (lookup_count == 2'd0)),
-    .dequeue_queue(op_queue),
-    .enqueue_request(enqueue_request),
-    .enqueue_queue(enqueue_queue),
-    .hold(enqueue_hold)
-  );
-
-  assign enqueue = enqueue_request & ~enqueue_hold & alloc_valid;
+  // an enqueue behind the dequeue that took its queue's last entry goes ahead
+  // at once, and starts the queue afresh because the counts already show it empty
+  assign enqueue = enqueue_request & alloc_valid;
 
   // service row of this cycle's operation
   assign row_service = dequeue_cycle ? deq_service_q : enqueue_service;
@@ -212,7 +198,7 @@ module sched_slice
     .scan_en(scan_en),
     .read_row(row_select),
     .row_nonempty(row_nonempty),
-    .row_count(row_count),
+    .row_count(),
     .op_valid(operation),
     .op_increment(~dequeue_cycle),
     .op_column(lookup_column),
@@ -242,13 +228,11 @@ module sched_slice
     .enqueue_column(enqueue_column),
     .enqueue_key(enqueue_key),
     .row_nonempty(row_nonempty),
-    .row_count(row_count),
     .row_bank(row_bank),
     .expected_present(expected_present),
     .key(lookup_key),
     .column(lookup_column),
     .nonempty(lookup_nonempty),
-    .count(lookup_count),
     .bank(lookup_bank),
     .partner_bank(lookup_partner_bank)
   );
@@ -257,7 +241,6 @@ module sched_slice
   assign operation = dequeue_cycle ? dequeue_hit : enqueue;
   assign op_queue = {row_service, lookup_key};
 
-  // an enqueue reads before its hold is known, and a held one drops the word
   assign table_read = dequeue_cycle ? dequeue_hit : enqueue_request & alloc_valid & lookup_nonempty;
 
   // free entries

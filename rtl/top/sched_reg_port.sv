@@ -3,6 +3,7 @@ module sched_reg_port (
   input  logic        rst,
   input  logic        mgmt_clk,
   input  logic        mgmt_rst,
+  input  logic        mgmt_rst_core,
   input  logic        scan_en,
 
   // management side
@@ -109,10 +110,26 @@ module sched_reg_port (
   } core_state_t;
 
   core_state_t core_state;
+  logic        mgmt_wait;
   logic        accept;
   logic        accept_clk;
 
-  assign accept = (core_state == CORE_IDLE) & request_sync;
+  // A core reset that ends while the management reset is applied can find
+  // the request flop still in its start state, since the management reset
+  // may not yet have acted. Such a core reset leaves the core side waiting
+  // until the management reset has ended, as the core clock sees it, and the
+  // request is low. The request synchronizer is itself cleared by the core
+  // reset, so the wait relies on mgmt_rst_n staying low for its minimum
+  // length, by which the request flop has been cleared.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mgmt_wait <= mgmt_rst_core;
+    end else if (~mgmt_rst_core & ~request_sync) begin
+      mgmt_wait <= 1'b0;
+    end
+  end
+
+  assign accept = (core_state == CORE_IDLE) & request_sync & ~mgmt_wait;
   assign access_pending = (core_state == CORE_WAIT) & request_sync;
 
   // An access that has taken its slot always completes. If the request fell
@@ -126,7 +143,7 @@ module sched_reg_port (
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (request_sync) begin
+          if (request_sync & ~mgmt_wait) begin
             core_state <= CORE_WAIT;
           end
         end

@@ -58,6 +58,15 @@ module sched_top
     .rst(mgmt_rst)
   );
 
+  // the management reset as the core clock sees it, for the register port
+  logic mgmt_rst_core;
+
+  sched_reset_sync u_mgmt_reset_core (
+    .clk(clk),
+    .rst_n(mgmt_rst_n),
+    .rst(mgmt_rst_core)
+  );
+
   logic                   sweeping;
   logic [WORKER_BITS-1:0] sweep_address;
   logic [3:0]             slice_rst_n;
@@ -105,6 +114,7 @@ module sched_top
     .rst(core_rst),
     .mgmt_clk(mgmt_clk),
     .mgmt_rst(mgmt_rst),
+    .mgmt_rst_core(mgmt_rst_core),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),
