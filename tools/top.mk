@@ -67,7 +67,7 @@ TOP_ENV = DESIGN_NAME=$(TOP_DESIGN) SDC_FILE=$(TOP_SDC_FILE) MIN_ROUTING_LAYER=$
 TOP_LAYOUT = $(TOP_ENV) taskset -c $(TOP_CPUS) laypnr -exit -no_splash -threads $(TOP_THREADS)
 
 # synthesis
-$(TOP)/synth.sum: $(GRADE_SOURCES) FORCE
+$(TOP)/synth.sum: FORCE
 	$(call top_stamp,$(TOP_VERILOG_FILES) $(TOP_SDC_FILE) $(TOP_MACRO_LIB_FILES) tools/synth.tcl, \
 	  SLOW_LIB_FILES TOP_MACROS SYNTH_DONT_USE_CELLS $(GRADE_SETTINGS))
 
