@@ -2,8 +2,8 @@
 #   mutant-proofs            the top's slice reset, then each mutated slice against the original
 #                            from reset to the depth in its .sby file, each with its bad input
 #   mutant-proofs-unbounded  the same comparisons without a bound (abc pdr)
-#   reset-proofs             the register port of release 1.1 from any start state under both resets,
-#                            with the two bad inputs (no lead of mgmt_rst_n, the port of release 1.0.1)
+#   reset-proofs             the register port from any start state under both resets, and its read
+#                            data across a core reset, each with its bad input
 # A proof that times out or stays undecided fails the target.
 
 FORMAL = build/formal
@@ -50,20 +50,24 @@ $(FORMAL)/mutant_%/pdr.pass: $(FORMAL)/mutant_%/check.il tests/formal/mutant_%.s
 	touch $@
 
 # register port resets
-# Every task must meet its expectation: four proofs and the covers pass, and
-# the port without the lead of mgmt_rst_n and the port of release 1.0.1 fail.
+# Every task must meet its expectation: the proofs and covers pass, and each
+# bad input fails on the assertion named in RESET_FAILS (task:assertion).
+# The bad inputs are the harness without the lead of mgmt_rst_n, the port of
+# release 1.0.1, and the port whose core reset clears an acknowledged access.
 RESET_PROOF = $(FORMAL)/reg_port_reset
+RESET_FAILS = lead0:real_access frozen:real_access ack_reset:read_hold ack_reset_once:access_once
 
 reset-proofs: $(RESET_PROOF)/pass
 
-$(RESET_PROOF)/sched_reg_port_frozen.sv: rtl/top/sched_reg_port.sv
+$(RESET_PROOF)/pass: tests/formal/reg_port_reset.sby tests/formal/reg_port_reset.sv rtl/top/sched_reg_port.sv \
+    tests/formal/sched_reg_port_frozen.sv tests/formal/sched_reg_port_ack_reset.sv tests/formal/clock_gate.sv \
+    rtl/common/sched_clock_gate.sv rtl/common/sched_reset_sync.sv rtl/common/sched_sync.sv
 	mkdir -p $(@D)
-	sed 's/^module sched_reg_port (/module sched_reg_port_frozen (/' $< > $@
-	grep -q '^module sched_reg_port_frozen (' $@
-
-$(RESET_PROOF)/pass: eco-sources $(RESET_PROOF)/sched_reg_port_frozen.sv tests/formal/reg_port_reset.sby \
-    tests/formal/reg_port_reset.sv tests/formal/clock_gate.sv
-	sby -f --sequential --prefix $(RESET_PROOF)/run tests/formal/reg_port_reset.sby \
+	sby -f -j 4 --prefix $(RESET_PROOF)/run tests/formal/reg_port_reset.sby \
 	  > $(RESET_PROOF)/sby.log 2>&1 || { grep -v Warning $(RESET_PROOF)/sby.log | tail -20; exit 1; }
+	for fail in $(RESET_FAILS); do \
+	  grep -q "failed assertion reg_port_reset\.$${fail#*:} at" $(RESET_PROOF)/run_$${fail%%:*}/logfile.txt \
+	    || { echo "task $${fail%%:*} did not fail on $${fail#*:}"; exit 1; }; \
+	done
 	grep -h 'DONE' $(RESET_PROOF)/run_*/logfile.txt
 	touch $@

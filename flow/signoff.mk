@@ -16,6 +16,8 @@
 #   handoff          GDS, DEF, LEF, Liberty, netlist, SPEF, SDC and database of both levels of both grades
 #   signoff-checks-fail  each check run on its bad input under tests/cases, which it must reject
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
+#   tie-order-fails  the tie run on a copy of the RTL whose pick compares distances as signed numbers
+#   reset-entry-fails  the reset entry run on copies of the RTL whose ready registers fall a cycle late
 #   spare-reach-fails  the reach measured on a slice that keeps one island of its pool, which it must reject
 #   path-classes-fails  the path classes of a report cut off inside a path, which they must refuse
 # The checks read what the flow has built and build nothing themselves. With
@@ -46,7 +48,8 @@ SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-cla
 .PHONY: signoff-checks signoff release handoff signoff-checks-fail $(SIGNOFF_CHECKS) \
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
   cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence spare-reach \
-  spare-clock spare-reach-fails handoff-grade path-classes-fails powerup-backdoor
+  spare-clock spare-reach-fails handoff-grade path-classes-fails powerup-backdoor \
+  tie-order-fails reset-entry-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -456,3 +459,48 @@ response-window-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
 	@! grep -q '^BENCH FAIL' $(WINDOW)/real.log && grep '^BENCH PASS' $(WINDOW)/real.log
 	$(call simulate,$(WINDOW)/mutant.f,sched_tb,$(WINDOW)/mutant.log,$(WINDOW_RUN))
 	grep '^BENCH FAIL grant due in cycle 3 of a core reset did not leave' $(WINDOW)/mutant.log
+
+# The pick compares each slice's distance from the pointer as a signed
+# number, so ties search pointer+2, pointer+3, pointer, pointer+1 and the
+# winner of a tie of two wins again. The tie run must fail on it and pass on
+# the RTL itself.
+TIES = $(BAD)/tie_order
+TIES_MUTANT = $(TIES)/sched_slice_pick.sv
+TIES_RUN = +test=tie_order
+
+tie-order-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
+	@mkdir -p $(TIES)
+	sed 's/if (distance\[i\] < distance\[j\])/if (signed'"'"'(distance[i]) < signed'"'"'(distance[j]))/' \
+	  rtl/top/sched_slice_pick.sv > $(TIES_MUTANT)
+	test $$(grep -c 'signed.(distance' $(TIES_MUTANT)) -eq 1
+	printf '%s\n' $(RTL_FILES) $^ > $(TIES)/real.f
+	printf '%s\n' $(patsubst rtl/top/sched_slice_pick.sv,$(TIES_MUTANT),$(RTL_FILES)) $^ > $(TIES)/mutant.f
+	$(call simulate,$(TIES)/real.f,sched_tb,$(TIES)/real.log,$(TIES_RUN) $(RTL_PERIOD)) || { tail -n 20 $(TIES)/real.log; exit 1; }
+	@! grep -q '^BENCH FAIL' $(TIES)/real.log && grep '^BENCH PASS' $(TIES)/real.log
+	$(call simulate,$(TIES)/mutant.f,sched_tb,$(TIES)/mutant.log,$(TIES_RUN) $(RTL_PERIOD))
+	grep '^BENCH FAIL tie of slices 0 and 1 after a pick in slice 1: grants from slices 0000000011111111' $(TIES)/mutant.log
+
+# Each ready register on its own without the early fall at reset entry:
+# pull_ready without the synchronized reset, and the request port's ready
+# without the slice's incoming reset. The reset entry run must fail on each
+# and pass on the RTL itself.
+ENTRY = $(BAD)/reset_entry
+ENTRY_RUN = +test=reset_entry
+
+reset-entry-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
+	@mkdir -p $(ENTRY)
+	sed 's/assign pull_ready = pull_ready_q & ~rst;/assign pull_ready = pull_ready_q;/' \
+	  rtl/top/sched_dispatcher.sv > $(ENTRY)/sched_dispatcher.sv
+	! cmp -s rtl/top/sched_dispatcher.sv $(ENTRY)/sched_dispatcher.sv
+	sed 's/assign ready_next = ~rst & ~rst_next & /assign ready_next = ~rst \& /' \
+	  rtl/slice/sched_input_buffer.sv > $(ENTRY)/sched_input_buffer.sv
+	! cmp -s rtl/slice/sched_input_buffer.sv $(ENTRY)/sched_input_buffer.sv
+	printf '%s\n' $(RTL_FILES) $^ > $(ENTRY)/real.f
+	printf '%s\n' $(patsubst rtl/top/sched_dispatcher.sv,$(ENTRY)/sched_dispatcher.sv,$(RTL_FILES)) $^ > $(ENTRY)/pull.f
+	printf '%s\n' $(patsubst rtl/slice/sched_input_buffer.sv,$(ENTRY)/sched_input_buffer.sv,$(RTL_FILES)) $^ > $(ENTRY)/request.f
+	$(call simulate,$(ENTRY)/real.f,sched_tb,$(ENTRY)/real.log,$(ENTRY_RUN) $(RTL_PERIOD)) || { tail -n 20 $(ENTRY)/real.log; exit 1; }
+	@! grep -q '^BENCH FAIL' $(ENTRY)/real.log && grep '^BENCH PASS' $(ENTRY)/real.log
+	$(call simulate,$(ENTRY)/pull.f,sched_tb,$(ENTRY)/pull.log,$(ENTRY_RUN) $(RTL_PERIOD))
+	grep '^BENCH FAIL reset entry, 4 cycles, slot in cycle 3: pull_ready high in cycle 3 of the reset' $(ENTRY)/pull.log
+	$(call simulate,$(ENTRY)/request.f,sched_tb,$(ENTRY)/request.log,$(ENTRY_RUN) $(RTL_PERIOD))
+	grep '^BENCH FAIL reset entry, 4 cycles, slot in cycle 3: req0_ready high in cycle 5 of the reset' $(ENTRY)/request.log

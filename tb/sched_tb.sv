@@ -1407,6 +1407,7 @@ module sched_tb;
     table_write_cuts(0, 8);
     busy_cuts(8);
     response_window();
+    reset_entry();
     clear_pool();
   endtask
 
@@ -1437,6 +1438,65 @@ module sched_tb;
                                   !last_response[11])) begin
         fail($sformatf("grant due in cycle %0d of a core reset did not leave", due + 1));
       end
+    end
+  endtask
+
+  // A core reset falls while every port holds valid high with legal
+  // stimulus. pull_ready may be high in the first PULL_ACCEPT cycles of the
+  // reset and reqN_ready in the first REQUEST_ACCEPT, and both stay low from
+  // there to the end of the sweep. The dispatch slot falls in the third cycle
+  // or in the second, depending on slot_third.
+  task automatic entry_trial(int length, bit slot_third);
+    string name = $sformatf("reset entry, %0d cycles, slot in cycle %0d", length, slot_third ? 3 : 2);
+    bit pull_open = 1'b0;
+    bit [3:0] request_open = '0;
+    longint slot = -1;
+
+    configure_worker(750, 13, 200);
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 24; n++) push_request(p, 13, n % 4, 100 + 700 * p);
+    end
+    for (int n = 0; n < 24; n++) push_pull(750, 1);
+
+    // ports accepting, and the phase of the slots
+    repeat (12) begin
+      core_step();
+      pull_open |= pull_ready;
+      request_open |= req_ready;
+      if (pull_ready) slot = cycle;
+    end
+    if (!pull_open || request_open != 4'hF) fail({name, ": ports not accepting before the reset"});
+
+    // the reset falls in the next cycle, whose third cycle is cycle + 3
+    if ((cycle + 3 - slot) % 2 != (slot_third ? 0 : 1)) core_step();
+    note(name);
+    core_reset_begin(length);
+
+    // one check a cycle, a quarter period after its opening edge
+    while (reset_rise == NEVER || cycle < reset_rise + SWEEP_CYCLES + REQUEST_RESUME) begin
+      int f = int'(cycle - reset_fall) + 1;
+      string at = $sformatf("in cycle %0d of the reset", f);
+      bit pull_closed = f > PULL_ACCEPT && (reset_rise == NEVER || cycle < reset_rise + SWEEP_CYCLES + PULL_RESUME);
+      if ($isunknown(pull_ready) || $isunknown(req_ready)) fail({name, ": ready unknown ", at});
+      if (f <= REQUEST_ACCEPT + 1 && !(pull_valid && &req_valid)) fail({name, ": valid low ", at});
+      if (pull_closed && pull_ready) fail({name, ": pull_ready high ", at});
+      for (int p = 0; p < 4; p++) begin
+        if (f > REQUEST_ACCEPT && req_ready[p]) fail($sformatf("%s: req%0d_ready high %s", name, p, at));
+      end
+
+      // stimulus withdrawn before the ports open again
+      if (reset_rise != NEVER && cycle == reset_rise + SWEEP_CYCLES) flush_stimulus();
+      core_step();
+    end
+    wait_sweep();
+    if (sb.pending() != 0 || sb.pulls.size() != 0) fail({name, ": scoreboard not cleared"});
+  endtask
+
+  task automatic reset_entry();
+    int lengths[2] = '{4, 11};
+    foreach (lengths[i]) begin
+      entry_trial(lengths[i], 1'b1);
+      entry_trial(lengths[i], 1'b0);
     end
   endtask
 
@@ -1927,6 +1987,94 @@ module sched_tb;
     drain();
   endtask
 
+  // Ties of key 0 between slices, taken in back-to-back slots. Of the slices
+  // that tie, the first counting up from the slice after the last pick wins,
+  // wrapping from 3 to 0. One pointer serves every service, so the pick that
+  // opens a trial is made for another service, and so are some of its picks.
+  localparam int TIE_SERVICE[2] = '{3, 14};
+  localparam int TIE_WORKER[2] = '{1810, 1811};
+
+  function automatic string slice_list(int slices[$]);
+    string text = "";
+    foreach (slices[i]) text = $sformatf("%s%0d", text, slices[i]);
+    return text;
+  endfunction
+
+  // counts[v][s] requests of service v in slice s, and total pulls, of which
+  // the first alternating alternate between the services
+  task automatic tie_trial(string name, int last, int counts[2][SLICES], int total, int alternating);
+    int left[2][SLICES] = counts;
+    int pulls[$];
+    int pointer = (last + 1) % SLICES;
+    int expected[$];
+    int granted[$];
+    longint grants_before;
+    longint start;
+
+    // the opening pick moves the pointer to last + 1
+    push_request(last, TIE_SERVICE[1], 0, 0);
+    wait_traffic_idle();
+    wait_cycles(SUMMARY_AGE + 2);
+    grants_before = sb.grants;
+    push_pull(TIE_WORKER[1], 1);
+    wait_traffic_idle();
+    if (sb.grants != grants_before + 1 || last_response[13:12] != 2'(last)) fail({name, ": opening pick not granted"});
+
+    for (int v = 0; v < 2; v++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int n = 0; n < counts[v][s]; n++) push_request(s, TIE_SERVICE[v], 0, 0);
+      end
+    end
+    wait_traffic_idle();
+    wait_cycles(SUMMARY_AGE + 2);
+
+    for (int n = 0; n < total; n++) pulls.push_back(n < alternating ? n % 2 : 0);
+    foreach (pulls[n]) begin
+      int v = pulls[n];
+      int winner = -1;
+      for (int k = 0; k < SLICES && winner < 0; k++) begin
+        if (left[v][(pointer + k) % SLICES] > 0) winner = (pointer + k) % SLICES;
+      end
+      if (winner < 0) fail({name, ": more pulls than requests"});
+      expected.push_back(winner);
+      left[v][winner]--;
+      pointer = (winner + 1) % SLICES;
+    end
+
+    logged_responses.delete();
+    logged_pull_cycles.delete();
+    logging = 1'b1;
+    start = cycle + 4;
+    foreach (pulls[n]) push_pull(TIE_WORKER[pulls[n]], 1, start);
+    wait_traffic_idle();
+    logging = 1'b0;
+
+    if (logged_responses.size() != pulls.size()) begin
+      fail($sformatf("%s: %0d responses to %0d pulls", name, logged_responses.size(), pulls.size()));
+    end
+    foreach (logged_responses[n]) begin
+      if (!logged_responses[n][11]) fail($sformatf("%s: pull %0d not granted", name, n));
+      if (n > 0 && logged_pull_cycles[n] != logged_pull_cycles[n - 1] + 2) begin
+        fail($sformatf("%s: pull %0d not in the next slot", name, n));
+      end
+      granted.push_back(int'(logged_responses[n][13:12]));
+    end
+    if (granted != expected) begin
+      fail($sformatf("%s: grants from slices %s, expected %s", name, slice_list(granted), slice_list(expected)));
+    end
+  endtask
+
+  task automatic tie_order();
+    configure_worker(TIE_WORKER[0], TIE_SERVICE[0], 255);
+    configure_worker(TIE_WORKER[1], TIE_SERVICE[1], 255);
+    tie_trial("tie of slices 0 and 1 after a pick in slice 1", 1, '{'{8, 8, 0, 0}, '{0, 0, 0, 0}}, 16, 0);
+    tie_trial("tie of slices 0, 2 and 3 after a pick in slice 0", 0, '{'{5, 0, 5, 3}, '{0, 0, 0, 0}}, 13, 0);
+    tie_trial("tie of slices 1, 2 and 3 after a pick in slice 3", 3, '{'{0, 5, 5, 5}, '{0, 0, 0, 0}}, 15, 0);
+
+    // each pick of service 14 in slice 3 sends the pointer back to slice 0
+    tie_trial("tie of slices 1 and 2 between picks of another service", 2, '{'{0, 4, 4, 0}, '{0, 0, 0, 4}}, 12, 8);
+  endtask
+
   function automatic int key_size(int key);
     case (key % 4)
       0: return 100;
@@ -1994,6 +2142,7 @@ module sched_tb;
     service_change_keeps_credit();
     trickle();
     rotation();
+    tie_order();
     every_row();
     every_queue();
     run_case_file("counts.mem");
@@ -2246,6 +2395,8 @@ module sched_tb;
       "directed": directed();
       "random": random_run();
       "powerup": powerup();
+      "tie_order": tie_order();
+      "reset_entry": reset_entry();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();

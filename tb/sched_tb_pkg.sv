@@ -14,10 +14,10 @@ package sched_tb_pkg;
   localparam int LATENCY = 10;
 
   // Cycle reset_fall ends with the first clk edge at which rst_n is low. A
-  // pull may still be accepted in the first three cycles from there, a
-  // request in the first five.
-  localparam int PULL_ACCEPT = 3;
-  localparam int REQUEST_ACCEPT = 5;
+  // pull may still be accepted in the first two cycles from there, a request
+  // in the first four.
+  localparam int PULL_ACCEPT = 2;
+  localparam int REQUEST_ACCEPT = 4;
 
   // a response due in the first three cycles of a core reset leaves, and none later
   localparam int RESPONSE_STOP = 3;

@@ -3,6 +3,7 @@ module sched_input_buffer
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_next,
   input  logic                 scan_en,
   input  logic                 req_valid,
   input  logic [DESC_BITS-1:0] req_data,
@@ -38,9 +39,10 @@ module sched_input_buffer
 
   // ready counts a transfer in this cycle as accepted, because the upstream
   // sees ready one cycle late. every request that can arrive then finds a
-  // free slot and a free entry.
+  // free slot and a free entry. ready falls with rst_next, the slice's reset
+  // a cycle before rst, so that it is low in every cycle in which rst is high.
   assign pending = remaining + {1'b0, req_ready};
-  assign ready_next = ~rst & ((pending == 2'd0) ? spare_one : (pending == 2'd1) ? spare_two : 1'b0);
+  assign ready_next = ~rst & ~rst_next & ((pending == 2'd0) ? spare_one : (pending == 2'd1) ? spare_two : 1'b0);
 
   always_ff @(posedge clk) begin
     valid_in <= req_valid;

@@ -143,6 +143,7 @@ module sched_slice
   sched_input_buffer u_input (
     .clk(clk),
     .rst(rst),
+    .rst_next(~rst_n),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_data(req_data),

@@ -114,21 +114,28 @@ module sched_dispatcher
   logic [WORKER_BITS-1:0]  slot_worker;
   logic [SERVICE_BITS-1:0] slot_service;
 
+  logic                    pull_ready_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_pull <= 1'b0;
       slot_retry <= 1'b0;
       slot_access <= 1'b0;
-      pull_ready <= 1'b0;
+      pull_ready_q <= 1'b0;
     end else if (~even) begin
       slot_pull <= take_pull;
       slot_retry <= take_retry;
       slot_access <= take_access;
-      pull_ready <= take_pull;
+      pull_ready_q <= take_pull;
     end else begin
-      pull_ready <= 1'b0;
+      pull_ready_q <= 1'b0;
     end
   end
+
+  // ready is low in every cycle in which the synchronized reset is high. The
+  // register cannot fall a cycle earlier: the reset's first synchronizer
+  // stage may feed nothing but the second.
+  assign pull_ready = pull_ready_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (~even & take_retry) begin

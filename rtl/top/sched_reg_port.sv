@@ -87,9 +87,11 @@ module sched_reg_port (
   end
 
   // crossings
+  // The request's synchronizer is not cleared by the core reset, so that the
+  // core side sees the request as it is during and right after such a reset.
   sched_sync u_request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .async_in(request),
     .sync_out(request_sync)
   );
@@ -118,9 +120,7 @@ module sched_reg_port (
   // the request flop still in its start state, since the management reset
   // may not yet have acted. Such a core reset leaves the core side waiting
   // until the management reset has ended, as the core clock sees it, and the
-  // request is low. The request synchronizer is itself cleared by the core
-  // reset, so the wait relies on mgmt_rst_n staying low for its minimum
-  // length, by which the request flop has been cleared.
+  // synchronized request is low.
   always_ff @(posedge clk) begin
     if (rst) begin
       mgmt_wait <= mgmt_rst_core;
@@ -135,9 +135,12 @@ module sched_reg_port (
   // An access that has taken its slot always completes. If the request fell
   // meanwhile (management reset), it is not acknowledged. The request stays
   // low for a whole management reset, far longer than an access takes, so
-  // it cannot rise again before the access completes.
+  // it cannot rise again before the access completes. An acknowledged access
+  // stays acknowledged through a core reset until the synchronized request
+  // is low, so that it is made once and its read data stay as they are; a
+  // core reset clears the core side in every other state.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst & (core_state != CORE_ACK)) begin
       core_state <= CORE_IDLE;
       core_ack <= 1'b0;
     end else begin

@@ -11,13 +11,22 @@ module sched_slice_pick
 
   // Lowest rank wins. Of equal ranks, the slice met first going up from the
   // pointer wins, so exactly one bit of winner is set when any slice has a
-  // request.
+  // request. A slice's distance from the pointer is an unsigned 2-bit number,
+  // so that the search runs pointer, pointer + 1, ... and wraps from 3 to 0.
+  logic [3:0][1:0] distance;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      distance[i] = 2'(unsigned'(i)) - pointer;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       winner[i] = ~rank[i][KEY_BITS];
       for (int j = 0; j < 4; j++) begin
         if (j != i) begin
-          if (2'(i - int'(pointer)) < 2'(j - int'(pointer))) begin
+          if (distance[i] < distance[j]) begin
             winner[i] &= rank[i] <= rank[j];
           end else begin
             winner[i] &= rank[i] < rank[j];

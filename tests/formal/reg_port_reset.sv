@@ -11,7 +11,10 @@ module reg_port_reset
   parameter int LEAD = 2,
   parameter bit SINGLE = 1'b0,
   parameter int RATIO = 4,
-  parameter bit PATCHED = 1'b1
+  parameter bit PATCHED = 1'b1,
+  parameter bit ACK_RESET = 1'b0,
+  parameter bit HOLD = 1'b0,
+  parameter bit ONCE = 1'b1
 ) (
   input logic        clk,
   input logic        mgmt_clk,
@@ -22,8 +25,10 @@ module reg_port_reset
   input logic [15:0] reg_addr,
   input logic [31:0] reg_wdata,
   input logic        access_start,
+  input logic        access_step,
   input logic        access_done,
-  input logic [31:0] access_rdata
+  input logic        counter_read,
+  input logic [31:0] read_value
 );
 
   logic        core_rst;
@@ -35,32 +40,53 @@ module reg_port_reset
   logic        access_write;
   logic [15:0] access_address;
   logic [31:0] access_wdata;
+  logic [31:0] access_rdata;
 
   sched_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst(core_rst));
   sched_reset_sync u_mgmt_reset (.clk(mgmt_clk), .rst_n(mgmt_rst_n), .rst(mgmt_rst));
   sched_reset_sync u_mgmt_reset_core (.clk(clk), .rst_n(mgmt_rst_n), .rst(mgmt_rst_core));
 
+  // port under proof
+  // With PATCHED clear the port of release 1.0.1 is taken, and with
+  // ACK_RESET set the port whose core reset also clears an acknowledged
+  // access and the request synchronizer.
+  localparam int PORT = !PATCHED ? 0 : ACK_RESET ? 2 : 1;
+
   generate
-    if (PATCHED) begin : g_port
-      sched_reg_port u_reg_port (
-        .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
-        .mgmt_rst_core(mgmt_rst_core), .scan_en(1'b0),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
-        .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-        .access_pending(access_pending), .access_write(access_write),
-        .access_address(access_address), .access_wdata(access_wdata),
-        .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
-      );
-    end else begin : g_port
-      sched_reg_port_frozen u_reg_port (
-        .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst), .scan_en(1'b0),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
-        .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-        .access_pending(access_pending), .access_write(access_write),
-        .access_address(access_address), .access_wdata(access_wdata),
-        .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
-      );
-    end
+    case (PORT)
+      1: begin : g_port
+        sched_reg_port u_reg_port (
+          .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
+          .mgmt_rst_core(mgmt_rst_core), .scan_en(1'b0),
+          .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+          .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+          .access_pending(access_pending), .access_write(access_write),
+          .access_address(access_address), .access_wdata(access_wdata),
+          .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
+        );
+      end
+      2: begin : g_port
+        sched_reg_port_ack_reset u_reg_port (
+          .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
+          .mgmt_rst_core(mgmt_rst_core), .scan_en(1'b0),
+          .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+          .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+          .access_pending(access_pending), .access_write(access_write),
+          .access_address(access_address), .access_wdata(access_wdata),
+          .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
+        );
+      end
+      default: begin : g_port
+        sched_reg_port_frozen u_reg_port (
+          .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst), .scan_en(1'b0),
+          .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+          .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+          .access_pending(access_pending), .access_write(access_write),
+          .access_address(access_address), .access_wdata(access_wdata),
+          .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
+        );
+      end
+    endcase
   endgenerate
 
   // edges
@@ -119,9 +145,51 @@ module reg_port_reset
   always @* if (!first && mgmt_rst_n && !mgmt_rst_n_q) assume (mgmt_low >= 4'd4);
   always @* if (!first && rst_n && !rst_n_q && !SINGLE) assume (mgmt_acted || mgmt_low_core >= 4'(LEAD));
   always @* if (SINGLE) assume (rst_n || mgmt_rst_n);
-  always @* if (SINGLE && core_acted) assert (!wait_probe);
+  always @* if (SINGLE && core_acted) single_wait: assert (!wait_probe);
   always @* if (!first && rst_n != rst_n_q) assume (!clk_rise);
   always @* if (!first && mgmt_rst_n != mgmt_rst_n_q) assume (!clk_rise && !mgmt_rise);
+
+  // dispatcher and register file
+  // An access starts only while it is pending and is dropped by the core
+  // reset. Its single step and then its end come at most LATENCY cycles
+  // of clk after the start (3 and 12 cycles in the dispatcher). The read
+  // data take a new value at every step, and again at the end of a counter
+  // read.
+  localparam int LATENCY = 12;
+
+  logic       access_busy;
+  logic       access_stepped;
+  logic [3:0] access_age;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      access_busy <= 1'b0;
+    end else if (access_start) begin
+      access_busy <= 1'b1;
+    end else if (access_done) begin
+      access_busy <= 1'b0;
+    end
+
+    if (access_start) begin
+      access_stepped <= 1'b0;
+      access_age <= 4'd0;
+    end else begin
+      if (access_step) access_stepped <= 1'b1;
+      if (access_busy && access_age != 4'd15) access_age <= access_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_step || (access_done && counter_read)) access_rdata <= read_value;
+  end
+
+  always @* begin
+    assume (!access_start || access_pending);
+    assume (!access_step || (access_busy && !access_stepped && !core_rst));
+    assume (!access_done || (access_busy && access_stepped && !core_rst));
+    if (access_busy && !core_rst && !access_stepped && access_age == 4'(LATENCY - 2)) assume (access_step);
+    if (access_busy && !core_rst && access_age == 4'(LATENCY - 1)) assume (access_done);
+  end
 
   // real requests
   // A request counts once the management side has taken reg_req after its
@@ -140,24 +208,87 @@ module reg_port_reset
   end
 
   always @* begin
-    if (!SINGLE && core_acted && !core_rst && access_pending && !accepted_q) assert (real_request);
-    if (!SINGLE && !first && mgmt_acted && reg_ack && !reg_ack_q) assert (real_request);
+    if (!HOLD && !SINGLE && core_acted && !core_rst && access_pending && !accepted_q) real_access: assert (real_request);
+    if (!HOLD && !SINGLE && !first && mgmt_acted && reg_ack && !reg_ack_q) real_answer: assert (real_request);
   end
 
-  // The wait flop and the synchronized request are tied to these two by
-  // the script after flattening, since the parser takes no hierarchical names.
+  // Flops of the port are tied to these probes by the script after
+  // flattening, since the parser takes no hierarchical names.
   (* keep *) logic wait_probe;
   (* keep *) logic request_sync_probe;
+  (* keep *) logic request_probe;
+  (* keep *) logic core_ack_probe;
+  (* keep *) logic ack_sync_probe;
 
   always @* begin
-    if (PATCHED && core_acted && !core_rst && !mgmt_rst_core && request_sync_probe) assert (!wait_probe);
+    if (!HOLD && PATCHED && core_acted && !core_rst && !mgmt_rst_core && request_sync_probe) wait_clear: assert (!wait_probe);
   end
 
   // reachability of the cases above
   always @* begin
-    cover (core_acted && !core_rst && access_pending && !accepted_q && real_request);
-    cover (core_acted && !core_rst && wait_probe && request_sync_probe);
-    cover (core_acted && mgmt_acted && reg_ack && !reg_ack_q);
+    if (!HOLD) begin
+      cover (core_acted && !core_rst && access_pending && !accepted_q && real_request);
+      cover (core_acted && !core_rst && wait_probe && request_sync_probe);
+      cover (core_acted && mgmt_acted && reg_ack && !reg_ack_q);
+    end
+  end
+
+  // acknowledge window
+  // The window opens when core_ack rises while the request flop is set,
+  // once both resets have acted, and closes when the request flop falls.
+  // Until then the read data must keep the value they had at the
+  // acknowledge, and no further access may start.
+  logic        core_ack_q;
+  logic        ack_sync_q;
+  logic        request_q;
+  logic        request_clean = 1'b0;
+  logic        window = 1'b0;
+  logic        window_reset = 1'b0;
+  logic        window_ack = 1'b0;
+  logic [31:0] held_rdata;
+
+  wire ack_rise = core_ack_probe && !core_ack_q && request_probe && core_acted && mgmt_acted;
+
+  always @($global_clock) begin
+    core_ack_q <= core_ack_probe;
+    ack_sync_q <= ack_sync_probe;
+    request_q <= request_probe;
+    if (!request_probe) begin
+      request_clean <= 1'b0;
+      window <= 1'b0;
+      window_reset <= 1'b0;
+      window_ack <= 1'b0;
+    end else begin
+      if (!request_q && core_acted && mgmt_acted) request_clean <= 1'b1;
+      if (!window && ack_rise) begin
+        window <= 1'b1;
+        held_rdata <= access_rdata;
+      end
+      if (window && core_rst) window_reset <= 1'b1;
+      if (window && ack_sync_probe && !ack_sync_q) window_ack <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (HOLD && window && request_probe) begin
+      read_hold: assert (access_rdata == held_rdata);
+      if (reg_ack && !reg_ack_q) read_answer: assert (reg_rdata == held_rdata);
+      if (ONCE) access_once: assert (!access_start);
+    end
+  end
+
+  // core reset around the acknowledge
+  // Each cover takes a request made after both resets have acted, and the
+  // last two an answer that passed the acknowledge synchronizer after the
+  // window opened.
+  always @* begin
+    if (HOLD) begin
+      cover (ack_rise && request_clean && !rst_n);
+      cover (ack_rise && request_clean && core_rst && !core_rst_q);
+      cover (window && request_clean && core_rst && !core_rst_q);
+      cover (window && request_clean && window_reset && window_ack && reg_ack && !reg_ack_q);
+      cover (window && request_clean && window_reset && window_ack && !request_probe);
+    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
-// The register port before (sched_reg_port_frozen, renamed from rtl/) and
-// after the reset fix (sched_reg_port from build/eco/src), side by side on the
-// same pins, each with its own reset synchronizers and core-side responder.
+// The register port before (sched_reg_port_frozen, from
+// tests/formal/sched_reg_port_frozen.sv) and after the reset fix
+// (sched_reg_port, from rtl/top/sched_reg_port.sv), side by side on the same
+// pins, each with its own reset synchronizers and core-side responder.
 module reg_port_side #(
   parameter bit PATCHED = 1'b1
 ) (
