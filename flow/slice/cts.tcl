@@ -114,6 +114,27 @@ foreach port [$block getBTerms] {
       -buffer_name [string map {[ _ ] {}} [$port getName]]_buffer -net_name [string map {[ _ ] {}} [$port getName]]_chain
   }
 }
+# a buffer after each input that meets logic
+# The slice's inputs go straight to port registers, but rst_n also ends the
+# request port's ready a cycle ahead of the slice's reset register.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] eq "clk"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name ${name}_buffer \
+      -net_name ${name}_port
+    puts "input buffer: [$port getName]"
+  }
+}
 global_connect
 detailed_placement
 
