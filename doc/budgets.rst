@@ -153,18 +153,8 @@ Clock latency and skew
      - 62.5 ps
 
 The registers include the spare flops, 22 in the slice and 21 at the top,
-which the tree clocks like every other. After the late change (run 50) the
-slice's mean latency is 195.7 ps, its skew 44.9 ps and its port registers
-lie within 23.8 ps of the mean.
-
-The reset fix uses three spare flops, which the tree already clocks, and
-changes no cell of the top (run 51). The top's mean latency stays 382.1 ps,
-its skew 18.4 ps, and its port registers lie within 5.8 ps of the mean. Its
-own setup slack at SS is +26.6 ps and its hold slack at FF +8.1 ps (+22.5
-and +8.1 ps before), and flat timing across both levels gives +36.4 ps of
-setup at SS and +8.0 ps of hold at FF. The port budgets are unchanged.
-Release 1.2 gave 372.7 ps of mean latency at the top and 203.8 ps in the
-slice.
+which the tree clocks like every other. Release 1.2 gave 372.7 ps of mean
+latency at the top and 203.8 ps in the slice.
 
 The top's tree reaches the slices' clock pins early by the insertion delay
 of the slices' timing views. In release 1.1 the slices' registers still
@@ -204,10 +194,7 @@ the top, because the two drops add.
      - 224.2 mW in all
      -
 
-After the late change the slice's drop is unchanged (0.48% on the worst
-rail) and its power is 51.7 mW (run 50). The reset fix leaves the top's drop
-at 1.46% on the worst rail and its power at 224.2 mW (run 51). The drops are
-those of release 1.2 to within 0.01 points.
+The drops are those of release 1.2 to within 0.01 points.
 
 The slice's power includes 30 mW of macros (6 mW for each payload macro and
 3 mW for each other macro). The top's total counts each slice with its own

@@ -8,10 +8,10 @@ R3-2 from the review of changes made while the RTL was written, R4-1 from
 the flat timing of both levels after RTL freeze, R4-2 from a simulation
 probe of the bucket table after RTL freeze, and R4-3 and R4-4 from tracing
 the simulator's reset failures and from a power-up probe, both after the
-late change. R5-1 to R5-10 come from the review of the reset fix of release
-1.1, at the end. Each
-row gives the failing case, its severity, the fix now in Plan and Interface (or
-the reason for none), and the testbench run or sign-off item that covers it.
+late change. R5-1 to R5-10 come from the review of the reset fix, made for
+release 1.1, at the end. Each row gives the failing case, its severity, the
+fix now in Plan and Interface (or the reason for none), and the testbench run
+or sign-off item that covers it.
 Each serious finding and each case of the second review has a directed case
 in ``+test=directed``, except R4-4, whose cases are the episodes of
 ``+test=powerup``.
@@ -238,9 +238,8 @@ in ``+test=directed``, except R4-4, whose cases are the episodes of
        it. The fourth fakeram7_256x34 of each slice serves no function, and
        three banks would serve the same traffic.
      - minor
-     - None in this release. The RTL was frozen before the finding, and the
-       late change is the only change taken after it. Removing the bank
-       changes the slice's floorplan, so it is left to a later revision.
+     - None. Removing the bank changes the slice's macros and floorplan, so
+       it is left to a later revision.
      - not covered: the capped-counts cases (``counts.mem``) write only
        banks 0 to 2, as the finding expects
    * - R4-3
@@ -248,16 +247,17 @@ in ``+test=directed``, except R4-4, whose cases are the episodes of
        design take such a change at that edge, and the project's simulator,
        as the language standard says, at the next one. The reset windows of
        the interface were set to what Verilator showed, one cycle short of the
-       RTL: a pull is still accepted in the third cycle of a core reset and a
-       request in the fifth, and both are discarded. The simulator therefore
+       RTL of that time, which still accepted a pull in the third cycle of a
+       core reset and a request in the fifth, and discarded both. The simulator therefore
        failed the resets, errors and crossings runs, and grant_rate failed in
        it because random draws inside call arguments were taken in another
        order.
      - minor
-     - Interface, "Resets" gives the RTL's windows, which the RTL has always
-       had. The testbench changes each reset a quarter period after an edge,
-       checks every window at its exact end, and draws its random values in
-       a fixed order. Every run passes in both simulators.
+     - Interface, "Resets" gives the RTL's windows. The testbench changes
+       each reset a quarter period after an edge and draws its random values
+       in a fixed order, and every run passes in both simulators. Its bounds
+       on the acceptance windows are a cycle looser than the current RTL's
+       (Verification, "Known weaknesses").
      - ``+test=resets``, ``+test=crossings``, ``+test=errors``, the start
        orders of every run
    * - R4-4
@@ -271,24 +271,21 @@ in ``+test=directed``, except R4-4, whose cases are the episodes of
        credit survives a configuration write. ``reg_ack`` can rise without
        ``reg_req``.
      - serious
-     - Release 1.1 (Plan, "Reset fix (release 1.1)"): a synchronizer of
+     - The reset fix (Plan, "Register port"): a synchronizer of
        ``mgmt_rst_n`` on ``clk`` and a wait flop in the register port. A
        core reset that ends while ``mgmt_rst_n`` is low leaves the core side
        waiting until the management reset has ended and the request is low.
        Interface, "Resets" keeps one rule at power-up, that ``mgmt_rst_n``
        falls at least two cycles of ``clk`` before ``rst_n`` rises, because
        without a power-on reset no logic can tell the request flop's start
-       state from a request. Releases 1.0 and 1.0.1 keep their stricter rule
-       and the software writes of the integration notes.
-     - ``+test=powerup`` (release 1.1), which fails on the RTL of release
-       1.0.1 (``make powerup-fails``), with the whole state compared by
-       backdoor (``make powerup-backdoor``); the proofs of ``make
-       reset-proofs``; the review below
+       state from a request.
+     - ``+test=powerup``; at commit a53a6b3 also ``make powerup-fails``,
+       ``make powerup-backdoor`` and ``make reset-proofs``; the review below
 
 Review of the reset fix
 -----------------------
 
-The reset fix of release 1.1 changes the architecture of the register port,
+The reset fix changes the architecture of the register port,
 so it had an independent review: a review of the RTL patch alone, by a
 reviewer with no part in the fix's design, made before the top's ECO existed.
 The review worked the reset orders through the RTL, and backed its claims by
@@ -312,14 +309,14 @@ is now ``make reset-proofs``, and the other two are kept as probes in
        fix.
      - serious
      - The review saw the RTL patch before the ECO stage was written. The
-       patched top is now the ECO on the routed top of 1.0.1, proved equal
-       to the patched RTL, and ``sched_top_eco`` reads it.
+       fix is now part of the RTL, and ``sched_top`` is built and signed off
+       from it.
    * - R5-2
      - Interface, the integration notes, Plan and this review still gave the
        rule of release 1.0.1.
      - minor
-     - Interface, "Resets" and "Both resets in release 1.1", the integration
-       notes and Plan now give both rules, each with its release.
+     - Interface, "Resets", the integration notes and Plan give the rule of
+       the fixed port.
    * - R5-3
      - The fix needs ``mgmt_rst_n`` to fall 2 cycles of ``clk`` before
        ``rst_n`` rises, not 4 cycles of ``mgmt_clk`` of overlap, which the
@@ -355,22 +352,22 @@ is now ``make reset-proofs``, and the other two are kept as probes in
        minimum length, since the core reset itself clears the request
        synchronizer.
      - note
-     - The RTL comment says so.
+     - The core reset no longer clears the request synchronizer, so the wait
+       ends on the request as it is.
    * - R5-8
      - Single resets are unchanged except when the two pins are low within
        about one cycle of ``clk`` of each other, where a pending request can
        be dropped instead of made. Interface allows both outcomes.
      - note
-     - Interface, "Both resets in release 1.1" states the exception. The
-       port bench found no difference at the ports in 9,000 accesses with
+     - Interface, "Resets" states the exception. The port bench found no difference at the ports in 9,000 accesses with
        2,246 core resets and 2,165 management resets alone.
    * - R5-9
      - ``mgmt_rst_n`` now reaches the port by two routes, which meet only
        after the request has been cleared. The proof holds with
        ``mgmt_clk`` as fast as ``clk``.
      - note
-     - None needed. ``u_mgmt_reset_core`` is placed by the ECO beside its
-       loads, and its input path meets the maximum delay of the reset ports.
+     - None needed. The input path of ``u_mgmt_reset_core`` is bounded by
+       the maximum delay of the reset ports.
    * - R5-10
      - After a scan test the synchronizers hold shifted data, so both
        resets must be applied as at power-up. The three new flops are fault

@@ -6,7 +6,9 @@ which contains four instances of the hardened partition ``sched_slice``. The
 block is 305.75 x 397.44 um, taller than wide, and sits with its west edge
 toward the ingress pipes and its east edge toward the egress credit path and
 the traffic manager. It runs at 800 MHz at the slow corner (SS, 0.63 V,
-100 C). The meaning of each port is given in Interface, "Top ports".
+100 C). A 900 MHz grade of the same function, built from the same RTL, keeps
+the outline, pins, pin order and bumps and drops into the same place. The
+meaning of each port is given in Interface, "Top ports".
 
 Ports and budgets
 -----------------
@@ -77,7 +79,7 @@ Input           Period or minimum length        Inside the block
 ``mgmt_clk``    10 ns, asynchronous to ``clk``  register port only
 ``rst_n``       4 cycles of ``clk``             two-flop synchronizer on ``clk``
 ``mgmt_rst_n``  4 cycles of ``mgmt_clk``        two-flop synchronizer on ``mgmt_clk``, and
-                                                from release 1.1 a second one on ``clk``
+                                                a second one on ``clk``
 ==============  ==============================  ============================================
 
 The clock tree's insertion delay at ``clk`` and ``mgmt_clk`` is given in the
@@ -91,23 +93,22 @@ which is the reference of the port budgets.
 
 Both resets are sampled by synchronizers, and all registers reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
-clock must therefore run while its reset is low. The minimum lengths above are
-those of Interface, "Resets". In release 1.1, ``mgmt_rst_n`` is also sampled
-on ``clk`` (a two-flop synchronizer of its own), so both resets may be
-applied together at their minimum lengths in any order of their edges. At
-power-up, ``mgmt_rst_n`` must fall at least two cycles of ``clk`` before
-``rst_n`` rises. Only the management reset clears the register port's
-request flop, and no logic can tell that flop's start state from a request
-without a power-on reset, so a core that leaves reset before the management
-reset has been applied can take it as an access to an unknown address. In
-releases 1.0 and 1.0.1 the rule is stricter: ``rst_n`` must stay low until
-``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``. After
-power-up a reset may be applied alone or together with the other, in any
-order. A scan test leaves the reset synchronizers and the request flop with
-shifted data, so after it both resets must be applied as at power-up. A
-register access that is never acknowledged after a broken reset rule (for
-example a management reset while ``mgmt_clk`` is stopped) is ended by a
-management reset with ``mgmt_clk`` running.
+clock must therefore run while its reset is low. ``mgmt_clk`` may stop while
+the register port is idle (``reg_req`` and ``reg_ack`` low). The minimum
+lengths above are those of Interface, "Resets". ``mgmt_rst_n`` is also
+sampled on ``clk``, so both resets may be applied together at their minimum
+lengths in any order of their edges. At power-up, ``mgmt_rst_n`` must fall at
+least two cycles of ``clk`` before ``rst_n`` rises. Only the management reset
+clears the register port's request flop, and no logic can tell that flop's
+start state from a request without a power-on reset, so a core that leaves
+reset before the management reset has been applied can take it as an access
+to an unknown address. After power-up a reset may be applied alone or
+together with the other, in any order. A scan test leaves the reset
+synchronizers and the request flop with shifted data, so after it both
+resets must be applied as at power-up. A register access that is never
+acknowledged after a broken reset rule (for example a management reset while
+``mgmt_clk`` is stopped) is ended by a management reset with ``mgmt_clk``
+running.
 
 Where a system cannot keep the power-up rule, software must, after both
 resets and before any pull or worker write, write 0 to the error injection
@@ -149,14 +150,11 @@ The chains pass through inverting scan flops (SDFHx1), so a pattern can come
 out inverted. Chain lengths and inversions are given by the layout's scan
 report (``build/sched_top/reports/scan_chains.txt``). The chains are stitched
 by leaf of the clock tree, so their lengths follow the tree, and they hold
-the spare flops. In the frozen design of release 1.3 slice chains 0 to 3
-hold 942, 945, 968 and 912 flops, and chain 1 inverts. At the top, chains 16
-to 18 hold 1,087, 1,096 and 1,077 flops, chains 16 and 18 invert, and chain
-19 holds 86 (run 49). The late change and the reset fix keep every chain as
-built, with the removed flops and the used spare flops in them, so the
-patched design's chains are the frozen design's.
-A chip-level chain that joins chain 19 to a
-``clk`` chain needs a lockup latch at that junction.
+the spare flops. In the layout of release 1.3 slice chains 0 to 3 hold 942,
+945, 968 and 912 flops, and chain 1 inverts. At the top, chains 16 to 18
+hold 1,087, 1,096 and 1,077 flops, chains 16 and 18 invert, and chain 19
+holds 86 (run 49). A chip-level chain that joins chain 19 to a ``clk`` chain
+needs a lockup latch at that junction.
 
 Power
 -----
@@ -173,32 +171,24 @@ bumps. Any drop ahead of the bumps is outside this budget.
 
 The 34 macros are estimated at 130 mW at 800 MHz. The block's total power,
 from the workload run on the final netlist, is 224.2 mW (run 49, an estimate
-that rests on the typical-only fakeram views), and 224.2 mW patched (run
-51). Each slice draws 51.7 mW, before and after the late change.
+that rests on the typical-only fakeram views). Each slice draws 51.7 mW.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, as frozen and as patched
-(the slice by the late change, the top by the reset fix of release 1.1),
-under ``build/handoff/frozen/`` and ``build/handoff/eco/``,
-one folder for each level, and lists every file with its SHA-256 and the
-commit in ``build/handoff/MANIFEST``. From release 1.4 it also writes the
-views of the 900 MHz grade under ``build/handoff/900/`` (``make GRADE=900
-handoff-grade``): the same views of both levels, whose SDC files are the
-project's constraints headed by the grade's settings (``SCHED_PERIOD_PS``
-1111, ``SCHED_PULL_HOLD_PS`` 10), so that a reader of the SDC alone gets the
-grade's period and budgets. The grade's slice and top keep the 800 MHz
-grade's outlines, pins, pin order and bumps, and drop into the same top and
-package; the grade has no ECO, so it has no changed masks or spare map.
+The hand-off holds two sets of views, one for each grade, under
+``build/handoff/800/`` and ``build/handoff/900/``. Each set holds the views
+of both levels, one folder for each level, and a ``MANIFEST`` that lists
+every file with its SHA-256 and the commit. The SDC files of the 900 MHz set are the project's constraints headed by the
+grade's settings (``SCHED_PERIOD_PS`` 1111, ``SCHED_PULL_HOLD_PS`` 10), so
+that a reader of the SDC alone gets the grade's period and budgets.
 
 ==================  ==========================================================
 View                Contents
 ==================  ==========================================================
 GDS                 the final layout, with the slices merged into the top
 DEF                 the final placed and routed layout of the level, the
-                    slices as blocks at the top (from the commit after
-                    release 1.4's; release 1.4's hand-off has none)
+                    slices as blocks at the top
 LEF                 outline, pins and obstructions
 Liberty             timing view at the slow, typical and fast corners, each
                     written in a session of its own corner from the
@@ -208,33 +198,16 @@ SPEF                extracted parasitics at the slow, typical and fast
                     corners (one set of extraction rules, so the files
                     differ only in name)
 SDC                 constraints for the functional and the shift mode
-database            the final layout database; for each patched level, the
-                    database that its ECO wrote
-changed masks       for each patched level, every GDS layer that differs
-                    from its base by XOR, with the area of difference
-                    (``NAME_changed_masks.txt``)
-spare map           for each patched level, each used spare with the ECO
-                    cell it takes and its connection length, the pins held
-                    constant, the cells retired in place and the free spares
-                    by kind (``NAME_spare_map.txt``, ``NAME_used_spares.txt``)
-base picture        for each patched level, the base layout with its spares
-                    marked and the used ones highlighted
-                    (``NAME_base_spares.png``)
+database            the final layout database
 ==================  ==========================================================
-
-The changed-mask list is a view for the mask order, not a sign-off check.
-Layers below M1 (well, fin, gate, gate cut, active, local interconnect, V0
-and the implant and Vt layers) are base layers, M1 to M9 and the pad are
-metal, and V1 to V9 are cuts. Pin, label and text datatypes hold no mask and
-are listed apart.
 
 The Liberty and LEF of ``sched_slice`` are those that the top was built and
 signed off with. The views carry the clock insertion delay from the clock
 pin to the registers as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, and the top's tree meets the slices' clock pins early by that amount.
 The slices are placed unmirrored in the top's west column, ``u_slice0`` at
-the north and ``u_slice3`` at the south, with 5.4 um channels between them. Their pins face the top's logic on the
-east edge and the request ports on the west edge, and their supply pins on
+the north and ``u_slice3`` at the south, with 5.4 um channels between them.
+Their pins face the top's logic on the east edge and the request ports on the west edge, and their supply pins on
 M6 are joined by the top's M7 straps.
 
 Spare cells
@@ -243,13 +216,12 @@ Spare cells
 Both levels carry a pool of spare cells in their base layers (Plan, "Spare
 cells"): 22 islands in the slice and 21 at the top, each with one cell of
 every kind and a tie-low cell, named ``spare_iNNN_KIND``. A later fix that
-uses them changes metal and vias alone, as the late change and the reset fix
-of release 1.3 do. Unused spares have their inputs on their island's tie net
-and no output net, and the spare flops are clocked by ``clk`` and sit in the
-scan chains, so that the chains are longer than the design's registers: 3,767
-flops in the slice's 4 chains and 3,346 in the top's own 4. A spare that a
-change uses keeps its name, so the reset fix's three registers appear in the
-patched top's netlist as spare flops, which the spare map names.
+uses them changes metal and vias alone (Plan, "Metal-only changes"). No
+spare is used in the delivered layouts. Unused spares have their inputs on
+their island's tie net and no output net, and the spare flops are clocked by
+``clk`` and sit in the scan chains, so that the chains are longer than the
+design's registers: 3,767 flops in the slice's 4 chains and 3,346 in the
+top's own 4. A spare that a later change uses keeps its name.
 
 The fakeram macros have no layout in the PDK, so the GDS holds them as empty
 cells, and DRC and LVS take them at their LEF pins. Their timing and power
@@ -257,49 +229,11 @@ rest on the typical-only Liberty views, derated by 10% early and late at
 every corner, so the slacks of paths through them, the power and the IR drop are
 estimates. The chip must supply memory layouts of the same size and pins.
 
-Late change
------------
+Earlier releases
+----------------
 
-After sign-off the slice took one functional fix as an ECO on its routed
-database. When a queue's last entry is granted in the slot in which a
-request enters that queue, head and tail both take the new entry. The frozen
-design instead held that request in the input buffer for one slot, so after
-the change ``reqN_ready`` no longer falls for this case, and such a request
-is visible to pulls transferred 4 cycles after it in place of 6 (Interface,
-"After the late change"). No other behaviour at the ports changes.
-
-The RTL change is a patch (``eco/rtl.patch``) that removes the hold and adds
-no logic. From release 1.3 ``make eco`` makes it on the routed slice by
-rewiring alone (Plan, "Metal-only changes"): the patched RTL is synthesized
-onto the spare pool's kinds, the netlist change is taken on a scratch copy
-of the base, and the base is rewired to match. The change uses no spare. It
-retires 26 cells in place, among them the hold's ten flops, which stay in
-their chains, and holds two pins at 0 from an island's tie net; 7 of 24,348
-instances are reconnected and none is added, removed, moved or resized. The
-ECO netlist is proved equivalent to the patched RTL, the LEF is the frozen
-one byte for byte, and the changed masks are M2 to M4 and V1 to V3. The
-top's layout is unchanged: it meets timing on the patched slice views, so
-only its GDS, which holds the slices' layout, and its timing views are
-written again.
-
-Reset fix (release 1.1)
------------------------
-
-Release 1.1 takes one more functional fix, as an ECO on the routed frozen
-top with the patched slices: both resets may now be applied
-together at their minimum lengths (Interface, "Both resets in release 1.1";
-the power-up rule is under "Clocks and resets" above). No other behaviour
-at the ports changes.
-
-The RTL change is a patch after the late change. From release 1.3
-``make eco-top`` makes it on the routed frozen top, on the patched slices,
-by rewiring alone: its three new flops and 14 new gates (8 inverters, 4
-NAND2 and 2 AOI21) take spares of the top's pool, 19 of 20,770 instances
-are reconnected, and none is added, removed, moved or resized. The new
-registers keep the spare flops' names, their clock leaves and their places
-in the chains; the spare map names each. The ECO netlist is proved
-equivalent to the patched RTL, and sign-off's ``[frozen]`` table of
-``sched_top_eco`` checks that every cell, fill included, the tree, the
-outline and the pins are where they were, and that M5 to M9 are unchanged.
-The changed masks are M2 to M4 and V1 to V3. The patched set of the
-hand-off is what the block ships with.
+Up to release 1.4 the 800 MHz grade shipped the frozen RTL with the late
+change and the reset fix made as ECOs on its routed layouts, and its hand-off
+held a frozen and a patched set of views. Both changes are now part of the
+RTL of both grades. The ECO scripts and patches stay in the repository,
+outside the build, and run at commit a53a6b3.

@@ -83,7 +83,9 @@ Bits       Field     Meaning
 11         granted   1 for a grant, 0 for an empty response
 13:12      code      grant: the slice (0 to 3) that held the request;
                      empty: the reason (table below)
-18:14      svc       the worker's service at the time of the pull
+18:14      svc       the worker's service at the time of the pull; for
+                     reason 3, the service bits of the failing entry as
+                     stored
 20:19      prio      grant: the request's priority; empty: 0
 95:21      tag       grant: descriptor bits 127:53; empty: 0
 =========  ========  ==========================================================
@@ -126,30 +128,40 @@ Pull dispatch
 -------------
 
 ``pull_ready`` is high in at most every second cycle, in the dispatch slots. A
-slot that carries a register access or the retry of a missed pick is not
-offered to pulls, so ``pull_ready`` is then low. While the core is in reset or
-clearing its tables, ``pull_ready`` is low.
+slot that carries a register access or the repeat of a missed pick is not
+offered to pulls, so ``pull_ready`` is then low. It is also low during a core
+reset and the clearing sweep that follows, in the cycles given under
+`Resets`_.
 
 For a pull, the dispatcher picks among the slices that report a request for
-the worker's service. It takes the lowest key (priority first, then bucket)
-and rotates among slices that tie. A slice reports the keys of its three
-best requests for each service. The dispatcher keeps the service and key of
-each of its own picks in flight to a slice, and offers the best reported key
-that no pick in flight has claimed, so that one request is never picked
-twice.
+the worker's service, and takes the lowest key (priority first, then
+bucket). Of the slices that tie on the lowest key, the first one counting up
+from the slice after that of the last pick, wrapping from 3 to 0, wins. One
+pointer serves every service, so a pick of another service, or a repeated
+pick, moves it too. After a core reset the count starts at slice 0.
 
-Latency. Without contention, ``grant_valid`` is high exactly 10 cycles after
-the cycle of the pull's transfer. Measured from the first cycle in which
-``pull_valid`` is high, the latency is 10 or 11 cycles, depending on the slot
-phase (``bench_pull_to_grant_cycles`` is the larger, and must be 12 or less).
+A slice reports the keys of its three best requests for each service. The
+dispatcher keeps the service and key of each of its own picks in flight to a
+slice, and offers the best reported key that no pick in flight has claimed,
+so that one request is never picked twice.
+
+Latency. Every response leaves exactly 10 cycles after the cycle of the
+pull's transfer, except the response of a pull whose pick missed and was
+repeated. Measured from the first cycle in which ``pull_valid`` is high, and
+while no register access or repeat takes a slot, the latency is 10 or 11
+cycles, depending on the slot phase (``bench_pull_to_grant_cycles`` is the
+larger, and must be 12 or less).
 
 Order of responses. Responses leave in the order of the pulls' transfers,
 except that a pull whose pick missed at the slice (below) is answered later.
 
 Summary age. A request whose transfer on ``reqN_`` happened in cycle t, while
-that slice's input buffer was empty and no enqueue was held, is visible to every pull whose transfer
-happens in cycle t + 6 or later. It is never visible to a pull whose transfer
-happens in cycle t or earlier. Between the two, either outcome is correct.
+that slice's input buffer was empty, is visible to every pull whose transfer
+happens in cycle t + 6 or later. A request that waits in the input buffer
+behind another is visible from 6 cycles after max(t, t' + 2), where t' is the
+cycle so counted for the request ahead of it. A request is never visible to a
+pull whose transfer happens in cycle t or earlier. Between these bounds,
+either outcome is correct.
 
 The order rules below hold for any request r of service s that is visible to
 a pull p of a worker serving s, and that is still waiting when p is picked
@@ -160,33 +172,39 @@ a pull p of a worker serving s, and that is still waiting when p is picked
 * Within one slice and queue, requests are granted in the order of their
   transfers.
 
-Requests of equal key in different slices have no order between them.
+Requests of equal key in different slices have no order between them other
+than the tie rule above.
 
 Misses. A pick names the queue (service and key) that it expects to take,
 and the slice takes the head of exactly that queue. It never takes a better
 queue, because a request enqueued in the last few cycles is not yet counted by
 the dispatcher. The slice answers a miss when that queue is empty, which
 happens only after an error has dropped it. The dispatcher then repeats the
-pick in a later slot, with its reserved credit. If the repeat finds nothing,
-the pull ends empty with reason 0 and the credit is returned. A repeat does not
-check the worker's enable and credit again. If the worker's entry fails its
-parity check at the repeat, no credit is returned.
+pick in a later slot, with the credit that the pick reserved. A repeat does
+not check the worker's enable and credit again, and it grants what it finds
+whatever the parity of the worker's entry. A parity failure that a repeat
+meets is not counted in 0x0003. A repeat that finds nothing ends the pull
+empty with reason 0, and returns the credit unless the entry fails its
+parity check. A repeat that misses again is repeated in the same way.
 
 Throughput. Each slice accepts one request every two cycles (400 M/s) for
 any mix of services, priorities and sizes. The dispatcher answers one pull
 every two cycles (400 M/s) while no register access is made. Each register
 access of the core takes one dispatch slot. The handshake allows at most one
-register access in about 28 slots, so grants fall by that share while
+register access in about 28 slots, so grants fall by at most that share while
 software polls.
 
 Request ports
 -------------
 
 ``reqN_ready`` is a register output. Each slice has a two-entry input buffer
-that absorbs the request in flight when ready falls. Ready is low while the
-slice's free-entry allocator has fewer free entries than the requests
-already accepted, while an enqueue is held, and while the core is in reset or
-clearing its tables. A slice holds at most 512 requests.
+that absorbs the request in flight when ready falls. Ready is low for one
+cycle whenever a request in flight could otherwise fill the input buffer.
+This can follow any transfer, and it paces a port to one request every two
+cycles. A slice accepts no request beyond 512 held, counting those in its
+input buffer and the entries that an error left allocated, and ready falls
+in time for that bound. Ready is also low during a core reset and the
+clearing sweep, in the cycles given under `Resets`_.
 
 An accepted request is granted exactly once, unless a core reset or an error
 that drops its queue intervenes.
@@ -203,8 +221,11 @@ The register port is a four-phase handshake on ``mgmt_clk``:
 3. The requester lowers ``reg_req``, and the port lowers ``reg_ack``.
 4. A new request may start once ``reg_ack`` is low.
 
-Every address is acknowledged. A read of an unlisted address returns 0, and a
-write to it or to a read-only register has no effect.
+Every address is acknowledged. A read of an unlisted address returns 0, and
+so do the bits that the tables below do not list (credit bits 31:8,
+configuration bit 30, injection bits 30:17). A write to an unlisted address
+or to a read-only register has no effect, except that a write to the low word
+of a grant counter captures its high word as a read does.
 
 ================  ======  ======================================================
 Address           Access  Register
@@ -220,10 +241,11 @@ Address           Access  Register
 0x0012 + 4i       RO      slice i uncorrectable bucket-table errors, 16 bits,
                           saturating
 0x0013 + 4i       RO      slice i link parity errors, 16 bits, saturating
-0x1000 + 2n       RO      grant counter n, bits 31:0; the read also captures
-                          bits 63:32
-0x1001 + 2n       RO      grant counter n, bits 63:32 as captured by the last
-                          read of its low word (of any counter)
+0x1000 + 2n       RO      grant counter n, bits 31:0; the access also
+                          captures bits 63:32
+0x1001 + 2n       RO      bits 63:32 as captured by the last access to a low
+                          word (of any counter); 0 after a core reset until
+                          then
 0x2000 + w        RW      worker w configuration: bit 0 enable, bits 5:1
                           service, bits 29:6 user field; on a read, bit 31 is
                           1 when the entry fails its parity check
@@ -233,9 +255,9 @@ Address           Access  Register
 Addresses 0x0010 to 0x001F cover slices 0 to 3 (i = 0 to 3). Counter n runs
 from 0 to 255, and worker w from 0 to 2,047.
 
-Grant counters. Each response is counted once, in one 64-bit counter. A
-grant of priority p for service s counts in counter ``p * 32 + s``. An
-empty response with reason c for service s counts in counter
+Grant counters. Each response is counted once, in one 64-bit counter, under
+the service s of its svc field. A grant of priority p counts in counter
+``p * 32 + s``. An empty response with reason c counts in counter
 ``128 + c * 32 + s``. Counters wrap at 2^64. A read returns a value that
 includes every response whose ``grant_valid`` cycle came before the
 acknowledged access took its slot.
@@ -263,7 +285,11 @@ Bits     Meaning
 =======  ============================================================
 
 When armed, the next write to the target memory inverts the named bits of the
-stored word. A bit number beyond the word has no effect.
+stored word. A bit named twice is inverted once, and a bit number beyond the
+word has no effect. With target 0 the armed bit clears at once and nothing is
+inverted. An injection of target 1 or 2 that is armed before the clearing
+sweep ends is dropped, and one of target 3 waits for the first worker-table
+write after the sweep.
 
 ============  =====================================================
 Word          Layout
@@ -273,6 +299,22 @@ bucket table  head 8:0, tail 17:9, count minus one 26:18, check
 link          next entry 8:0, even parity 9; bits 31:10 unused
 worker entry  as in `Worker table`_, bits 38:0
 ============  =====================================================
+
+The writes that take an armed injection are these:
+
+* A bucket-table word is written by every enqueue or dequeue that leaves its
+  queue nonempty.
+* A link word is written only when a request is appended behind another
+  (the link of the previous tail).
+* A worker entry is written by every pull whose entry passes its parity
+  check, by a register write of it, and by a repeat that ends empty with an
+  entry that passes its parity check. A register read writes nothing.
+
+An injected word that is rewritten before it is read is never detected or
+counted. A bucket-table word is rewritten unread when the next operation of
+the same queue follows one or two cycles later and takes the word from the
+read-modify-write bypass. A worker entry is rewritten unread when a register
+write of it comes before the next pull of that worker.
 
 Errors
 ------
@@ -290,9 +332,10 @@ a link word with a parity error still returns its request, counts the error
 and drops the rest of the queue, whose entries stay allocated until the next
 core reset.
 
-A worker entry that fails its parity check is answered empty with reason 3,
-counted, and left unchanged. Software repairs it by writing the configuration
-and the credit.
+A pull whose worker entry fails its parity check is answered empty with
+reason 3, counted in 0x0003, and leaves the entry unchanged. A repeat does
+not check parity (`Pull dispatch`_, misses). Software repairs the entry by
+writing the configuration and the credit.
 
 Resets
 ------
@@ -301,57 +344,60 @@ Resets
 Reset           Minimum length              Effect
 ==============  ==========================  =======================================
 ``rst_n``       4 cycles of ``clk``         empties every slice, drops in-flight
-                                            pulls, clears the worker table and the
-                                            grant counters, returns the core side
-                                            of the register port to idle
+                                            pulls, clears the worker table, the
+                                            grant counters, the error injection
+                                            register, the error counts (0x0003
+                                            and 0x0011 to 0x0013 + 4i) and the
+                                            captured high word, and returns the
+                                            core side of the register port to
+                                            idle unless it has acknowledged an
+                                            access
 ``mgmt_rst_n``  4 cycles of ``mgmt_clk``    returns the management side of the
                                             register port to idle
 ==============  ==========================  =======================================
 
-Core reset. The reset is synchronized in two stages. The first cycle after
-``rst_n`` falls is the cycle that ends with the first rising edge of ``clk``
-at which ``rst_n`` is low. A transfer on ``pull_`` in the first three such
-cycles, or on ``reqN_`` in the first five, can still be accepted. It is
-discarded and gets no response. A response that falls due in the first
-three such cycles still leaves, and none leaves later, so pulls in flight
-when the reset takes effect get no response. The cycles after ``rst_n`` rises are counted in the same way. The
-core clears all 2,048 worker entries (all fields 0, parity consistent) and
-all 256 grant counters in a sweep of 2,048 cycles, from the third such cycle
-to the 2,050th. ``pull_ready`` stays low through the 2,051st cycle and
-``reqN_ready`` through the 2,053rd, so a request that waits through the
-sweep is accepted in the 2,054th. A register access to a worker entry or a grant
-counter that is pending during the sweep waits for it to end. Other registers
-answer during the sweep. The management side and its pending access are
-unaffected by a core reset.
+Core reset. The reset is synchronized in two stages. The first cycle of a
+core reset is the cycle that ends with the first rising edge of ``clk`` at
+which ``rst_n`` is low, and the cycles after it are counted from there.
+``pull_ready`` is low from the third cycle and ``reqN_ready`` from the fifth,
+so a transfer on ``pull_`` can be accepted only in the first two cycles and
+one on ``reqN_`` only in the first four. Such a transfer is dropped with the
+rest of the work in flight and gets no response. This holds for a reset of
+exactly four cycles too. A response that falls due in the first three cycles
+still leaves, and none leaves later, so pulls in flight when the reset takes
+effect get no response.
+
+The cycles after ``rst_n`` rises are counted in the same way. The core clears
+all 2,048 worker entries (all fields 0, parity consistent) and all 256 grant
+counters in a sweep of 2,048 cycles, from the third such cycle to the
+2,050th. ``pull_ready`` is high again in the 2,052nd cycle, unless a register
+access takes that dispatch slot, as a worker or counter access that waited
+for the sweep does, and it is then high in the 2,054th. ``reqN_ready`` stays
+low through the 2,053rd cycle, so a request that waits through the sweep is
+accepted in the 2,054th.
+
+A register access to a worker entry or to the low word of a grant counter
+that is pending during the sweep waits for it to end. Other registers answer
+during the sweep. The management side and its pending access are unaffected
+by a core reset. An access that the core has acknowledged stays acknowledged through a
+core reset until the request, as ``clk`` sees it, is low. Such an access is
+made once, and its read data stay unchanged from the acknowledge until
+``reg_req`` falls. An access that is pending but not yet acknowledged is made
+after the reset. A worker or counter access pending across a core reset
+alone therefore takes effect either before the reset, and the sweep then
+clears it, or after the sweep, and it is acknowledged once.
 
 Management reset. The reset is synchronized in two stages, and ``reg_ack``
 is low after the third rising edge of ``mgmt_clk`` at which ``mgmt_rst_n`` is
-low, at the latest. An access in progress either completes in the core or does not take
-place at all, and is not acknowledged. The address, write-data and
-write-flag registers of the port are not reset, so an access that the core
-completes uses the values that were requested. After the reset, a new
+low, at the latest. An access in progress either completes in the core or
+does not take place at all, and is not acknowledged. The address, write-data
+and write-flag registers of the port are not reset, so an access that the
+core completes uses the values that were requested. After the reset, a new
 request is taken only once the core side has returned to idle, which takes
-at most 4 cycles of ``mgmt_clk``. Core traffic continues unaffected.
+at most 4 cycles of ``mgmt_clk``. A request held high through the reset is
+then taken as a new request. Core traffic continues unaffected.
 
-Power-up. The port's request flop on the management side starts in an
-unknown state, and only the management reset clears it. From release 1.1,
-``mgmt_rst_n`` must fall at least two cycles of ``clk`` before ``rst_n``
-rises, with both clocks running, and both resets may otherwise be applied
-together at their minimum lengths, in any order of their edges (see "Both
-resets in release 1.1" below). The core must not leave reset while the
-management reset has never been applied: without a power-on reset no logic
-can tell the flop's start state from a request, so the core can take it as
-one register access with an unknown address, write data and write flag
-(Design review, R4-4). In releases 1.0 and 1.0.1, ``rst_n`` must stay low
-until ``mgmt_rst_n`` has been low for three rising edges of ``mgmt_clk``,
-and both resets applied together at their minimum lengths are not safe.
-Once the management reset has acted, both resets may be applied together or
-apart, in any order, in every release.
-
-Both resets in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 samples ``mgmt_rst_n`` on ``clk`` as well, through a two-stage
+Both resets. ``mgmt_rst_n`` is also sampled on ``clk``, through a two-stage
 synchronizer of its own. A core reset that ends while this synchronizer sees
 ``mgmt_rst_n`` low leaves the core side of the register port waiting. It
 takes no request until ``mgmt_rst_n`` has risen, as ``clk`` sees it, and the
@@ -367,13 +413,10 @@ register access, ``reg_ack`` stays low until ``reg_req`` has risen after the
 management reset, and the state after the sweep equals that of a clean reset.
 This needs ``mgmt_rst_n`` to fall at least two cycles of ``clk`` before
 ``rst_n`` rises and to stay low for its minimum length with ``mgmt_clk``
-running.
-
-A core reset alone and a management reset alone behave as in release 1.0.1,
-cycle for cycle, when the two pins are never low within two cycles of
-``clk`` of each other. Within that window a request that is pending as the
-core leaves reset can be dropped instead of made, which the rule for an
-access cut by a management reset allows.
+running. When the two pins are low within two cycles of ``clk`` of each
+other, a request that is pending as the core leaves reset can be dropped
+instead of made, which the rule for an access cut by a management reset
+allows.
 
 Where ``mgmt_rst_n`` is seen low on ``clk`` but the management side is not
 reset (a management reset applied while ``mgmt_clk`` is stopped, or a pulse
@@ -382,18 +425,16 @@ is never taken and ``reg_ack`` never rises. Both cases break the rules
 above. A management reset of its minimum length with ``mgmt_clk`` running
 ends the wait.
 
-======================================  ======================================  ======================================
-Case                                    Release 1.0.1                           Release 1.1
-======================================  ======================================  ======================================
-core reset alone                        as above                                the same, cycle for cycle
-management reset alone                  as above                                the same, cycle for cycle
-both low, ``rst_n`` rising first        the core can take the request flop's    no access until the management reset
-                                        start state as one access               has ended and the request is low
-both low, ``mgmt_rst_n`` rising first   safe once the management reset has      the same
-                                        acted before ``rst_n`` rises
-``rst_n`` rising before ``mgmt_rst_n``  one access with unknown values          the same, excluded at power-up
-falls (power-up)
-======================================  ======================================  ======================================
+Power-up. The port's request flop on the management side starts in an
+unknown state, and only the management reset clears it. ``mgmt_rst_n`` must
+fall at least two cycles of ``clk`` before ``rst_n`` rises, with both clocks
+running. Within that rule both resets may be applied together at their
+minimum lengths, in any order of their edges. The core must not leave reset
+while the management reset has never been applied. Without a power-on reset
+no logic can tell the flop's start state from a request, so the core can take
+it as one register access with an unknown address, write data and write flag
+(Design review, R4-4). Once the management reset has acted, both resets may
+be applied together or apart, in any order.
 
 Cases that meet on one resource
 -------------------------------
@@ -402,8 +443,8 @@ Cases that meet on one resource
 Case                                                  Outcome
 ====================================================  ==============================================
 Enqueue and dequeue of one queue in adjacent slots    both take effect in slot order
-An enqueue reaches a queue whose last entry is        the enqueue is held for one slot in the input
-being dequeued and not yet written back               buffer, then starts the queue afresh
+An enqueue reaches a queue whose last entry is        the enqueue takes effect in its own slot and
+being dequeued and not yet written back               starts the queue afresh (below)
 Two picks for one slice and service in flight         each takes a different request, in key order
 Two pulls of one worker back to back                  in order; the second sees the first's credit
 Register write and pulls of one worker                pulls in earlier slots see the old entry,
@@ -413,14 +454,26 @@ Credit written while pulls of that worker run         the write sets the credit 
 Two responses in one grant counter                    both are counted
 Register read of a counter while responses run        counts every response of earlier slots
 Two enqueues or dequeues in one bucket-table bank     no effect visible at the ports
-Equal keys in several slices                          rotation among those slices
+Equal keys in several slices                          the tie rule of `Pull dispatch`_
 ====================================================  ==============================================
+
+A request that enters its queue in the slot in which the slice takes that
+queue's last entry becomes both its head and its tail. This is the case for a
+request transferred on ``reqN_`` 3 or 4 cycles after the transfer of the pull
+that is granted the queue's last entry. Such a request, transferred in cycle t
+while that slice's input buffer was empty, is visible to every pull whose
+transfer happens in cycle t + 4 or later. A pull of its service that is
+transferred then, and for which it is the best waiting request, is granted
+it.
 
 Slice ports
 -----------
 
 ``sched_slice`` is the hardened partition, placed four times. Its ports are
-all on ``clk`` and registered on both sides of the boundary.
+all on ``clk`` and registered on both sides of the boundary. The slice
+registers ``rst_n`` once and resets from that register. ``req_ready`` is
+decided from ``rst_n`` itself, so it is low in every cycle in which that
+register holds the slice in reset.
 
 =======================  ====  =====  ====  ==============================================
 Port                     Dir   Width  Edge  Description
@@ -476,33 +529,3 @@ from 0 to 3). Chains 16 to 18 are the top's own ``clk`` registers, and chain
 19 its ``mgmt_clk`` registers. Chains pass through inverting scan flops, so a
 pattern may come out inverted; the chain lengths and inversions are given by
 the layout's scan report.
-
-After the late change
----------------------
-
-The slice takes one late change after sign-off (Plan, "Late change"). From
-then on an enqueue is never held. A request that enters its queue in the slot
-in which the slice takes that queue's last entry starts the queue afresh and
-becomes both its head and its tail. This is the case for a request transferred
-on ``reqN_`` 3 or 4 cycles after the transfer of the pull that is granted the
-queue's last entry.
-
-Such a request, transferred in cycle t while that slice's input buffer was
-empty, is visible to every pull whose transfer happens in cycle t + 4 or
-later. A pull of its service that is transferred then, and for which it is the
-best waiting request, is granted it. Before the change the enqueue waited one
-slot and the request was visible only from cycle t + 6.
-
-The ports, their timing and the other rules are unchanged. Three statements
-of the sections above change as follows.
-
-===============================  ==================================================
-Section                          After the late change
-===============================  ==================================================
-Pull dispatch, summary age       no enqueue is held, so the rule applies whenever
-                                 the input buffer was empty
-Request ports                    ready no longer falls for a held enqueue
-Cases that meet on one resource  an enqueue to a queue whose last entry is being
-                                 dequeued takes effect in its own slot and starts
-                                 the queue afresh
-===============================  ==================================================

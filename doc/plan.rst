@@ -3,9 +3,9 @@ Plan
 
 The RPC request scheduler holds requests from the four ingress pipes of a
 32-port switch and hands them to workers that pull for work. It is built in
-ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). Four identical
-scheduling slices, one for each pipe, keep the requests in linked lists. The
-top holds the pull dispatcher, the worker table, the grant counters, the
+ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C), and from the same
+RTL as a 900 MHz grade (`900 MHz grade`_). Four identical scheduling slices,
+one for each pipe, keep the requests in linked lists. The top holds the pull dispatcher, the worker table, the grant counters, the
 register port and the reset logic. The ports, fields, registers and
 port-level rules are given in Interface and are not repeated here.
 
@@ -131,24 +131,38 @@ Input buffer and allocator
 The request ready loop is two flops deep, because ``req_ready`` leaves a flop
 and the pipe samples it into another. Ready therefore falls one transfer late.
 A two-entry input buffer at the west edge absorbs the request already in
-flight. Ready falls one request ahead of a full allocator and whenever an
-enqueue is held.
+flight. Ready counts a transfer in its own cycle as accepted. It falls for one
+cycle whenever that request would fill the buffer, which paces a port to one
+request every two cycles, and one request ahead of a full allocator, counting
+the requests in the buffer.
 
 The allocator keeps a 512-bit free map and prefetches the next free entry, so
 that one allocation and one free can be served every two cycles. Its count of
 entries in use goes to the top as the slice occupancy.
 
-Errors and the held enqueue
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Enqueue behind the last dequeue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enqueue can reach a queue whose last entry the dequeue of the previous
+cycle took. A dequeue writes its capped count in its own cycle, so the
+enqueue already finds the queue empty. It takes the path of any enqueue to an
+empty queue: no bucket-table read and no link write, and the new word has the
+new entry as head and tail. The entry pipeline sees the dequeue's word in
+flight as empty and gives the same result.
+
+A pull transferred in cycle 0 reaches the slice's find-first in cycle 4
+(`Pull-to-grant pipeline`_). A request enters in the first enqueue cycle
+after its transfer, so the requests that meet the dequeue in its slot are
+those transferred in cycles 3 and 4. Such a request is visible to pulls
+transferred 4 cycles after it, as early as a request that meets no dequeue
+of its queue (Interface, "Cases that meet on one resource").
+
+Errors
+~~~~~~
 
 Link parity errors and corrected and uncorrectable bucket-table errors are
 reported to the top, which counts them. What happens to the queue is given in
 Interface, "Errors".
-
-When an enqueue reaches a queue whose last entry is being dequeued and is not
-yet written back, the enqueue is held in the input buffer for one slot. This
-logic is kept in one place in the RTL, because the late change replaces it (see
-`Late change`_).
 
 Top
 ---
@@ -160,8 +174,12 @@ The dispatcher takes one pull every two cycles, in the dispatch slots. It
 reads the worker's entry from the worker table (fakeram7_2048x39), adds the
 credit that the pull returns and checks parity, enable and credit in the order
 that Interface, "Grant" gives. When the worker can be served, it picks a slice
-for the worker's service from the four slices' summaries. The lowest key wins,
-and ties rotate among the slices.
+for the worker's service from the four slices' summaries. The lowest key
+wins. Of the slices that tie, the first counting up from the slice after that
+of the last pick wins. One two-bit pointer serves every service. Each pick,
+a repeated one included, sets it to the slice after its own, and the core
+reset clears it. The comparison takes each slice's distance from the pointer
+modulo 4, so that the search wraps from slice 3 to slice 0.
 
 The top's copy of a summary lags the slice by several cycles, so the top keeps
 the service and key of each of its picks in flight to each slice. The
@@ -223,13 +241,38 @@ management reset a new request waits until the core side has returned to idle.
 The core therefore does not see address or data change under a request that it
 is still serving.
 
-A round trip takes about seven ``mgmt_clk`` cycles (70 ns). The acknowledge
-crosses to ``mgmt_clk`` twice, rising and falling, in two cycles each, and the
-requester answers each edge in one cycle. The request's two crossings to
-``clk`` and the access slot add about one more. That is about 56 cycles of
-``clk``, or 28 dispatch slots. Register accesses thus take at most about one
-slot in 28, and while software polls, grants fall by that share, to about
-386 M/s.
+The core reset does not clear the request's synchronizer, and it leaves the
+core side in its acknowledge state until the synchronized request falls. An
+acknowledged access is therefore made once, and the read data that the
+management side captured with the acknowledge stay as they are. In every
+other state the core reset returns the core side to idle, and a request that
+is still up is taken again once the reset has ended.
+
+When both resets are applied together, the core can leave reset before the
+management reset has cleared the request flop, whose start state no reset
+defines (Design review, R4-4). A third reset synchronizer,
+``u_mgmt_reset_core``, therefore samples ``mgmt_rst_n`` on ``clk``, and the
+core side's flop ``mgmt_wait`` takes its output in every cycle of a core
+reset. After the core reset, ``mgmt_wait`` is cleared once the synchronized
+management reset and the synchronized request are both low, and while it is
+set the core side takes no request. The flop can only be set during a core
+reset, so a management reset alone changes nothing on the core side. The
+crossing of ``mgmt_rst_n`` into ``clk`` is a raw reset into a two-flop
+synchronizer and has its own entry in the top's sign-off configuration.
+
+With a requester that answers each edge of ``reg_ack`` in one ``mgmt_clk``
+cycle, a round trip takes 11.5 ``mgmt_clk`` cycles at 800 MHz and 11.0 in
+the 900 MHz grade. The core takes about 16 cycles of ``clk`` from the rise of
+the request to its acknowledge: the synchronizer, the wait for a dispatch
+slot, and 12 cycles from the slot to the acknowledge. It clears the
+acknowledge about three cycles of ``clk`` after the request falls. Each edge
+of the acknowledge crosses to ``mgmt_clk`` through two flops and sets or clears
+``reg_ack`` a cycle later, and the requester takes a cycle to answer each
+edge. Back-to-back reads therefore take one dispatch slot in about 46 at
+800 MHz (115 ns in slots of 2.5 ns) and in about 49 in the 900 MHz grade,
+and grants fall to about 391 and 441 M/s while software polls. Interface,
+"Pull dispatch" gives one access in about 28 slots as a bound that holds for
+any requester.
 
 Reset and clearing sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,9 +283,16 @@ asynchronous reset. The top holds the slices in reset until its clearing sweep
 ends. After a core reset the top writes one worker entry and, during the first
 256 cycles, one grant counter in each cycle, which takes 2,048 cycles
 (2.56 us). Ready stays low during the sweep, and a pending register access
-waits for it to end. Minimum lengths and the acceptance window are given in Interface,
-"Resets". Release 1.1 adds a second synchronizer of ``mgmt_rst_n``, on
-``clk``, for the register port (`Reset fix (release 1.1)`_).
+to a worker entry or a grant counter waits for it to end.
+
+Each ready output is low in every cycle in which the logic behind it is held
+in reset. ``pull_ready`` is the dispatcher's ready register ANDed with the
+inverted synchronized reset. The register itself cannot fall a cycle
+earlier, because the reset's first synchronizer stage may feed nothing but
+the second. The slice's ready register falls with the slice's incoming
+``rst_n``, a cycle before the slice's reset register. Minimum lengths and the
+acceptance windows are given in Interface, "Resets". ``mgmt_rst_n`` also has
+a synchronizer on ``clk``, for the register port (`Register port`_).
 
 Pull-to-grant pipeline
 ----------------------
@@ -569,13 +619,9 @@ static IR drop             3% per rail              1% slice, 2% top   sign-off 
 pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    11
 enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             400.0 M/s
 grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               400.0 M/s
-late change                at most 3% of a          held-enqueue       project script on the ECO         7 of 24,348
-                           slice's instances        logic only         (``make eco``), sign-off goals    reconnected;
-                                                                                                         none added or
-                                                                                                         removed
 =========================  =======================  =================  ================================  ===============
 
-The results are those of release 1.3 (runs 48 to 51 of the runs table).
+The results are those of release 1.3 (runs 48 and 49 of the runs table).
 
 Planned size
 ~~~~~~~~~~~~
@@ -597,107 +643,11 @@ reach the estimate, and no function was removed to stay below it.
 The locked cell limits are 42,000 for the slice and 22,000 for the top's cells
 without the slices, twice the estimates of 21,000 and 11,000.
 
-Late change
------------
-
-After sign-off the slice takes one late fix. When a queue's last entry is
-granted in the slot in which a request enters that queue, head and tail both
-take the new entry, and the one-slot hold described under
-`Errors and the held enqueue`_ goes away. The fix is a functional ECO on the
-slice's routed database, with the RTL change as a patch. It applies to all four
-slice instances and keeps the outline, the pin positions and the macro
-placement. At most 3% of the slice's instances may change. The patched netlist
-must prove equivalent to the patched RTL, the top is rerouted only where the
-slice's new timing view demands it, and flat timing is rerun. From release
-1.3 the fix changes metal and vias alone (`Metal-only changes`_).
-
-After the late change
-~~~~~~~~~~~~~~~~~~~~~
-
-The change removes the held enqueue and adds no logic. A dequeue writes its
-capped count in its own cycle, so an enqueue in the next cycle to the queue
-whose last entry the dequeue took already finds the queue empty. It takes the
-path of any enqueue to an empty queue: no bucket-table read and no link write,
-and the new word has the new entry as head and tail. The entry pipeline sees
-the dequeue's word in flight as empty and gives the same result. The hold did
-no more than delay this enqueue by one slot.
-
-A pull transferred in cycle 0 reaches the slice's find-first in cycle 4 (see
-`Pull-to-grant pipeline`_). A request enters in the first enqueue cycle after
-its transfer, so the requests that meet the dequeue in its slot are those
-transferred in cycles 3 and 4. Such a request is now visible to pulls
-transferred 4 cycles after it, as early as a request that meets no dequeue of
-its queue. The hold had made that 6 cycles. Interface, "After the late
-change" gives the rule, and the directed run of the testbench checks it in
-every slice for both cycles.
-
-==========================  ===================================================
-Module                      Change
-==========================  ===================================================
-``sched_enqueue_hold``      removed, with its 10 registers (``u_hold``)
-``sched_slice``             the enqueue is no longer gated by the hold
-``sched_input_buffer``      the ``hold`` input is gone, so ready no longer
-                            falls for a held enqueue
-``sched_queue_lookup``      the count output and its row input are gone,
-                            because only the hold used them
-==========================  ===================================================
-
-No register is added and no other register changes. The removed logic fed
-the enqueue signal and the D input of ``req_ready``. At sign-off these paths
-had 183 ps (``u_input.req_ready``) and 335 ps (``u_hold.emptied_valid``) of
-setup slack at the slow corner. The slice's worst path, 79 ps from a
-bucket-table bank through SECDED and the bypass into the capped counts, does
-not pass through the hold, and the change only takes gates out of the cones
-that it touched.
-
-Reset fix (release 1.1)
------------------------
-
-Design review R4-4 found that both resets applied together at their minimum
-lengths let the core leave reset before the management reset has acted. The
-core then takes the start state of the register port's request flop as a
-request, with address, write data and write flag that no reset clears.
-Release 1.1 fixes this in the register port and leaves everything else of
-release 1.0.1 as it was.
-
-The top gains a third reset synchronizer, ``u_mgmt_reset_core``, which
-samples ``mgmt_rst_n`` on ``clk``. The register port's core side gains one
-flop, ``mgmt_wait``, which takes the synchronized management reset in every
-cycle of a core reset and is cleared once that reset has ended and the
-synchronized request is low. While it is set the core side stays idle. The
-flop can only be set during a core reset, so a management reset alone
-changes nothing on the core side, and a core reset that ends outside a
-management reset leaves it clear. Interface, "Both resets in release 1.1"
-gives the behaviour at the ports.
-
-==========================================  =====  ===========================================
-Register                                    Clock  Scan
-==========================================  =====  ===========================================
-``u_mgmt_reset_core.first_stage``           clk    a spare flop, in its chain as built
-``u_mgmt_reset_core.rst``                   clk    a spare flop, in its chain as built
-``u_reg_port.mgmt_wait``                    clk    a spare flop, in its chain as built
-==========================================  =====  ===========================================
-
-The three flops are scan flops like every other, and none ends a chain. In
-release 1.3 each is a spare flop of the top's pool, under the spare's name;
-the change's spare map names which (Integration notes, "Hand-off views").
-The new crossing is ``mgmt_rst_n`` into ``clk``, a raw reset into a two-flop
-synchronizer, and it has its own entry in the top's sign-off configuration.
-
-The change is an ECO on the routed frozen top, on the patched slices, with
-the RTL change as a patch applied after the late change. At most 3% of the
-top's instances may change, the new netlist must prove equal to the patched
-RTL, and the outline, the pins and every cell keep their places. Up to
-release 1.2 the change brought in new cells, placed them with every other
-cell locked and repaired setup and hold with margins of 10 and 5 ps. From
-release 1.3 both changes are metal-only, on the spare pool
-(`Metal-only changes`_), and the three new registers are spare flops.
-
 Spare cells
 -----------
 
-From release 1.3 both levels carry a pool of spare cells in their base
-layers, so that a fix after the base masks costs only metal and via masks.
+Both levels carry a pool of spare cells in their base layers, so that a fix
+after the base masks costs only metal and via masks.
 The pool stands in islands. Each island holds one cell of every kind below
 and a tie-low cell of its own, whose net holds every input of the island's
 unused spares and gives a constant 0 to a change.
@@ -705,7 +655,7 @@ unused spares and gives a constant 0 to a change.
 ================  ========================  ======  ================================================
 Kind              Cell                      Each    Reason
 ================  ========================  ======  ================================================
-inverter          ``INVx1_ASAP7_75t_R``     2       the commonest gate of both changes
+inverter          ``INVx1_ASAP7_75t_R``     2       the commonest gate of small fixes
 NAND2, NOR2       ``NAND2x1``, ``NOR2x1``   1 each  general logic, AND and OR with inverters
 AOI21, OAI21      ``AOI21x1``, ``OAI21x1``  1 each  and-or terms in one cell
 XOR2              ``XOR2x1_ASAP7_75t_R``    1       compares and parity
@@ -721,12 +671,12 @@ The kit has no two-input multiplexer, so AOI22 with an inverter serves as
 one. Gates are RVT, which leak less than LVT, and the flop is LVT like every
 register of the design. An island takes 1.545 um2.
 
-The two changes of the design, mapped onto these kinds (`Metal-only changes`_),
-use none of the slice's spares and 17 of the top's: 8 inverters, 4 NAND2,
-2 AOI21 and 3 flops. The reach rule below needs 22 islands in the slice and
-21 at the top, so every kind has at least 21 spares at each level (42
-inverters), more than twice what the changes use. The rest is the general
-reserve.
+The reach rule below needs 22 islands in the slice and 21 at the top, so
+every kind has at least 21 spares at each level (42 inverters). Made as
+metal-only changes (`Metal-only changes`_), the late change and the reset fix
+used none of the slice's spares and 17 of the top's (8 inverters, 4 NAND2,
+2 AOI21 and 3 flops), well under half of any kind. The whole pool is kept for
+later fixes.
 
 Ties, clock and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -786,11 +736,15 @@ unused.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.3 the late change and the reset fix are made by rewiring the
-routed base alone: no cell is added, removed, moved or resized, and the fill
-stays.
+Up to release 1.4 the 800 MHz grade was built from the frozen RTL, with the
+late change and the reset fix made on its routed layouts as ECOs, metal-only
+from release 1.3. Both changes are now part of the RTL. The ECO scripts and
+patches (``eco/``, ``flow/eco*.mk``, ``flow/eco/``) stay in the repository,
+outside the build and CI, and run at commit a53a6b3. A later fix made on the
+spare pool follows their steps, and adds, removes, moves or resizes no cell
+and keeps the fill:
 
-1. The patched RTL is synthesized onto the pool's kinds alone, with plain
+1. The changed RTL is synthesized onto the pool's kinds alone, with plain
    flops for the spare flops, and the netlist change is made on a scratch
    copy of the routed base, with the same cells allowed. The change's new
    cells, removed cells and rewired pins are read from its netlist against
@@ -814,10 +768,9 @@ stays.
    without wires above M4 on M2 to M4 alone, the others from the wires that
    still serve.
 
-The map of each change (ECO cell, spare, connection length, the pins held
-constant, the retired cells and the free spares by kind) is written by the
-rewiring stage, and ``make handoff`` lists the masks that each change alters
-(Integration notes, "Hand-off views").
+The rewiring stage writes the map of each change: ECO cell, spare,
+connection length, the pins held constant, the retired cells and the free
+spares by kind.
 
 900 MHz grade
 -------------
@@ -825,20 +778,18 @@ rewiring stage, and ``make handoff`` lists the masks that each change alters
 Release 1.4 adds a faster grade of the same function: clk at 1.111 ns at
 SS, with the corners, derates and uncertainty (10 ps hold, 40 ps setup) of
 800 MHz. It keeps the outlines (slice 172.31 x 92.07 um, top 305.75 x
-397.44 um), pins, pin order and bumps of release 1.3, so that it drops into
-the same top and package, and its configurations are ``sched_slice_900``
-and ``sched_top_900``. The 800 MHz configurations stay as release 1.3 built
-them.
+397.44 um), pins, pin order and bumps of the 800 MHz grade, so that it drops
+into the same top and package. Both grades are built from one RTL by one
+flow. The sign-off configurations are ``sched_slice`` and ``sched_top`` at
+800 MHz, and ``sched_slice_900`` and ``sched_top_900`` for the grade.
 
 Function
 ~~~~~~~~
 
-The grade carries the function that 1.3 ships: the frozen RTL with the late
-change and the reset fix applied from their patches under ``eco/``,
-synthesized as one netlist, under the module names of 1.3. No RTL change of
-its own was needed (runs record ``runs/speed_grade_900.rst``): every path
-that missed was closed by placement, sizing, threshold voltage or the
-constraints' own figures. At one enqueue and one grant every two cycles the
+The grade has the function of the 800 MHz grade, from the same RTL and
+under the same module names. It needed no RTL change of its own (runs record
+``runs/speed_grade_900.rst``): every path that missed was closed by
+placement, sizing, threshold voltage or the constraints' own figures. At one enqueue and one grant every two cycles the
 rates are 450 M/s, and pull-to-grant stays 11 cycles.
 
 One flow
@@ -846,9 +797,9 @@ One flow
 
 Each level keeps one constraint source and one flow for both grades.
 ``make GRADE=900`` selects the grade: the build folders
-``build/sched_slice_900`` and ``build/sched_top_900``, the patched RTL, and
-the period, which the build exports as ``SCHED_PERIOD_PS`` (1111) and the
-grade's sign-off modes set. The constraints derive every budget from it
+``build/sched_slice_900`` and ``build/sched_top_900``, and the period, which
+the build exports as ``SCHED_PERIOD_PS`` (1111) and the grade's sign-off
+modes set. The constraints derive every budget from it
 (Budgets, "Port budgets"): the slice keeps 30% of each slice-top path
 (333 ps) and the top 70% (778 ps), the top's request budgets scale to the
 period (534 ps in and 498 ps out, rounded up to the whole ps), the pull and
@@ -856,7 +807,7 @@ grant ports keep 65% outside, and the scan ports half the period in the
 functional mode. The grade's settings beyond the period are:
 
 ==============================  =========================  ==========================================
-Setting                         800 MHz (release 1.3)      900 MHz grade
+Setting                         800 MHz                    900 MHz grade
 ==============================  =========================  ==========================================
 pull inputs held ahead of the   60 ps                      10 ps, from the grade's flat timing
 top's mean (slices as views)                               (Budgets, "Port budgets")

@@ -46,12 +46,21 @@ Both resets change a quarter period after an edge of their own clock, as
 asynchronous inputs do. A reset written at the edge itself is taken at that
 edge by Verilator, which sign-off uses, and at the next edge by the
 project's simulator, so the two would count the reset windows one cycle
-apart (Design review, R4-3). Every window of Interface, "Resets" is checked
-at its exact end: transfers accepted in the first three (pulls) and five
-(requests) cycles of a core reset and none later, ready again from the
-2,052nd (pulls) and 2,054th (requests) cycle after its rise, and ``reg_ack``
-low after the third management edge of a management reset. Each was seen
-to fail in both simulators with its bound one cycle tighter.
+apart (Design review, R4-3). Ready again from the 2,052nd (pulls) and
+2,054th (requests) cycle after the rise of ``rst_n``, and ``reg_ack`` low
+after the third management edge of a management reset, are checked at their
+exact end, and each was seen to fail in both simulators with its bound one
+cycle tighter. The acceptance windows at the fall of ``rst_n`` are checked
+at their exact end in every run: the bench fails a pull accepted, or
+``pull_ready`` high, from the third cycle of a core reset, and a request
+accepted, or ``reqN_ready`` high, from the fifth (``PULL_ACCEPT`` and
+``REQUEST_ACCEPT`` in the testbench package). The resets run's reset entry
+test (also ``+test=reset_entry``) holds valid high on ``pull_`` and every
+request port through resets of 4 and 11 cycles, each in both phases of the
+dispatch slot, and checks both readies in every cycle until the sweep ends.
+``make reset-entry-fails`` runs it on two copies of the RTL, one whose
+``pull_ready`` ignores the synchronized reset and one whose request ready
+ignores the slice's incoming reset, and each must fail for its port.
 
 Responses are checked in the same way. The window of Interface, "Resets" is
 taken to mean that a response due in the first three cycles of a core reset
@@ -81,12 +90,12 @@ Run                        Checks
                            enqueues (``pull_to_grant_cycles``)
 ``+test=workload``         rate-matched traffic on four ports, the power
                            activity of sign-off
-``+test=burst``            with ``+start=mgmt_first``: the held enqueue in every
-                           service row and at every key of every slice, the
-                           fall of ready behind a held enqueue, one deep queue
-                           of each slice enqueued and dequeued at the full
-                           rate, all 512 entries of every slice filled and
-                           drained
+``+test=burst``            with ``+start=mgmt_first``: enqueues that meet the
+                           dequeue of their queue's last entry in every
+                           service row and at every key of every slice, with
+                           no delay and no fall of ready, one deep queue of
+                           each slice enqueued and dequeued at the full rate,
+                           all 512 entries of every slice filled and drained
 ``+test=resets``           with ``+start=together``: each reset alone in
                            mid-traffic, both together at the minimum length, a
                            management reset in each cycle of a register
@@ -96,7 +105,8 @@ Run                        Checks
                            management reset of a worker write in its slot
                            after the sweep at eight offsets one core cycle
                            apart, a lone grant due in the third and then in
-                           the fourth cycle of a core reset
+                           the fourth cycle of a core reset, and the reset
+                           entry test
 ``+test=crossings``        with ``+start=core_first +mgmt_period_ns=10.3``, a
                            management period of 8.24 core periods, so that the
                            phase walks across the core period in every
@@ -113,9 +123,13 @@ Run                        Checks
                            every service row of every slice while the other
                            queues of the row wait (``clears.mem``)
 ``+test=directed``         the directed cases of every serious review finding,
-                           summary age at every offset, every service row and
-                           every queue, and the capped counts of every service
-                           row of every slice (``counts.mem``)
+                           an enqueue behind the last dequeue of its queue
+                           (``late_change.mem``), summary age at every
+                           offset, rotation among slices of equal key, the
+                           exact order of ties, every service row and every
+                           queue, and the capped counts
+                           of every service row of every slice
+                           (``counts.mem``)
 ``+test=random``           with ``+seed=1``: random traffic with register
                            writes; with ``+seed=2 +errors``: the same, whose
                            last five rounds run at full traffic with single and
@@ -123,16 +137,28 @@ Run                        Checks
                            injected into random slices
 =========================  ======================================================
 
-Held enqueue. An enqueue that meets the dequeue of its queue's last entry is
-held for one slot. With one request waiting in a queue, a pull takes it and
-four requests follow at offsets of one to four cycles, the first two to the
-same queue or, for a control, to a queue whose number differs in one bit
-(each bit in turn). The last of the four transfers must come exactly two cycles
-later than in the control at the two offsets of one enqueue slot, and at no
-other offset. With two or three requests waiting, nothing may be held. A
-request three cycles behind a held one must transfer one cycle later than in
-the control at exactly one offset, because ready is low while an enqueue is
-held.
+Enqueue behind the last dequeue. With one request waiting in a queue, a pull
+takes it and four requests follow at offsets of one to four cycles, the first
+two to the same queue or, for a control, to a queue whose number differs in
+one bit (each bit in turn). The last of the four transfers must come in the
+same cycle as in the control at every offset, so no enqueue is delayed, and
+a request three cycles behind the first must transfer no later than in the
+control, so ready does not fall. With two or three requests waiting, the
+transfers must match the control as well. The directed run sends a request
+4 and then 3 cycles after the pull that takes the last entry of its queue,
+in every slice, and a second pull must be granted it 4 cycles after the
+request (Interface, "Cases that meet on one resource").
+
+Ties. The tie test (in the directed run, and alone as ``+test=tie_order``)
+sets the pick pointer with a pick of another service from a chosen slice,
+then pulls back to back in consecutive dispatch slots and compares the slice
+of every grant with the tie rule of Interface, "Pull dispatch". Its four
+trials are a tie of slices 0 and 1 (expected 0101010101010101), of slices 0,
+2 and 3 with unequal counts, of slices 1, 2 and 3 across the wrap from 3 to
+0, and of slices 1 and 2 with picks of another service from slice 3 in
+between. ``make tie-order-fails`` runs it on a copy of the RTL whose pick
+compares the distances from the pointer as signed numbers, which must fail
+with the grants 0000000011111111.
 
 Capped counts. ``counts.mem`` takes single queues from 0 to 5 requests and
 back next to two other queues of the row, writes a fresh queue while a better
@@ -237,48 +263,27 @@ initial value at random. The blocks are left out of synthesis by
 simulation of the top, where the slices are simulated from their RTL. In the
 slice's own gate-level runs the slice is a netlist and the assertions are
 absent. Mutants are simulated without assertions, so the mutant score does not
-depend on them. The link table's reads and writes come from one pipeline stage, which
-issues only one of them, so its assertion guards that stage and not the slot
-alternation.
+depend on them. The link table's reads and writes come from one pipeline
+stage, which issues only one of them, so its assertion guards that stage and
+not the slot alternation.
 
-``tb/sched_slice_checks.sv`` holds two checkers to be bound into the slice.
-``sched_slice_checks`` sits on the ports of ``sched_slice`` and checks that
-``deq_slot`` alternates in every cycle outside reset, in the RTL and in the
-netlist alike. ``sched_hold_checks`` sits in ``sched_enqueue_hold`` and checks
-that the enqueue is held exactly when an enqueue request meets the queue whose
-last entry the dequeue of the previous cycle took, as the first stage of the
-entry pipeline shows it. The slice netlist has no hold module, and the
-simulator then skips that bind. Sign-off counts a bind as reaching inside the
-design, so the file is not among the bench's files. Both configurations of
-the slice (``sched_slice`` and ``sched_slice_eco``) run it as an extra bench
-with the directed run and the first random run, which counts for coverage
-and mutants but not at a release. After the late change the hold module is
-gone, and only the check of ``deq_slot`` remains.
+``tb/sched_slice_checks.sv`` holds a checker, ``sched_slice_checks``, bound
+onto the ports of ``sched_slice``. It checks that ``deq_slot`` alternates in
+every cycle outside reset, in the RTL and in the netlist alike. Sign-off
+counts a bind as reaching inside the design, so the file is not among the
+bench's files. Both configurations of the slice (``sched_slice`` and
+``sched_slice_900``) run it as an extra bench with the directed run and the
+first random run, which counts for coverage and mutants but not at a
+release.
 
 Each check was seen to fail on a bad input, in copies of the RTL: a
 one-cycle glitch of ``deq_slot`` after a dequeue fires the payload table's
 assertion before the bench fails, a ready that ignores the pending requests
-fires the input buffer's, a forced write beside a read fires the link
-table's, and a hold forced off or applied to any queue fires the hold
-checker in the directed and random runs.
+fires the input buffer's, and a forced write beside a read fires the link
+table's.
 
-Late change
------------
-
-The late change is tested by the patched testbench on the patched RTL
-(``make eco-test``, ``runs/eco_test.rst``). Its directed run sends a request
-4 and then 3 cycles after the pull that takes the last entry of its queue, in
-every slice, and a second pull must be granted it 4 cycles after the request
-(Interface, "After the late change"). The run fails on the frozen RTL (``make
-eco-test-frozen``). Sign-off runs the patched testbench at both patched
-configurations, ``sched_slice_eco`` and ``sched_top_eco``. The patched burst run expects no held enqueue and no fall
-of ready in the trials that find the hold in the frozen design. On the
-patched RTL the function checks give 100% of lines and branches at the slice,
-and 28 of 30 and 17 of 20 mutants at the top and 29 of 30 and 17 of 20 at the
-slice with the testbench before the runs above were added.
-
-Reset fix (release 1.1)
------------------------
+Power-up run
+------------
 
 The power-up run (``+test=powerup``, ``runs/powerup_run.rst``) applies both
 resets together and reads the state they leave, in 33 episodes. The first
@@ -295,45 +300,41 @@ pinned worker and counter must read as the reference model gives them after
 both resets, with the pending request dropped. The model's generator writes
 the pinned states and these values to the case file ``powerup.mem``. A
 moving sample of 4 workers and 4 counters must read as the scoreboard gives
-them after a clean reset. The run is in the patched bench, so sign-off runs
-it on the RTL and on the netlists, and in ``make eco-test``.
+them after a clean reset. Sign-off runs it on the RTL and on the netlists
+of both top configurations (``sched_top`` and ``sched_top_900``).
 
-``make powerup-fails`` runs it on the RTL of release 1.0.1, where the core
-takes a pinned write to the error injection register and the run fails.
-``make powerup-backdoor`` repeats it with every worker entry (credits
+``make powerup-backdoor`` repeats the run with every worker entry (credits
 included), every grant counter and the register file's registers compared
-with their clean values by backdoor after each episode, on both RTLs, and
-passes only when the patched RTL passes and release 1.0.1 fails.
+with their clean values by backdoor after each episode, and passes only when
+2,331 items have been compared after each of the 33 episodes. Its bad input,
+the RTL of release 1.0.1, on which the run fails in the backdoor on register
+0x0002, and ``make powerup-fails`` belong to the ECO scripts and run at
+commit a53a6b3.
+
 ``make reset-proofs`` proves the register port with its three reset
 synchronizers from any start state (Design review, "Review of the reset
-fix").
+fix"), and proves with an abstract dispatcher and register file that an
+acknowledged read keeps its data from the acknowledge until the request
+falls, and that the access is not made again, across a core reset at any
+cycle around the acknowledge. Its bad inputs, which must fail on the
+assertion named for each, are the harness without the lead of
+``mgmt_rst_n``, the port of release 1.0.1 and the port whose core reset
+cleared an acknowledged access and the request synchronizer
+(``tests/formal/sched_reg_port_ack_reset.sv``, which fails on
+``read_hold`` and ``access_once``).
 
-Spare pool and metal-only changes (release 1.3)
------------------------------------------------
+Spare pool
+----------
 
-The function of the design is that of release 1.2, and every bench run
-above applies unchanged. The spare pool and the metal-only changes are
-checked on the layouts:
-
-* ``make spare-reach`` measures, on the final DEF of each level, the
-  distance from every register to the nearest spare of each kind, and fails
-  past 25 um or where a kind has no spare. ``make spare-reach-fails`` runs it
-  on the placed slice with all but the first island removed, where it must
-  fail.
-* Sign-off's ``[frozen]`` table of each patched level keeps ports, pins, pin
-  order, outline, base layers (every cell in its place, fill included) and
-  the clock tree, and holds the wires and vias of the routing layers above
-  M4. Its equiv and rtl checks and the project's equivalence proofs (``make
-  eco-equivalence``, ``make eco-top-equivalence``) prove each patched netlist
-  equal to the patched RTL, the top's proof on a copy in which the used spare
-  flops carry their registers' names.
-* Scan shift (``make eco-scan``, ``make eco-top-scan``) runs a pattern
-  through every chain of each patched netlist, with the used spare flops in
-  their chains.
-* ``make handoff`` lists the masks that each change alters, by XOR of its
-  GDS against its base's. ``make mask-diff-fails`` streams the placed slice
-  and a copy with one cell moved, and the list must name base layers and
-  fail as a metal-only change.
+``make spare-reach`` measures, on the final DEF of each level, the distance
+from every register to the nearest spare of each kind, and fails past 25 um
+or where a kind has no spare. ``make spare-reach-fails`` runs it on the
+placed slice with all but the first island removed, where it must fail. The
+checks of the metal-only changes themselves (sign-off's ``[frozen]`` table
+of the ECO configurations, ``make eco-equivalence``, ``make
+eco-top-equivalence``, ``make eco-scan``, ``make eco-top-scan``, and the
+changed-mask list with its own check ``make mask-diff-fails``) serve the ECO
+scripts, which run at commit a53a6b3.
 
 Known weaknesses
 ----------------
@@ -348,13 +349,11 @@ Known weaknesses
   the two runs, because each cut costs a sweep of 2,048 cycles.
 * The power-up run reads only a sample of the worker table and the
   counters through the register port, since a full read takes about 450,000
-  cycles an episode. The full compare by backdoor runs on the RTL in the
-  project's simulator only, and not in sign-off's bench. The resets fall
+  cycles an episode. The full compare by backdoor belongs to ``make
+  powerup-backdoor``, which is not a sign-off run. The resets fall
   only in one management cycle, with one management period and phase. The
   order in which the core leaves reset before the management reset has been
   applied stays excluded at power-up and is not run (Interface, "Resets").
-  The frozen design of release 1.0.1 is tested only with the power-up order
-  that its rule allows.
 * The high words of the grant counters, their wrap at 2^64 and the capture of
   another counter's high word are read only in the counters run of the extra
   bench, which does not count at a release.
@@ -372,7 +371,7 @@ Known weaknesses
   its queue takes the queue's state from the pipeline. The workload run
   injects no errors.
 * The slice's internal assertions are absent from its own gate-level runs,
-  where the slice is a netlist, and the bound checkers run only in the extra
+  where the slice is a netlist, and the bound checker runs only in the extra
   bench, which does not count at a release.
 * A response due in the first three cycles of a core reset is required to
   leave only for the lone grant of the resets run, which is due in the third.
@@ -392,19 +391,37 @@ Known weaknesses
   for 8 cycles from reset, with the clock gates taken as enables. That a
   longer or later reset adds nothing rests on an argument from the RTL.
 * A core reset between the core's acknowledge and the fall of ``reg_req``
-  makes the core repeat the access after the sweep. Every register access is
-  idempotent, so the repeat leaves the same state.
+  leaves the access acknowledged (Interface, "Resets"). That the read data
+  hold and the access is made once is proved on the register port alone,
+  with the dispatcher and register file abstracted (one access step within
+  12 cycles of the start, no sweep, slot parity or retry), metastability
+  left out and both resets acted before the window. No bench run reads the
+  data of an access across a core reset at the ports.
+* The register port proofs found a case outside their properties: when the
+  management reset acts and ends while the core has not yet been reset and
+  its power-up state holds ``core_ack`` high outside the acknowledge state,
+  the management side's synchronizer can take that value, and a request
+  made during the first core reset that follows can be answered with stale
+  read data. Interface, "Resets" asks for both resets at power-up with the
+  core not leaving reset before the management reset has acted, but does not
+  ask for ``rst_n`` to be low from power-up, so this case is not excluded by
+  the rules. It is not run.
+* The tie test checks the order of grants with no misses and responses in
+  order. The pointer's value after a core reset and its move on a repeated
+  pick are not tested.
+* The reset entry test finds a request ready that falls a cycle late only
+  with the dispatch slot in the third cycle of the reset. With the slot in
+  the second cycle the old design's ``reqN_ready`` is already low in the
+  fifth.
 * The spare cells are covered by no bench. An unused spare gate has no
   output net, and an unused spare flop loads the tie net and shifts in its
-  chain, which scan shift covers. A used spare is covered as the logic that
-  it holds.
-* Removed cells whose inputs come from nets with wires above M4 keep those
-  inputs, so they load those nets and may toggle; each spare map lists them.
-  No check judges their power.
+  chain, which scan shift covers.
 * No spare flop is clocked by ``mgmt_clk`` in the 800 MHz grade, so a
   change that needs a register of the management domain could not be made
-  on its pool alone. The 900 MHz grade has one such spare flop; the ECO
-  flow's spare mapping does not yet check a spare flop's clock.
+  on its pool alone. The 900 MHz grade has one such spare flop. The spare
+  mapping takes only a spare flop of a new register's own clock port and
+  gates, and ``make spare-clock`` shows that it stops for ``mgmt_clk`` in the
+  800 MHz grade.
 * In the 900 MHz grade's build g6 the scan restitch rewired a buffer that
   also fed logic (``runs/speed_grade_900.rst``). Sign-off's equiv and
   gate-level simulation found it; the project's own proof
@@ -413,6 +430,4 @@ Known weaknesses
 * The path classes (``scripts/path_classes.py``) sort paths by the
   project's own rules (a skew of 20 ps, wires over 25% of the data path);
   they guide the closure and judge nothing.
-* The changed-mask list compares flattened polygons by layer. It does not
-  judge whether a change could be made with fewer masks.
 

@@ -33,24 +33,6 @@ sched_slice_900,setup_slack_ns,0.026543
 sched_slice_900,synth_cells,18621
 sched_slice_900,timed_endpoints,20213
 sched_slice_900,wire_length_um,211176
-sched_slice_eco,bench_enqueue_mps,400
-sched_slice_eco,bench_grant_mps,400
-sched_slice_eco,bench_grant_polled_mps,391.4
-sched_slice_eco,bench_pull_to_grant_cycles,11
-sched_slice_eco,bench_slice_grant_mps,400
-sched_slice_eco,cell_area_um2,3185.13
-sched_slice_eco,core_area_um2,15298.5
-sched_slice_eco,die_area_um2,15864.9
-sched_slice_eco,eco_cells_changed,0
-sched_slice_eco,excepted_endpoints,0
-sched_slice_eco,exceptions,1
-sched_slice_eco,hold_slack_ns,0.005435
-sched_slice_eco,period_ns,1.25
-sched_slice_eco,power_mw,51.6855
-sched_slice_eco,setup_slack_ns,0.085361
-sched_slice_eco,synth_cells,30175
-sched_slice_eco,timed_endpoints,20254
-sched_slice_eco,wire_length_um,219269
 sched_top,bench_enqueue_mps,400
 sched_top,bench_grant_mps,400
 sched_top,bench_grant_polled_mps,391.4
@@ -87,22 +69,3 @@ sched_top_900,setup_slack_ns,0.040571
 sched_top_900,synth_cells,8155
 sched_top_900,timed_endpoints,15478
 sched_top_900,wire_length_um,190190
-sched_top_eco,bench_enqueue_mps,400
-sched_top_eco,bench_grant_mps,400
-sched_top_eco,bench_grant_polled_mps,391.4
-sched_top_eco,bench_pull_to_grant_cycles,11
-sched_top_eco,bench_slice_grant_mps,400
-sched_top_eco,cell_area_um2,2071.45
-sched_top_eco,core_area_um2,120002
-sched_top_eco,die_area_um2,121516
-sched_top_eco,eco_cells_changed,0
-sched_top_eco,excepted_endpoints,344
-sched_top_eco,exceptions,14
-sched_top_eco,hold_slack_ns,0.008083
-sched_top_eco,max_delays_ns,1.25
-sched_top_eco,period_ns,1.25
-sched_top_eco,power_mw,224.22
-sched_top_eco,setup_slack_ns,0.026599
-sched_top_eco,synth_cells,14366
-sched_top_eco,timed_endpoints,15470
-sched_top_eco,wire_length_um,189807
