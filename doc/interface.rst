@@ -510,7 +510,9 @@ Port                     Dir   Width  Edge  Description
 The slice runs enqueues in cycles where its registered ``deq_slot`` is 0 and
 dequeues where it is 1. A dequeue command names a service and the key that
 the top expects. The slice takes the head of that queue, and answers a miss
-when the queue is empty.
+when the queue is empty. A request transferred into an empty input buffer is
+in its queue for a dequeue command in the first dequeue slot after the cycle
+of its transfer, and in every later one.
 
 The slice sends one summary update for each operation that changes a
 service's state and one for every dequeue command, at most one a cycle. An

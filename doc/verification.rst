@@ -200,22 +200,35 @@ Results
 
 Sign-off runs the same bench on the RTL, on the synthesized and final
 netlists from random start states, for coverage and for mutants. The
-function checks (design, bench, coverage, mutants) give these figures on the
-frozen RTL, with the mutant draw unchanged.
+function checks of the whole runs of the 800 MHz configurations (runs 72 and
+73) give these figures.
 
-========================  ===================  ===================
-Figure                    Before               After
-========================  ===================  ===================
-top, all mutants          27 of 30             29 of 30 (28 by the
-                                               bench alone)
-top, control mutants      17 of 20             19 of 20
-slice, all mutants        27 of 30             30 of 30
-slice, control mutants    16 of 20             20 of 20
-top lines / branches      99.75% / 99.66%      100% / 100%
-slice lines / branches    100% / 100%          100% / 100%
-RTL simulation, top       15.4 s               17.9 s
-RTL simulation, slice                          17.5 s
-========================  ===================  ===================
+========================  ==========================  ==========================
+Figure                    Top                         Slice
+========================  ==========================  ==========================
+all mutants               29 of 30 (28 by the bench   29 of 30 (29 by the bench
+                          alone)                      alone)
+control mutants           19 of 20                    20 of 20
+lines                     828 of 830 (99.8%)          413 of 413
+branches                  305 of 306 (99.7%)          139 of 139
+========================  ==========================  ==========================
+
+The two lines that the top's bench does not reach are the core side's
+return from the waiting state when the synchronized request falls
+(``sched_reg_port``, the branch of ``CORE_WAIT`` on ``~request_sync``). A
+management reset must cut the request while the core waits for a dispatch
+slot, which the crossing runs do not hit now that a core reset no longer
+clears the request's synchronizer.
+
+The slice's survivor (mutant 22) removes the operation's term from the
+clock gate of count row 30, so that an enqueue into an empty queue of
+service 30 marks the queue nonempty a cycle late, when the pipeline's
+correction arrives. Only a dequeue command in the very next slot sees the
+difference, which the top never sends without an error. The slice miter of
+``make mutant-proofs`` separates it from the original slice at step 6 with
+that sequence, which the slice port bench now runs for every queue. ``make
+slice-ports`` catches it (`Slice ports`_), but it is a project check and
+not a sign-off bench, so sign-off's figure stays at 29 of 30.
 
 The two remaining survivors at the top are the reset terms of the
 allocator's group select (``sched_free_alloc.sv``, ``group_pick_valid``). The
@@ -228,7 +241,8 @@ Registers that copy the entry without a valid operation, such as the entry
 pipeline's ``waiting_entry``, can still differ, but no output reads them.
 
 Both survivors are proved equal to the original slice for 8 cycles from
-reset (run record "Proofs on the two surviving top mutants"). The proof
+reset (run record "Proofs on the two surviving top mutants"), and the
+proofs pass again on the RTL of release 1.5. The proof
 compares every output of the slice and every memory pin that the memory
 reads, from any start state that both copies share, with the slice's
 ``rst_n`` low for at least 2 cycles whenever it falls and with every other
@@ -281,6 +295,23 @@ one-cycle glitch of ``deq_slot`` after a dequeue fires the payload table's
 assertion before the bench fails, a ready that ignores the pending requests
 fires the input buffer's, and a forced write beside a read fires the link
 table's.
+
+Slice ports
+-----------
+
+``make slice-ports`` drives one slice alone at its ports
+(``tb/sched_slice_ports_tb.sv``). For every service and key, and for both
+phases of ``deq_slot`` at the transfer, one request enters the empty slice
+and a dequeue command for its queue follows at one offset from 2 cycles
+before to 7 cycles after the transfer, one trial each (5,120 trials). A
+command before the first dequeue slot after the transfer must miss, and
+every later one must find the request with its tag and priority, exactly
+once (Interface, "Slice ports"). The top sends no dequeue command that soon
+after an enqueue into an empty queue unless an error has dropped the queue,
+so the top's testbench does not reach this case. ``make slice-ports-fails``
+runs the bench on a copy of the RTL whose count row 30 does not open its
+clock gate for an operation, the slice's survivor of sign-off's mutant draw
+(below), and must see failures for service 30 alone.
 
 Power-up run
 ------------

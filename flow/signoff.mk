@@ -18,6 +18,8 @@
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
 #   tie-order-fails  the tie run on a copy of the RTL whose pick compares distances as signed numbers
 #   reset-entry-fails  the reset entry run on copies of the RTL whose ready registers fall a cycle late
+#   slice-ports      one request and one dequeue command at each offset, at the slice's own ports
+#   slice-ports-fails  the same on a copy of the RTL whose count row 30 misses operations
 #   spare-reach-fails  the reach measured on a slice that keeps one island of its pool, which it must reject
 #   path-classes-fails  the path classes of a report cut off inside a path, which they must refuse
 # The checks read what the flow has built and build nothing themselves. With
@@ -504,3 +506,37 @@ reset-entry-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
 	grep '^BENCH FAIL reset entry, 4 cycles, slot in cycle 3: pull_ready high in cycle 3 of the reset' $(ENTRY)/pull.log
 	$(call simulate,$(ENTRY)/request.f,sched_tb,$(ENTRY)/request.log,$(ENTRY_RUN) $(RTL_PERIOD))
 	grep '^BENCH FAIL reset entry, 4 cycles, slot in cycle 3: req0_ready high in cycle 5 of the reset' $(ENTRY)/request.log
+
+# the slice at its own ports
+# One request goes into the empty slice, and a dequeue command for its queue
+# follows in a dequeue slot at each offset around the transfer, for every
+# service and key and both phases of deq_slot. A command must miss before
+# offset 1 and find the request from there on.
+SLICE_PORTS = $(CHECKS)/slice_ports
+SLICE_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(GRADE_SLICE_DESIGN)"))["files"])')
+SLICE_PORTS_BENCH = tb/sched_slice_checks.sv tb/sched_slice_ports_tb.sv
+
+.PHONY: slice-ports slice-ports-fails
+
+slice-ports: $(MEMORY_MODELS) flow/signoff/extra_models.v
+	@mkdir -p $(SLICE_PORTS)
+	printf '%s\n' $(SLICE_RTL_FILES) $(SLICE_PORTS_BENCH) $^ > $(SLICE_PORTS)/real.f
+	$(call simulate,$(SLICE_PORTS)/real.f,sched_slice_ports_tb,$(SLICE_PORTS)/real.log) || \
+	  { tail -n 20 $(SLICE_PORTS)/real.log; exit 1; }
+	@! grep -q '^BENCH FAIL' $(SLICE_PORTS)/real.log && grep '^BENCH PASS' $(SLICE_PORTS)/real.log
+
+# The clock gate of service row 30's counts opens for fixes and clears but not
+# for operations, so that an enqueue marks its queue nonempty a cycle late. The
+# bench must fail on service 30 alone, after it has passed on the RTL itself.
+SLICE_PORTS_MUTANT = $(SLICE_PORTS)/sched_count_array.sv
+
+slice-ports-fails: slice-ports
+	sed '106s/rst | op_here | fix_here/rst | (op_here \& (row != 30)) | fix_here/' \
+	  rtl/slice/sched_count_array.sv > $(SLICE_PORTS_MUTANT)
+	test $$(diff rtl/slice/sched_count_array.sv $(SLICE_PORTS_MUTANT) | grep -c '^[<>]') -eq 2
+	printf '%s\n' $(patsubst rtl/slice/sched_count_array.sv,$(SLICE_PORTS_MUTANT),$(SLICE_RTL_FILES)) \
+	  $(SLICE_PORTS_BENCH) $(MEMORY_MODELS) flow/signoff/extra_models.v > $(SLICE_PORTS)/mutant.f
+	$(call simulate,$(SLICE_PORTS)/mutant.f,sched_slice_ports_tb,$(SLICE_PORTS)/mutant.log) || \
+	  { tail -n 20 $(SLICE_PORTS)/mutant.log; exit 1; }
+	grep '^BENCH FAIL service 30 ' $(SLICE_PORTS)/mutant.log
+	! grep '^BENCH FAIL' $(SLICE_PORTS)/mutant.log | grep -v '^BENCH FAIL service 30 '
