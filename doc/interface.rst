@@ -160,8 +160,8 @@ that slice's input buffer was empty, is visible to every pull whose transfer
 happens in cycle t + 6 or later. A request that waits in the input buffer
 behind another is visible from 6 cycles after max(t, t' + 2), where t' is the
 cycle so counted for the request ahead of it. A request is never visible to a
-pull whose transfer happens in cycle t or earlier. Between these bounds,
-either outcome is correct.
+pull whose transfer happens in cycle t or earlier, except to the repeat of a
+missed pick (below). Between these bounds, either outcome is correct.
 
 The order rules below hold for any request r of service s that is visible to
 a pull p of a worker serving s, and that is still waiting when p is picked
@@ -180,9 +180,11 @@ and the slice takes the head of exactly that queue. It never takes a better
 queue, because a request enqueued in the last few cycles is not yet counted by
 the dispatcher. The slice answers a miss when that queue is empty, which
 happens only after an error has dropped it. The dispatcher then repeats the
-pick in a later slot, with the credit that the pick reserved. A repeat does
-not check the worker's enable and credit again, and it grants what it finds
-whatever the parity of the worker's entry. A parity failure that a repeat
+pick in a later slot, with the credit that the pick reserved. A repeat takes
+the head of the same queue as it finds it, which can be a request
+transferred after the pull. A repeat does not check the worker's enable and
+credit again, and it grants what it finds whatever the parity of the
+worker's entry. A parity failure that a repeat
 meets is not counted in 0x0003. A repeat that finds nothing ends the pull
 empty with reason 0, and returns the credit unless the entry fails its
 parity check. A repeat that misses again is repeated in the same way.

@@ -179,8 +179,13 @@ credit, because a missed pick returns its credit late. After each error round
 the traffic is drained, and what is still pending was lost. The occupancy of
 each slice must then equal the requests that the scoreboard lost, and no
 error counter may exceed its injections. A drop stays open while an injection
-has not shown in the counters. The last round requires each kind of error to
-have been counted.
+has not shown in the counters. The last round injects each kind of error
+that no earlier round has injected, and requires each kind to have been
+counted. A repeated pick can take a request transferred after its pull, so
+for a late response the scoreboard requires only that the request was
+transferred at least 8 cycles before the grant, since the slice's dequeue
+lies 6 cycles before it (a bound 30 cycles before the grant was seen to
+fail on a repeat of the random run with errors).
 
 Grant counters. A grant counter needs 2^32 grants to carry into its high
 word, which no run can give through the ports. ``+test=counters`` reads low

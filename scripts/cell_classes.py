@@ -64,6 +64,7 @@ ADDED_RULES = [
     (r"input\d+", "setup and design repair", "input", None),
     (r"output\d+", "setup and design repair", "output", None),
     (r"scan_out.*_buffer\d*", "setup and design repair", "scan_out buffer", None),
+    (r"rst_n_buffer\d*", "setup and design repair", "input buffer", None),
     (r"eco_tie_\d+", "ECO cells", None, ("TIEHI", "TIELO")),
     (r"(\S+__)?eco\d+", "ECO cells", None, None),
 ]

@@ -2173,6 +2173,10 @@ module sched_tb;
   task automatic inject_error();
     int s = rng.range(0, SLICES - 1);
     int kind = rng.range(0, 2);
+    inject_error_of(s, kind);
+  endtask
+
+  task automatic inject_error_of(int s, int kind);
     int first = rng.range(0, kind == 2 ? 9 : 33);
     int second = (first + rng.range(1, 33)) % 34;
     logic [31:0] data;
@@ -2257,6 +2261,17 @@ module sched_tb;
           reg_read_word(16'h0010 + 16'(4 * rng.range(0, 3)), value);
         end else if (action >= 6) begin
           inject_error();
+        end
+      end
+      // the last round injects each kind that no round has injected yet
+      if (error_round && round == rounds - 1) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int total = 0;
+          for (int s = 0; s < SLICES; s++) total += injected[kind][s];
+          if (total == 0) begin
+            inject_error_of(rng.range(0, SLICES - 1), kind);
+            wait_cycles(rng.range(100, 300));
+          end
         end
       end
       stop_traffic();

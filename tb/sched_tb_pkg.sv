@@ -375,7 +375,15 @@ package sched_tb_pkg;
         if (r.service != service) return $sformatf("tag %0h service %0d to a worker of %0d", id, r.service, service);
         if (r.priority_level != priority_level) return $sformatf("tag %0h priority_level %0d reported %0d", id, r.priority_level, priority_level);
         if (r.tag != tag) return $sformatf("tag %0h upper bits differ", id);
-        if (r.cycle >= p.cycle) return $sformatf("tag %0h of cycle %0d granted to a pull of cycle %0d", id, r.cycle, p.cycle);
+        // A repeated pick takes the head of its queue as it finds it. Its
+        // dequeue lies 6 cycles before the grant at the pin, and finds no
+        // request transferred in the 2 cycles before that dequeue.
+        if (r.cycle >= p.cycle && cycle == p.cycle + LATENCY) begin
+          return $sformatf("tag %0h of cycle %0d granted to a pull of cycle %0d", id, r.cycle, p.cycle);
+        end
+        if (r.cycle > cycle - 8) begin
+          return $sformatf("tag %0h of cycle %0d granted to a repeated pick answered in cycle %0d", id, r.cycle, cycle);
+        end
         index = r.slice * QUEUES + r.service * KEYS + r.key;
         if (fifo[index][0] != id) begin
           if (drops_open[r.slice] == 0) return $sformatf("tag %0h granted ahead of %0h in its queue", id, fifo[index][0]);
