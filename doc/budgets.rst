@@ -2,9 +2,9 @@ Budgets
 =======
 
 Each partition is closed against the budgets below, and each level's
-sign-off holds it to them. The measured figures come from runs 48 (slice)
-and 49 (top) of the runs table (``runs/README.rst``), the build of release
-1.3. Power and IR drop rest on the typical-only fakeram views and
+sign-off holds it to them. The measured figures come from runs 72 (slice)
+and 73 (top) of the runs table (``runs/README.rst``), the 800 MHz build of
+release 1.5, unless a figure names another run. Power and IR drop rest on the typical-only fakeram views and
 the estimated macro power of the specification, so they are estimates.
 
 Port budgets
@@ -49,7 +49,10 @@ than in a block alone. That is no kinder than flat timing shows, and flat
 timing of the grade then judges the pull inputs against the block's own
 reference. In the grade's build of release 1.4 (run g7 of the runs record
 ``speed_grade_900.rst``) the top's mean lies 4.5 ps ahead of the block's at
-FF (202.2 against 206.7 ps), so the 10 ps is stricter than needed. The 60 ps had
+FF (202.2 against 206.7 ps), so the 10 ps is stricter than needed. In
+release 1.5 the top's mean lies 7.2 ps after the block's at FF in the grade
+(234.0 against 226.8 ps) and 0.5 ps after it at 800 MHz (217.7 against
+217.2 ps), both within the lead that each grade holds. The 60 ps had
 put 220 ps of hold delay at SS on ``pull_valid``, which missed setup by
 9.7 ps; with 10 ps the pull inputs leave the top's worst paths. The 800 MHz
 grade keeps its 60 ps.
@@ -135,35 +138,36 @@ Clock latency and skew
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (sign-off, slow corner)
+   * - Figure (slow corner)
      - ``sched_slice``
      - ``sched_top``
      - Limit
-   * - mean latency of ``clk`` at the level's registers
-     - 195.7 ps
-     - 382.1 ps
+   * - mean latency of ``clk`` at the level's registers (flow)
+     - 192.9 ps
+     - 364.2 ps
      -
-   * - skew between the level's registers
-     - 44.6 ps
-     - 18.4 ps
+   * - spread of the level's registers (flow)
+     - 29.7 ps
+     - 31.6 ps
      -
-   * - port registers from the mean arrival
-     - 23.5 ps
-     - 5.8 ps
+   * - port registers from the mean arrival (sign-off)
+     - 15.1 ps
+     - 6.5 ps
      - 62.5 ps
 
-The registers include the spare flops, 22 in the slice and 21 at the top,
-which the tree clocks like every other. Release 1.2 gave 372.7 ps of mean
-latency at the top and 203.8 ps in the slice.
+The registers include the spare flops, 21 in the slice and 23 at the top,
+which the tree clocks like every other. Release 1.3 gave 382.1 ps of mean
+latency at the top and 195.7 ps in the slice (runs 48 and 49).
 
 The top's tree reaches the slices' clock pins early by the insertion delay
 of the slices' timing views. In release 1.1 the slices' registers still
 arrived before the top's, so that the mean over both levels lay 39 ps (FF)
 to 62 ps (SS) ahead of the top's own mean (run 16). In release 1.2 the
 slices' registers lay 1 to 13 ps ahead of the top's own mean at SS, and in
-release 1.3 they lie 19 to 31 ps ahead, since the slice's own insertion
+release 1.3 they lay 19 to 31 ps ahead, since the slice's own insertion
 delay fell from 186 to 168 ps and the tree meets its pins within its skew
-bound. Paths across the boundary are repaired at
+bound. In release 1.5 they lie 2 to 12 ps ahead at 800 MHz (352.4 to 362.1
+ps against 364.2 ps). Paths across the boundary are repaired at
 the top against the views, and flat timing of both levels (``make
 flat-timing``) checks them with every port path.
 
@@ -182,19 +186,20 @@ the top, because the two drops add.
      - ``sched_top``
      - Sum
    * - IR drop, VDD
-     - 0.46% (limit 1%)
-     - 1.46% (limit 2%)
-     - 1.92% (limit 3%)
+     - 0.51% (limit 1%)
+     - 1.42% (limit 2%)
+     - 1.93% (limit 3%)
    * - IR drop, VSS
-     - 0.48% (limit 1%)
-     - 1.37% (limit 2%)
-     - 1.85% (limit 3%)
+     - 0.53% (limit 1%)
+     - 1.30% (limit 2%)
+     - 1.82% (limit 3%)
    * - power, workload run
-     - 51.7 mW for each slice
-     - 224.2 mW in all
+     - 51.9 mW for each slice
+     - 225.1 mW in all
      -
 
-The drops are those of release 1.2 to within 0.01 points.
+The 900 MHz grade gives VDD 0.51% + 1.34% = 1.85% and VSS 0.48% + 1.07% = 1.55%, with 58.4 mW for each
+slice and 253.0 mW in all (runs 74 and 75).
 
 The slice's power includes 30 mW of macros (6 mW for each payload macro and
 3 mW for each other macro). The top's total counts each slice with its own
@@ -217,32 +222,28 @@ the final layout and in sign-off's table of instances
      - ``sched_top``
      - Limit
    * - islands, cells
-     - 22, 308
      - 21, 294
+     - 23, 322
      -
    * - area, share of the standard-cell area
-     - 34.0 um2, 1.07%
-     - 32.5 um2, 1.57%
+     - 32.5 um2, 1.00%
+     - 35.5 um2, 1.71%
      - 2%
-   * - leakage
-     - 0.08 uW
-     - 0.08 uW
-     -
    * - power, workload run
-     - 0.022 mW
      - 0.021 mW
+     - 0.023 mW
      -
    * - worst distance from a register to a spare of its kind
-     - 22.8 um
-     - 22.6 um
+     - 23.7 um
+     - 22.5 um
      - 25 um
 
 Nearly all of the pool's power is the spare flops' clock pins. The top's
-``power_mw`` counts each slice's pool with its slice, 0.109 mW in all.
+``power_mw`` counts each slice's pool with its slice, 0.107 mW in all.
 
 
-In the 900 MHz grade (runs 64 and 65 of release 1.4) the slice's pool has
-23 islands, 322 cells and 35.5 um2 (1.12% of its standard-cell area, 0.026
-mW), and the top's 21 islands and one ``mgmt_clk`` island of a tie cell and
-a flop, 296 cells and 32.9 um2 (1.57%, 0.024 mW); the worst register lies
-23.5 um (slice) and 22.6 um (top) from a spare of its kind.
+In the 900 MHz grade (runs 74 and 75) the slice's pool has 23 islands, 322
+cells and 35.5 um2 (1.08% of its standard-cell area), and the top's 21 islands, one of them on ``mgmt_clk``,
+282 cells and 31.3 um2 (1.52%);
+the worst register lies 23.8 um (slice) and 23.0 um (top) from a spare of
+its kind.

@@ -253,11 +253,12 @@ in ``+test=directed``, except R4-4, whose cases are the episodes of
        it because random draws inside call arguments were taken in another
        order.
      - minor
-     - Interface, "Resets" gives the RTL's windows. The testbench changes
-       each reset a quarter period after an edge and draws its random values
-       in a fixed order, and every run passes in both simulators. Its bounds
-       on the acceptance windows are a cycle looser than the current RTL's
-       (Verification, "Known weaknesses").
+     - Interface, "Resets" gives the windows, in which no ready is high in
+       a cycle whose logic is in reset (``pull_ready`` low from the third
+       cycle, ``reqN_ready`` from the fifth). The testbench changes each
+       reset a quarter period after an edge and draws its random values in
+       a fixed order, checks both windows at their exact end, and every run
+       passes in both simulators.
      - ``+test=resets``, ``+test=crossings``, ``+test=errors``, the start
        orders of every run
    * - R4-4

@@ -83,11 +83,12 @@ Input           Period or minimum length        Inside the block
 ==============  ==============================  ============================================
 
 The clock tree's insertion delay at ``clk`` and ``mgmt_clk`` is given in the
-Liberty view of ``sched_top`` at each corner. At sign-off (run 49 of the runs
-table) the mean ``clk`` latency is 382.1 ps at the top's own registers at
-the slow corner and 222.4 ps at the fast corner (the flow's final timing).
-The slices' registers arrive at 343.3 to 355.2 ps and 208.7 to 224.4 ps, so
-the mean over both levels lies up to 31 ps ahead of the top's. The chip tree
+Liberty view of ``sched_top`` at each corner. In the 800 MHz layout (run 73
+of the runs table) the mean ``clk`` latency is 364.2 ps at the top's own
+registers at the slow corner and 217.7 ps at the fast corner (the flow's
+final timing). The slices' registers arrive at 352.4 to 362.1 ps and 216.5
+to 228.8 ps, so the mean over both levels lies up to 12 ps ahead of the
+top's. The chip tree
 should balance the block's clock pin against the mean over both levels,
 which is the reference of the port budgets.
 
@@ -150,10 +151,11 @@ The chains pass through inverting scan flops (SDFHx1), so a pattern can come
 out inverted. Chain lengths and inversions are given by the layout's scan
 report (``build/sched_top/reports/scan_chains.txt``). The chains are stitched
 by leaf of the clock tree, so their lengths follow the tree, and they hold
-the spare flops. In the layout of release 1.3 slice chains 0 to 3 hold 942,
-945, 968 and 912 flops, and chain 1 inverts. At the top, chains 16 to 18
-hold 1,087, 1,096 and 1,077 flops, chains 16 and 18 invert, and chain 19
-holds 86 (run 49). A chip-level chain that joins chain 19 to a ``clk`` chain
+the spare flops. In the 800 MHz layout of release 1.5 slice chains 0 to 3
+hold 947, 940, 933 and 936 flops, and chains 0 and 2 invert. At the top,
+chains 16 to 18 hold 1,103, 1,080 and 1,082 flops, chain 16 inverts, and
+chain 19 holds 86 (runs 72 and 73). The 900 MHz layout's chains differ in
+length and inversion; its scan report gives them. A chip-level chain that joins chain 19 to a ``clk`` chain
 needs a lockup latch at that junction.
 
 Power
@@ -170,8 +172,9 @@ spent inside the block, 1% in each slice and 2% at the top, counted from the
 bumps. Any drop ahead of the bumps is outside this budget.
 
 The 34 macros are estimated at 130 mW at 800 MHz. The block's total power,
-from the workload run on the final netlist, is 224.2 mW (run 49, an estimate
-that rests on the typical-only fakeram views). Each slice draws 51.7 mW.
+from the workload run on the final netlist, is 225.1 mW at 800 MHz (run 73,
+an estimate that rests on the typical-only fakeram views) and 253.0 mW
+at 900 MHz (run 75). Each slice draws 51.9 mW and 58.4 mW.
 
 Hand-off views
 --------------
@@ -214,14 +217,15 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry a pool of spare cells in their base layers (Plan, "Spare
-cells"): 22 islands in the slice and 21 at the top, each with one cell of
+cells"): 21 islands in the slice and 23 at the top at 800 MHz, and 23 and
+21 at 900 MHz with one more island on ``mgmt_clk``, each with one cell of
 every kind and a tie-low cell, named ``spare_iNNN_KIND``. A later fix that
 uses them changes metal and vias alone (Plan, "Metal-only changes"). No
 spare is used in the delivered layouts. Unused spares have their inputs on
 their island's tie net and no output net, and the spare flops are clocked by
-``clk`` and sit in the scan chains, so that the chains are longer than the
-design's registers: 3,767 flops in the slice's 4 chains and 3,346 in the
-top's own 4. A spare that a later change uses keeps its name.
+``clk`` (one at the 900 MHz top by ``mgmt_clk``) and sit in the scan
+chains, so that the chains are longer than the design's registers: 3,756
+flops in the slice's 4 chains and 3,351 in the top's own 4 at 800 MHz. A spare that a later change uses keeps its name.
 
 The fakeram macros have no layout in the PDK, so the GDS holds them as empty
 cells, and DRC and LVS take them at their LEF pins. Their timing and power

@@ -450,9 +450,11 @@ takes a growth of 13%:
   is 170.15 um wide,
 * die 172.31 x 92.07 um.
 
-The final layout (row 41) reaches 53.8%, and 54.1% with the spare pool of
-release 1.3 (row 48), whose 34 um2 move the utilization by 0.2 points, so
-the outline stays. Utilization counts standard cells, taps and macros over
+The floorplan computes the outline from each synthesized netlist in this
+way, so the outline follows the RTL and the grade. Release 1.5's netlists
+(2,890.1 um2 at 800 MHz and 2,946.5 um2 at 900 MHz with scan) give dies of
+172.69 x 92.07 um and 173.99 x 92.07 um, and the final layouts reach 54.4%
+and 54.2% (runs 72 and 74), spare pool included. Utilization counts standard cells, taps and macros over
 the core, on the final layout with scan flops, taps, the tree, repair cells
 and spares in. The placed design before the tree holds
 about 53%, which the floorplan check in CI allows within 3 points.
@@ -490,7 +492,8 @@ The slice column sets the top's outline. Four slices of 92.07 um, three plain
 channels of 5.4 um (one strap pitch, within the specification's 12 um) and
 two margins of 5.4 um make a core of 395.28 um, and a die of 397.44 um. At
 1.3:1 the die is 397.44 / 1.3 = 305.75 um wide. Across the core lie a 17.28 um
-strip of request port buffers on the west edge, the 172.31 um slice column,
+strip of request port buffers on the west edge, the slice column (172.31 um
+in the release that fixed the die, 172.69 and 173.99 um in release 1.5),
 about 72 um of dispatcher logic, the 20.33 um worker table and a 21.6 um strip
 of pull and grant port flops on the east edge. The channels carry no cells
 and little wiring, since every slice pin faces the west strip or the east
@@ -522,8 +525,8 @@ clocks run at 10 ns.
 The ``clk`` tree is rooted at the south edge. It is balanced across the four
 slices' clock pins against the top's registers, using the insertion delay
 that each slice's timing view gives, so that the registers of both levels see
-one mean arrival. The slice's insertion delay at sign-off is 203.8 ps at the
-slow corner (row 41 of the runs table). Port
+one mean arrival. The slice's registers sit 192.9 ps behind its clock pin
+on average at the slow corner (run 72 of the runs table). Port
 registers sit within 62.5 ps of the mean arrival at each level. Sign-off of the
 top counts only the top's registers, so flat timing of both levels, with
 extracted parasitics, checks the sum. The ``mgmt_clk`` tree stays at the south
@@ -532,8 +535,8 @@ edge with the register port.
 The memories come off the tree while it is built and are hung on it
 afterwards, each on a buffer of its own beside its clock pin. In the slice
 that buffer hangs one level above the leaf nearest to the memory, which
-clocks the memories 10 ps before to 6 ps after the registers' mean at the
-slow corner (sign-off, row 41). At the top each memory's buffer is fed from
+clocks the memories 22 ps before to 4 ps after the registers' mean at the
+slow corner (run 72). At the top each memory's buffer is fed from
 whichever of the 24 nearest tree nets brings it closest to 20 ps before the
 registers' mean at the slow corner. An early memory clock meets most of the
 memories' 50 ps input hold in the tree and gives that time to the paths
@@ -594,8 +597,8 @@ total               34                 130 mW
 ==================  =====  ==========  =======
 
 A slice carries 30 mW of macros on 0.014 mm2, or 2.1 W/mm2 before its logic.
-Logic power comes from the workload run. The slice draws 51.7 mW in all
-(run 12 of the runs table), about 3.2 W/mm2 on its 0.0164 mm2.
+Logic power comes from the workload run. The slice draws 51.9 mW in all
+(run 72 of the runs table), about 3.3 W/mm2 on its 0.0159 mm2.
 
 Vt plan
 -------
@@ -612,16 +615,17 @@ Targets
 Target                     Specification's limit    Plan               Checked by                        Result
 =========================  =======================  =================  ================================  ===============
 core clock at SS           800 MHz                  1.25 ns            sign-off timing: slack            met, see README
-slice utilization          54%                      54%                sign-off layout: placement        54.1%
+slice utilization          54%                      54%                sign-off layout: placement        54.4%
 channels between slices    12 um or less            5.4 um             targets check                     5.4 um
-SLVT cells                 at most 25% per level    LVT base           targets check                     1.7%, 4.0%
-static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               1.92% summed
+SLVT cells                 at most 25% per level    LVT base           targets check                     0.8%, 6.6%
+static IR drop             3% per rail              1% slice, 2% top   sign-off layout: ir               1.93% summed
 pull-to-grant latency      12 cycles or fewer       10 or 11           ``bench_pull_to_grant_cycles``    11
 enqueue rate per slice     400 M/s                  400 M/s            ``bench_enqueue_mps``             400.0 M/s
 grant rate                 400 M/s                  400 M/s            ``bench_grant_mps``               400.0 M/s
 =========================  =======================  =================  ================================  ===============
 
-The results are those of release 1.3 (runs 48 and 49 of the runs table).
+The results are those of release 1.5 at 800 MHz (runs 72 and 73 of the runs
+table). The README gives both grades.
 
 Planned size
 ~~~~~~~~~~~~
@@ -634,10 +638,11 @@ four buckets the per-queue flops (capped counts, bank locators and the
 nonempty bitmap) and the summary logic above them are half as wide, and the
 top's summary tables hold four slices of 16 keys per service. The planned
 sizes are therefore the synthesized counts at RTL freeze (run 12 and run 14
-of the runs table): 18,900 cells for the slice, which grow to about 21,500
+of the runs table): 18,900 cells for the slice, which grow to about 21,900
 instances with scan, the clock tree, repair cells, taps and the spare pool
-in release 1.3 (21,200 in 1.2, 23,600 before), and 8,000 for the top's own
-logic, which grow to about 11,100 (10,600 in 1.2, 13,600 before). Neither level is padded to
+in release 1.5 (21,500 in 1.3, 21,200 in 1.2, 23,600 before), and 8,000 for
+the top's own logic, which grow to about 11,100 (the same in 1.3, 10,600 in
+1.2, 13,600 before). Neither level is padded to
 reach the estimate, and no function was removed to stay below it.
 
 The locked cell limits are 42,000 for the slice and 22,000 for the top's cells
@@ -671,8 +676,9 @@ The kit has no two-input multiplexer, so AOI22 with an inverter serves as
 one. Gates are RVT, which leak less than LVT, and the flop is LVT like every
 register of the design. An island takes 1.545 um2.
 
-The reach rule below needs 22 islands in the slice and 21 at the top, so
-every kind has at least 21 spares at each level (42 inverters). Made as
+The reach rule below needs 21 islands in the slice and 23 at the top in
+the 800 MHz grade (23 and 21 in the 900 MHz grade, runs 72 to 75), so every
+kind has at least 21 spares at each level (42 inverters). Made as
 metal-only changes (`Metal-only changes`_), the late change and the reset fix
 used none of the slice's spares and 17 of the top's (8 inverters, 4 NAND2,
 2 AOI21 and 3 flops), well under half of any kind. The whole pool is kept for
@@ -725,7 +731,7 @@ nearest spare of each kind on the final layout, and fails past 25 um.
 Area and flow
 ~~~~~~~~~~~~~
 
-Each level's pool takes about 1.1% (slice) and 1.6% (top) of its
+Each level's pool takes about 1.0% (slice) and 1.7% (top) of its
 standard-cell area, against a limit of 2% (Budgets, "Spare pool" gives the
 figures of the sign-off runs). The spare gates and their tie nets are
 ``dont_touch`` from their creation, and the spare flops from the end of the
@@ -777,9 +783,10 @@ spares by kind.
 
 Release 1.4 adds a faster grade of the same function: clk at 1.111 ns at
 SS, with the corners, derates and uncertainty (10 ps hold, 40 ps setup) of
-800 MHz. It keeps the outlines (slice 172.31 x 92.07 um, top 305.75 x
-397.44 um), pins, pin order and bumps of the 800 MHz grade, so that it drops
-into the same top and package. Both grades are built from one RTL by one
+800 MHz. It keeps the top's outline (305.75 x 397.44 um), pins, pin order
+and bumps, so that it drops into the same package. The slice's outline
+follows its own synthesized area (173.99 x 92.07 um in release 1.5, against
+172.69 x 92.07 um at 800 MHz), and its pins keep their order and edges. Both grades are built from one RTL by one
 flow. The sign-off configurations are ``sched_slice`` and ``sched_top`` at
 800 MHz, and ``sched_slice_900`` and ``sched_top_900`` for the grade.
 
