@@ -181,8 +181,9 @@ Hand-off views
 
 The hand-off holds two sets of views, one for each grade, under
 ``build/handoff/800/`` and ``build/handoff/900/``. Each set holds the views
-of both levels, one folder for each level, and a ``MANIFEST`` that lists
-every file with its SHA-256 and the commit. The SDC files of the 900 MHz set are the project's constraints headed by the
+of both levels, one folder for each level, and ``build/handoff/MANIFEST``
+lists every file of both sets with its SHA-256 and the commit. The SDC
+files of the 900 MHz set are the project's constraints headed by the
 grade's settings (``SCHED_PERIOD_PS`` 1111, ``SCHED_PULL_HOLD_PS`` 10), so
 that a reader of the SDC alone gets the grade's period and budgets.
 

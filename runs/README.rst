@@ -57,12 +57,18 @@ and DRC counts the router's own violations.
 62  release 1.4, 800 MHz,   whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
     patched
 64  release 1.4, 900 MHz    whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
-66  clean build of f1be8f5, whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
-    800 MHz, frozen
-68  clean build of f1be8f5, whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
-    800 MHz, patched
-70  clean build of f1be8f5, whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
-    900 MHz
+66  clean build of          whole sign-off, PASS  +86.1    +5.2              0         0    21,509  54.1%
+    f1be8f5, 800 MHz,
+    frozen
+68  clean build of          whole sign-off, PASS  +85.4    +5.4              0         0    21,509  54.1%
+    f1be8f5, 800 MHz,
+    patched
+70  clean build of          whole sign-off, PASS  +26.5    +6.4              0         0    21,342  54.1%
+    f1be8f5, 900 MHz
+72  release 1.5, 800 MHz,   whole sign-off, PASS  +65.3    +4.4              0         0    21,852  54.4%
+    one RTL
+74  release 1.5, 900 MHz,   whole sign-off, PASS  +77.2    +4.1              0         0    22,809  54.2%
+    one RTL
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -151,6 +157,10 @@ cells.
     800 MHz, patched
 71  clean build of f1be8f5,     whole sign-off, PASS  +40.6    +2.7      0         0    11,206  58.3%
     900 MHz
+73  release 1.5, 800 MHz,       whole sign-off, PASS  +11.8    +2.6      0         0    11,142  58.4%
+    one RTL
+75  release 1.5, 900 MHz,       whole sign-off, PASS  +12.5    +2.7      0         0    10,982  58.8%
+    one RTL
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -213,6 +223,9 @@ Records:
   machine, whose release bars the machine's stop cut short
   rows 66 to 71, a clean build of commit f1be8f5 after the release, with
   the spare mapping by clock and the DEF in the hand-off
+- ``release_1_5.rst``: rows 72 to 75, release 1.5 from a clean checkout,
+  with the late change and the reset fix in the RTL, the three faults at the
+  ports that it mends, and the first run of row 74, which failed its bench
 - ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
   commit 6a35a51, with the spare pool in both levels and the late change and
   the reset fix made by rewiring alone
