@@ -62,7 +62,8 @@ output.
      - 5 ns (50%)
      - 5 ns (50%)
 
-The east ports have a flop at each pin and no logic before or after it. The
+The east ports have a flop at each pin and no logic before or after it, except
+``pull_ready``, which is its flop ANDed with the synchronized core reset. The
 request ports are buffered at the west edge and registered in the slices. The
 register port follows the four-phase handshake in Interface, "Register port",
 and its requester must hold ``reg_write``, ``reg_addr`` and ``reg_wdata``

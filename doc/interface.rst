@@ -26,7 +26,7 @@ Port               Dir   Width  Edge    Clock     Description
 ``pull_valid``     in    1      east    clk       pull valid
 ``pull_worker``    in    11     east    clk       worker number
 ``pull_credit``    in    4      east    clk       credit returned by the worker
-``pull_ready``     out   1      east    clk       pull ready, from a register
+``pull_ready``     out   1      east    clk       pull ready, from a register ANDed with the synchronized core reset
 ``grant_valid``    out   1      east    clk       response valid, one cycle per response
 ``grant_data``     out   96     east    clk       response
 ``reg_req``        in    1      south   mgmt_clk  register request

@@ -70,7 +70,7 @@ reason = "outside resets, each through a two-flop synchronizer of its own clock,
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_port.core_ack"]
 gated_by = ["u_core_reset.rst", "u_mgmt_reset.rst"]
-reason = "register-port request and acknowledge, each through a two-flop synchronizer cleared by its own domain's reset"
+reason = "register-port request and acknowledge, each through a two-flop synchronizer; the acknowledge's is cleared by the management reset, and the request's has no clear, so that the core side sees the request through a core reset"
 
 [[crossing]]
 scheme = "qualified"
