@@ -161,6 +161,10 @@ cells.
     one RTL
 75  release 1.5, 900 MHz,       whole sign-off, PASS  +12.5    +2.7      0         0    10,982  58.8%
     one RTL
+76  release 1.5.1, 800 MHz,     crossings alone,      --       --        --        --   --      --
+    new crossing reason         PASS (partial)
+77  release 1.5.1, 900 MHz,     crossings alone,      --       --        --        --   --      --
+    new crossing reason         PASS (partial)
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -226,6 +230,9 @@ Records:
 - ``release_1_5.rst``: rows 72 to 75, release 1.5 from a clean checkout,
   with the late change and the reset fix in the RTL, the three faults at the
   ports that it mends, and the first run of row 74, which failed its bench
+- ``release_1_5_1.rst``: rows 76 and 77, release 1.5.1, a change of text
+  on release 1.5's build, with the crossings check on the top's new
+  configuration in both grades
 - ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
   commit 6a35a51, with the spare pool in both levels and the late change and
   the reset fix made by rewiring alone
