@@ -36,3 +36,8 @@ cell_models = gatesyn models $(foreach lib,$(1),--lib $(lib)) -o $(2) > $(3) 2>&
 # $(call simulate,FILE LIST,TOP MODULES,LOG,PLUSARGS)
 simulate = poppy sim -f $(1) $(foreach top,$(2),--top $(top)) --timescale 1ns/1ps --seed 1 \
   --threads $(THREADS) $(4) > $(3) 2>&1
+
+# options of simulate that start the flops and memories of one module in a
+# random two-state state, seeded
+# $(call random_start,SEED,MODULE)
+random_start = --two-state=random:$(1) --two-state-module $(2)
