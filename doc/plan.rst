@@ -248,6 +248,13 @@ management side captured with the acknowledge stay as they are. In every
 other state the core reset returns the core side to idle, and a request that
 is still up is taken again once the reset has ended.
 
+The core side's acknowledge flop ``core_ack`` is written at every edge of
+``clk``, and from the first edge on it is high exactly in the acknowledge
+state, whatever the start state. A request taken after a
+management reset alone, while the core has not yet been reset, is therefore
+answered only after an access made for it, and not with read data of the
+start state.
+
 When both resets are applied together, the core can leave reset before the
 management reset has cleared the request flop, whose start state no reset
 defines (Design review, R4-4). A third reset synchronizer,

@@ -347,17 +347,44 @@ the RTL of release 1.0.1, on which the run fails in the backdoor on register
 0x0002, and ``make powerup-fails`` belong to the ECO scripts and run at
 commit a53a6b3.
 
+The power-up acknowledge run (``+test=powerup_ack``) keeps ``rst_n`` high
+from time zero, so the core runs from its start state, and applies the
+management reset alone for its minimum of 4 ``mgmt_clk`` cycles. A read of
+the identification register is raised in the first ``mgmt_clk`` cycle after
+that reset, and ``rst_n`` falls between two cycles and one cycle of ``clk``
+before the third ``mgmt_clk`` edge after the reset, the first at which the
+port can take the request; it stays low for 22 cycles. The request is then
+pending in the core reset: ``reg_ack`` must stay low until ``rst_n`` rises,
+and the read must be answered after the reset with 0x52530001. ``make
+powerup-ack-fails`` runs it on the RTL from a start state whose core side is
+idle with ``core_ack`` high, set by instance name
+(``tb/sched_powerup_ack_state.sv``), and from 24 random two-state
+start states of ``sched_top``. It must pass on the RTL in every run, and
+fail on the register port of release 1.5
+(``tests/formal/sched_reg_port_stale_ack.sv``) from the set start state,
+where that port raises ``reg_ack`` during the core reset with the start
+state's read data, and from at least one of the random ones (3 of the 24).
+
 ``make reset-proofs`` proves the register port with its three reset
 synchronizers from any start state (Design review, "Review of the reset
 fix"), and proves with an abstract dispatcher and register file that an
 acknowledged read keeps its data from the acknowledge until the request
 falls, and that the access is not made again, across a core reset at any
-cycle around the acknowledge. Its bad inputs, which must fail on the
-assertion named for each, are the harness without the lead of
-``mgmt_rst_n``, the port of release 1.0.1 and the port whose core reset
-cleared an acknowledged access and the request synchronizer
+cycle around the acknowledge. It also proves, from any start state and with
+``rst_n`` free from the start, that once a management reset has been
+applied every rise of ``reg_ack`` follows a rise of ``core_ack`` made while
+the request flop was set, since that flop last rose (``fresh_answer``, at
+clock ratios of 4 and 1). For that proof an access that the start state
+holds in flight ends within 12 cycles, as the dispatcher's pipeline of
+registers does from any start state; covers reach an answer to a request
+taken during a core reset, also where the management reset acted before
+the first core reset. Its bad inputs, which must fail on the assertion
+named for each, are the harness without the lead of ``mgmt_rst_n``, the
+port of release 1.0.1, the port whose core reset cleared an acknowledged
+access and the request synchronizer
 (``tests/formal/sched_reg_port_ack_reset.sv``, which fails on
-``read_hold`` and ``access_once``).
+``read_hold`` and ``access_once``), and the port of release 1.5, which fails
+on ``fresh_answer``.
 
 Spare pool
 ----------
@@ -433,15 +460,12 @@ Known weaknesses
   12 cycles of the start, no sweep, slot parity or retry), metastability
   left out and both resets acted before the window. No bench run reads the
   data of an access across a core reset at the ports.
-* The register port proofs found a case outside their properties: when the
-  management reset acts and ends while the core has not yet been reset and
-  its power-up state holds ``core_ack`` high outside the acknowledge state,
-  the management side's synchronizer can take that value, and a request
-  made during the first core reset that follows can be answered with stale
-  read data. Interface, "Resets" asks for both resets at power-up with the
-  core not leaving reset before the management reset has acted, but does not
-  ask for ``rst_n`` to be low from power-up, so this case is not excluded by
-  the rules. It is not run.
+* The power-up acknowledge run is a check of the project on the RTL alone.
+  It sets its start state by instance name, which sign-off's bench may not
+  do, and sign-off's bench already has its twelve runs, so the run is not
+  made on the netlists. The proof of ``fresh_answer`` stands on the register
+  port's RTL with the dispatcher and register file abstracted, and leaves
+  metastability out.
 * The tie test checks the order of grants with no misses and responses in
   order. The pointer's value after a core reset and its move on a repeated
   pick are not tested.

@@ -2,8 +2,9 @@
 #   mutant-proofs            the top's slice reset, then each mutated slice against the original
 #                            from reset to the depth in its .sby file, each with its bad input
 #   mutant-proofs-unbounded  the same comparisons without a bound (abc pdr)
-#   reset-proofs             the register port from any start state under both resets, and its read
-#                            data across a core reset, each with its bad input
+#   reset-proofs             the register port from any start state under both resets, its read
+#                            data across a core reset, and that each answer follows an acknowledge
+#                            for its own request, each with its bad input
 # A proof that times out or stays undecided fails the target.
 
 FORMAL = build/formal
@@ -53,14 +54,16 @@ $(FORMAL)/mutant_%/pdr.pass: $(FORMAL)/mutant_%/check.il tests/formal/mutant_%.s
 # Every task must meet its expectation: the proofs and covers pass, and each
 # bad input fails on the assertion named in RESET_FAILS (task:assertion).
 # The bad inputs are the harness without the lead of mgmt_rst_n, the port of
-# release 1.0.1, and the port whose core reset clears an acknowledged access.
+# release 1.0.1, the port whose core reset clears an acknowledged access, and
+# the port of release 1.5, whose acknowledge keeps its start state.
 RESET_PROOF = $(FORMAL)/reg_port_reset
-RESET_FAILS = lead0:real_access frozen:real_access ack_reset:read_hold ack_reset_once:access_once
+RESET_FAILS = lead0:real_access frozen:real_access ack_reset:read_hold ack_reset_once:access_once answer_stale:fresh_answer
 
 reset-proofs: $(RESET_PROOF)/pass
 
 $(RESET_PROOF)/pass: tests/formal/reg_port_reset.sby tests/formal/reg_port_reset.sv rtl/top/sched_reg_port.sv \
-    tests/formal/sched_reg_port_frozen.sv tests/formal/sched_reg_port_ack_reset.sv tests/formal/clock_gate.sv \
+    tests/formal/sched_reg_port_frozen.sv tests/formal/sched_reg_port_ack_reset.sv \
+    tests/formal/sched_reg_port_stale_ack.sv tests/formal/clock_gate.sv \
     rtl/common/sched_clock_gate.sv rtl/common/sched_reset_sync.sv rtl/common/sched_sync.sv
 	mkdir -p $(@D)
 	sby -f -j 4 --prefix $(RESET_PROOF)/run tests/formal/reg_port_reset.sby \

@@ -18,6 +18,8 @@
 #   response-window-fails  the resets run on a copy of the RTL whose core reset stops responses a cycle early
 #   tie-order-fails  the tie run on a copy of the RTL whose pick compares distances as signed numbers
 #   reset-entry-fails  the reset entry run on copies of the RTL whose ready registers fall a cycle late
+#   powerup-ack-fails  the power-up acknowledge run on the RTL and on the register port of release 1.5,
+#                    from a start state with the core acknowledge high; it must fail on 1.5's port
 #   slice-ports      one request and one dequeue command at each offset, at the slice's own ports
 #   slice-ports-fails  the same on a copy of the RTL whose count row 30 misses operations
 #   spare-reach-fails  the reach measured on a slice that keeps one island of its pool, which it must reject
@@ -51,7 +53,7 @@ SIGNOFF_CHECKS = flat-timing scan-slice scan-top reset-unknowns targets cell-cla
   flat-timing-fails scan-fails reset-unknowns-fails targets-fails response-window-fails cell-classes \
   cell-classes-fails final-equivalence slice-final-equivalence top-final-equivalence spare-reach \
   spare-clock spare-reach-fails handoff-grade path-classes-fails powerup-backdoor \
-  tie-order-fails reset-entry-fails
+  tie-order-fails reset-entry-fails powerup-ack-fails
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -506,6 +508,51 @@ reset-entry-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
 	grep '^BENCH FAIL reset entry, 4 cycles, slot in cycle 3: pull_ready high in cycle 3 of the reset' $(ENTRY)/pull.log
 	$(call simulate,$(ENTRY)/request.f,sched_tb,$(ENTRY)/request.log,$(ENTRY_RUN) $(RTL_PERIOD))
 	grep '^BENCH FAIL reset entry, 4 cycles, slot in cycle 3: req0_ready high in cycle 5 of the reset' $(ENTRY)/request.log
+
+# Power-up with rst_n high and the management reset alone, from a start
+# state whose core side is idle with its acknowledge high
+# (tb/sched_powerup_ack_state.sv). A read raised right after the management
+# reset is taken while the first core reset begins, and must be answered
+# after that reset with the register's value. The run must pass on the RTL
+# and fail on the register port of release 1.5, which answers during the
+# core reset. The same run from POWERUP_ACK_STARTS random two-state start
+# states of the design must pass on the RTL in each, and fail on release
+# 1.5's port in at least one.
+POWERUP_ACK = $(BAD)/powerup_ack
+POWERUP_ACK_STARTS = 24
+POWERUP_ACK_RUN = +test=powerup_ack
+POWERUP_ACK_PORT = $(POWERUP_ACK)/sched_reg_port.sv
+
+powerup-ack-fails: $(MEMORY_MODELS) flow/signoff/extra_models.v
+	@mkdir -p $(POWERUP_ACK)
+	sed 's/^module sched_reg_port_stale_ack (/module sched_reg_port (/' tests/formal/sched_reg_port_stale_ack.sv \
+	  > $(POWERUP_ACK_PORT)
+	test $$(grep -c '^module sched_reg_port (' $(POWERUP_ACK_PORT)) -eq 1
+	printf '%s\n' $(RTL_FILES) tb/sched_powerup_ack_state.sv $^ > $(POWERUP_ACK)/real.f
+	printf '%s\n' $(patsubst rtl/top/sched_reg_port.sv,$(POWERUP_ACK_PORT),$(RTL_FILES)) \
+	  tb/sched_powerup_ack_state.sv $^ > $(POWERUP_ACK)/stale.f
+	! cmp -s $(POWERUP_ACK)/real.f $(POWERUP_ACK)/stale.f
+	$(call simulate,$(POWERUP_ACK)/real.f,sched_tb sched_powerup_ack_state,$(POWERUP_ACK)/real.log,$(POWERUP_ACK_RUN) $(RTL_PERIOD)) || \
+	  { tail -n 20 $(POWERUP_ACK)/real.log; exit 1; }
+	grep -q '^powerup_ack start state: core side idle, core_ack 1' $(POWERUP_ACK)/real.log
+	@! grep -q '^BENCH FAIL' $(POWERUP_ACK)/real.log && grep '^BENCH PASS' $(POWERUP_ACK)/real.log
+	$(call simulate,$(POWERUP_ACK)/stale.f,sched_tb sched_powerup_ack_state,$(POWERUP_ACK)/stale.log,$(POWERUP_ACK_RUN) $(RTL_PERIOD))
+	grep -q '^powerup_ack start state: core side idle, core_ack 1' $(POWERUP_ACK)/stale.log
+	grep '^BENCH FAIL powerup_ack: reg_ack 1 in cycle [0-9]*, before the core reset that the request waits for has ended' \
+	  $(POWERUP_ACK)/stale.log
+	grep -v '^tb/sched_powerup_ack_state.sv$$' $(POWERUP_ACK)/real.f > $(POWERUP_ACK)/real_random.f
+	grep -v '^tb/sched_powerup_ack_state.sv$$' $(POWERUP_ACK)/stale.f > $(POWERUP_ACK)/stale_random.f
+	test $$(grep -c sched_powerup_ack_state $(POWERUP_ACK)/real_random.f $(POWERUP_ACK)/stale_random.f | grep -c ':0$$') -eq 2
+	@for start in $$(seq 1 $(POWERUP_ACK_STARTS)); do \
+	  for port in real stale; do \
+	    $(call simulate,$(POWERUP_ACK)/$${port}_random.f,sched_tb,$(POWERUP_ACK)/$${port}_random_$$start.log, \
+	      $(call random_start,$$start,sched_top) $(POWERUP_ACK_RUN) $(RTL_PERIOD)); \
+	  done; \
+	  grep -q '^BENCH PASS' $(POWERUP_ACK)/real_random_$$start.log && ! grep -q '^BENCH FAIL' $(POWERUP_ACK)/real_random_$$start.log \
+	    || { echo "random start $$start fails on the RTL"; tail -n 5 $(POWERUP_ACK)/real_random_$$start.log; exit 1; }; \
+	done
+	@stale=$$(grep -l '^BENCH FAIL powerup_ack: reg_ack 1 in cycle' $(POWERUP_ACK)/stale_random_*.log | wc -l); \
+	echo "random starts: $(POWERUP_ACK_STARTS) pass on the RTL, $$stale fail on release 1.5's port"; test $$stale -ge 1
 
 # the slice at its own ports
 # One request goes into the empty slice, and a dequeue command for its queue

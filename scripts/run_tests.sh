@@ -46,6 +46,7 @@ step "reset check rejects an unknown output" make reset-unknowns-fails
 step "resets run rejects a response window a cycle short" make response-window-fails
 step "tie run rejects a pick that compares signed distances" make tie-order-fails
 step "reset entry run rejects ready registers that fall a cycle late" make reset-entry-fails
+step "power-up acknowledge run rejects the register port of release 1.5" make powerup-ack-fails
 step "slice at its own ports" make slice-ports
 step "slice port run rejects a count row that misses operations" make slice-ports-fails
 step "targets check rejects missed targets" make targets-fails

@@ -737,6 +737,10 @@ module sched_tb;
       powerup_start();
       return;
     end
+    if (test_name == "powerup_ack") begin
+      powerup_ack_start();
+      return;
+    end
     if (start_order == "") begin
       rst_n = 1'b0;
       repeat (8) @(posedge mgmt_clk);
@@ -2410,6 +2414,7 @@ module sched_tb;
       "directed": directed();
       "random": random_run();
       "powerup": powerup();
+      "powerup_ack": powerup_ack();
       "tie_order": tie_order();
       "reset_entry": reset_entry();
       default: fail({"unknown test ", test_name});

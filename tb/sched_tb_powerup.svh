@@ -207,3 +207,68 @@
   task automatic powerup();
     for (int episode = 0; episode < 2 * powerup_names.size(); episode++) powerup_pinned(episode);
   endtask
+
+  // power-up with the core running and the management reset alone
+  // rst_n is high from time zero, so the core runs from its start state until
+  // its first reset. The management reset alone is applied for its minimum of
+  // 4 cycles, a read of the identification register is raised in the first
+  // management cycle after it, and rst_n falls between two cycles and one
+  // cycle of clk before the third edge of mgmt_clk after the reset, the first
+  // at which the port can take the request. The request is then pending in
+  // the core reset, so it must be answered after that reset, with the
+  // register's value. make powerup-ack-fails runs it from a start state
+  // whose core acknowledge is high outside the acknowledge state, and from
+  // random start states.
+
+  localparam int POWERUP_ACK_RESET = 22;
+  localparam logic [31:0] IDENTIFICATION = 32'h5253_0001;
+
+  bit powerup_ack_watch = 1'b0;
+  int powerup_ack_id = 0;
+
+  always @(posedge clk) begin
+    if (powerup_ack_watch && reg_ack !== 1'b0) begin
+      fail($sformatf("powerup_ack: reg_ack %b in cycle %0d, before the core reset that the request waits for has ended",
+                     reg_ack, cycle));
+    end
+  end
+
+  task automatic powerup_ack_start();
+    realtime third_edge;
+    rst_n = 1'b1;
+    mgmt_checks = 1'b1;
+    mgmt_in_reset = 1'b1;
+    repeat (4) mgmt_step();
+    reg_start(1'b0, 16'h0000, 32'h0, powerup_ack_id);
+    mgmt_rst_n = 1'b1;
+    mgmt_in_reset = 1'b0;
+    powerup_ack_watch = 1'b1;
+    @(posedge mgmt_clk);
+    #(mgmt_period_ns / 4.0);
+    if (reg_req !== 1'b1) fail("powerup_ack: reg_req not raised in the first management cycle after the reset");
+    @(posedge mgmt_clk);
+    third_edge = $realtime + mgmt_period_ns;
+    while ($realtime + 2.0 * period_ns < third_edge) core_step();
+    note($sformatf("powerup_ack: rst_n falls %.3f ns before the third edge of mgmt_clk", third_edge - $realtime));
+    powerup_core_fall();
+    repeat (POWERUP_ACK_RESET) core_step();
+    powerup_ack_watch = 1'b0;
+    powerup_core_rise();
+    while (cycle < reset_fall + REQUEST_ACCEPT) core_step();
+    checks_on = 1'b1;
+  endtask
+
+  task automatic powerup_ack();
+    int status;
+    reg_wait_done(powerup_ack_id, status);
+    if (status != 1) fail("powerup_ack: read of 0000 aborted");
+    if (reg_result[powerup_ack_id] !== IDENTIFICATION) begin
+      fail($sformatf("powerup_ack: 0000 reads %h, expected %h", reg_result[powerup_ack_id], IDENTIFICATION));
+    end
+    if (reg_ack_cycle[powerup_ack_id] < reset_rise) begin
+      fail($sformatf("powerup_ack: 0000 answered in cycle %0d, before the core reset ended in cycle %0d",
+                     reg_ack_cycle[powerup_ack_id], reset_rise));
+    end
+    wait_sweep();
+    expect_read(16'h0000, IDENTIFICATION);
+  endtask

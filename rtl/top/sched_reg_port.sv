@@ -139,11 +139,15 @@ module sched_reg_port (
   // stays acknowledged through a core reset until the synchronized request
   // is low, so that it is made once and its read data stay as they are; a
   // core reset clears the core side in every other state.
+  // core_ack is written at every edge and is high only in the acknowledge
+  // state, so from the first edge of clk on, whatever the start state, the
+  // management side can see no acknowledge but that of an access.
   always_ff @(posedge clk) begin
     if (rst & (core_state != CORE_ACK)) begin
       core_state <= CORE_IDLE;
       core_ack <= 1'b0;
     end else begin
+      core_ack <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
           if (request_sync & ~mgmt_wait) begin
@@ -170,7 +174,8 @@ module sched_reg_port (
         default: begin
           if (~request_sync) begin
             core_state <= CORE_IDLE;
-            core_ack <= 1'b0;
+          end else begin
+            core_ack <= 1'b1;
           end
         end
       endcase

@@ -6,6 +6,9 @@
 // their input as it is at the edge, so metastability is left out. With
 // SINGLE set, the two reset pins are never low together instead, though one
 // may fall right after the other rises, and the wait flop must stay clear.
+// With ANSWER set, every answer after the management reset has acted must
+// follow an acknowledge that the core side raised for the request that is
+// up, from any start state, and rst_n may stay high from the start.
 module reg_port_reset
 #(
   parameter int LEAD = 2,
@@ -14,7 +17,9 @@ module reg_port_reset
   parameter bit PATCHED = 1'b1,
   parameter bit ACK_RESET = 1'b0,
   parameter bit HOLD = 1'b0,
-  parameter bit ONCE = 1'b1
+  parameter bit ONCE = 1'b1,
+  parameter bit ANSWER = 1'b0,
+  parameter bit STALE_ACK = 1'b0
 ) (
   input logic        clk,
   input logic        mgmt_clk,
@@ -47,10 +52,11 @@ module reg_port_reset
   sched_reset_sync u_mgmt_reset_core (.clk(clk), .rst_n(mgmt_rst_n), .rst(mgmt_rst_core));
 
   // port under proof
-  // With PATCHED clear the port of release 1.0.1 is taken, and with
-  // ACK_RESET set the port whose core reset also clears an acknowledged
-  // access and the request synchronizer.
-  localparam int PORT = !PATCHED ? 0 : ACK_RESET ? 2 : 1;
+  // With PATCHED clear the port of release 1.0.1 is taken, with ACK_RESET
+  // set the port whose core reset also clears an acknowledged access and the
+  // request synchronizer, and with STALE_ACK set the port of release 1.5,
+  // whose acknowledge keeps its start state outside the acknowledge state.
+  localparam int PORT = !PATCHED ? 0 : ACK_RESET ? 2 : STALE_ACK ? 3 : 1;
 
   generate
     case (PORT)
@@ -67,6 +73,17 @@ module reg_port_reset
       end
       2: begin : g_port
         sched_reg_port_ack_reset u_reg_port (
+          .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
+          .mgmt_rst_core(mgmt_rst_core), .scan_en(1'b0),
+          .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+          .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+          .access_pending(access_pending), .access_write(access_write),
+          .access_address(access_address), .access_wdata(access_wdata),
+          .access_start(access_start), .access_done(access_done), .access_rdata(access_rdata)
+        );
+      end
+      3: begin : g_port
+        sched_reg_port_stale_ack u_reg_port (
           .clk(clk), .rst(core_rst), .mgmt_clk(mgmt_clk), .mgmt_rst(mgmt_rst),
           .mgmt_rst_core(mgmt_rst_core), .scan_en(1'b0),
           .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
@@ -191,6 +208,11 @@ module reg_port_reset
     if (access_busy && !core_rst && access_age == 4'(LATENCY - 1)) assume (access_done);
   end
 
+  // With ANSWER set, an access in flight in the start state also ends within
+  // LATENCY cycles, as the dispatcher's pipeline of registers does from any
+  // start state.
+  always @* if (ANSWER && first) assume (access_age < 4'(LATENCY - 2));
+
   // real requests
   // A request counts once the management side has taken reg_req after its
   // own reset has acted.
@@ -222,6 +244,47 @@ module reg_port_reset
 
   always @* begin
     if (!HOLD && PATCHED && core_acted && !core_rst && !mgmt_rst_core && request_sync_probe) wait_clear: assert (!wait_probe);
+  end
+
+  // answers
+  // An acknowledge counts for the request that is up when core_ack rises
+  // while the request flop is set. Once a management reset has been applied
+  // (mgmt_rst_n has risen after its minimum length), reg_ack may rise only
+  // after such an acknowledge since the flop last rose.
+  logic acked = 1'b0;
+  logic core_ack_seen;
+  logic request_seen;
+  logic reg_ack_seen;
+  logic request_in_reset = 1'b0;
+  logic core_reset_seen = 1'b0;
+  logic mgmt_first = 1'b0;
+  logic mgmt_applied = 1'b0;
+
+  always @($global_clock) begin
+    core_ack_seen <= core_ack_probe;
+    request_seen <= request_probe;
+    reg_ack_seen <= reg_ack;
+    if (!request_probe) acked <= 1'b0;
+    else if (core_ack_probe && !core_ack_seen) acked <= 1'b1;
+    if (!request_probe) request_in_reset <= 1'b0;
+    else if (!request_seen && core_rst) request_in_reset <= 1'b1;
+    if (core_rst) core_reset_seen <= 1'b1;
+    if (mgmt_rise && mgmt_rst_q && !core_reset_seen) mgmt_first <= 1'b1;
+    if (!first && mgmt_rst_n && !mgmt_rst_n_q) mgmt_applied <= 1'b1;
+  end
+
+  always @* begin
+    if (ANSWER && mgmt_applied && reg_ack && !reg_ack_seen) fresh_answer: assert (acked);
+  end
+
+  // the answer to a request taken while the core was in reset, once after
+  // any start and once where the management reset acted before the core's
+  // first reset
+  always @* begin
+    if (ANSWER) begin
+      cover (mgmt_applied && request_in_reset && reg_ack && !reg_ack_seen);
+      cover (mgmt_applied && mgmt_first && request_in_reset && reg_ack && !reg_ack_seen);
+    end
   end
 
   // reachability of the cases above
