@@ -38,34 +38,34 @@ sched_top,bench_grant_mps,400
 sched_top,bench_grant_polled_mps,391.4
 sched_top,bench_pull_to_grant_cycles,11
 sched_top,bench_slice_grant_mps,400
-sched_top,cell_area_um2,2083.73
+sched_top,cell_area_um2,2066.44
 sched_top,core_area_um2,120002
 sched_top,die_area_um2,121516
 sched_top,excepted_endpoints,344
 sched_top,exceptions,14
-sched_top,hold_slack_ns,0.002646
+sched_top,hold_slack_ns,0.004208
 sched_top,max_delays_ns,1.25
 sched_top,period_ns,1.25
-sched_top,power_mw,225.064
-sched_top,setup_slack_ns,0.011795
-sched_top,synth_cells,8098
-sched_top,timed_endpoints,15480
-sched_top,wire_length_um,179874
+sched_top,power_mw,224.924
+sched_top,setup_slack_ns,0.016623
+sched_top,synth_cells,8082
+sched_top,timed_endpoints,15476
+sched_top,wire_length_um,180445
 sched_top_900,bench_enqueue_mps,450
 sched_top_900,bench_grant_mps,450
 sched_top_900,bench_grant_polled_mps,441.7
 sched_top_900,bench_pull_to_grant_cycles,11
 sched_top_900,bench_slice_grant_mps,450
-sched_top_900,cell_area_um2,2058.7
+sched_top_900,cell_area_um2,2041.16
 sched_top_900,core_area_um2,120002
 sched_top_900,die_area_um2,121516
 sched_top_900,excepted_endpoints,344
 sched_top_900,exceptions,14
-sched_top_900,hold_slack_ns,0.002734
+sched_top_900,hold_slack_ns,0.007006
 sched_top_900,max_delays_ns,1.111
 sched_top_900,period_ns,1.111
-sched_top_900,power_mw,252.987
-sched_top_900,setup_slack_ns,0.012495
-sched_top_900,synth_cells,8135
-sched_top_900,timed_endpoints,15476
-sched_top_900,wire_length_um,185655
+sched_top_900,power_mw,252.961
+sched_top_900,setup_slack_ns,0.002501
+sched_top_900,synth_cells,8118
+sched_top_900,timed_endpoints,15470
+sched_top_900,wire_length_um,191556
