@@ -69,6 +69,8 @@ and DRC counts the router's own violations.
     one RTL
 74  release 1.5, 900 MHz,   whole sign-off, PASS  +77.2    +4.1              0         0    22,809  54.2%
     one RTL
+78  release 1.5.2, 800 MHz  whole sign-off, PASS  +65.3    +4.4              0         0    21,852  54.4%
+80  release 1.5.2, 900 MHz  whole sign-off, PASS  +77.2    +4.1              0         0    22,809  54.2%
 ==  ======================  ====================  =======  ================  ========  ===  ======  ===========
 
 Slacks are in ps. TNS is 0 in every run after placement, and setup TNS was 0
@@ -165,6 +167,10 @@ cells.
     new crossing reason         PASS (partial)
 77  release 1.5.1, 900 MHz,     crossings alone,      --       --        --        --   --      --
     new crossing reason         PASS (partial)
+79  release 1.5.2, 800 MHz,     whole sign-off, PASS  +16.6    +4.2      17        0    11,036  58.4%
+    acknowledge mend
+81  release 1.5.2, 900 MHz,     whole sign-off, PASS  +2.5     +7.0      25        0    10,859  58.7%
+    acknowledge mend
 ==  ==========================  ====================  =======  ========  ========  ===  ======  ===========
 
 Slacks are in ps, and TNS is 0 in every row after row 7. Row 7 is the tree
@@ -233,6 +239,10 @@ Records:
 - ``release_1_5_1.rst``: rows 76 and 77, release 1.5.1, a change of text
   on release 1.5's build, with the crossings check on the top's new
   configuration in both grades
+- ``release_1_5_2.rst``: rows 78 to 81, release 1.5.2 from a clean
+  checkout, with the register port's acknowledge mend and both grades'
+  tops laid out again; the overflow of rows 79 and 81 is the router's
+  global-routing count at its end
 - ``release_1_3.rst``: rows 48 to 51, release 1.3 from a clean checkout of
   commit 6a35a51, with the spare pool in both levels and the late change and
   the reset fix made by rewiring alone
